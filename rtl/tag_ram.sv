@@ -1,0 +1,37 @@
+// ============================================================================
+// tag_ram.sv : one tag way, 64 x 28, with BIST access
+// ============================================================================
+module tag_ram (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  input  logic        bist_en,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [5:0]  bist_addr,
+  input  logic [27:0] bist_wdata,
+  output logic [27:0] rdata
+);
+
+  logic        ram_ce;
+  logic        ram_we;
+  logic [5:0]  ram_addr;
+  logic [27:0] ram_wdata;
+
+  assign ram_ce    = bist_en ? bist_ce    : ce;
+  assign ram_we    = bist_en ? bist_we    : we;
+  assign ram_addr  = bist_en ? bist_addr  : addr;
+  assign ram_wdata = bist_en ? bist_wdata : wdata;
+
+  fakeram7_64x28 u_ram (
+    .clk     (clk),
+    .ce_in   (ram_ce),
+    .we_in   (ram_we),
+    .addr_in (ram_addr),
+    .wd_in   (ram_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
