@@ -1,0 +1,175 @@
+# ============================================================================
+# Makefile : synthesis, floorplan, grid, placement and checks
+# ============================================================================
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD        := build
+THREADS      := 4
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+SLICE        := ischia_slice
+TOP          := ischia_tl15
+SLICE_DIR    := $(BUILD)/$(SLICE)
+TOP_DIR      := $(BUILD)/$(TOP)
+
+RTL_FILES    := rtl/ischia_pkg.sv $(sort $(filter-out rtl/ischia_pkg.sv,$(wildcard rtl/*.sv)))
+SLICE_SDC    ?= constraints/$(SLICE).sdc
+TOP_SDC      ?= constraints/$(TOP).sdc
+
+export PLATFORM_DIR THREADS
+
+include tools/tools.mk
+
+.PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-views \
+        top-floorplan top-pdn top-place check-floorplan check-floorplan-top check-floorplan-fails \
+        equivalence early ci-flow ci model bench clean
+
+all: top-place
+
+synth: slice-synth top-synth
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+slice-synth:     $(SLICE_DIR)/synth/$(SLICE).v
+slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
+slice-pdn:       $(SLICE_DIR)/2_pdn.odb
+slice-place:     $(SLICE_DIR)/3_place.odb
+slice-views:     $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,slow typical fast,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib)
+
+SLICE_ENV = DESIGN=$(SLICE) RESULTS_DIR=$(SLICE_DIR) SDC_FILE=$(SLICE_SDC) \
+            NETLIST=$(SLICE_DIR)/synth/$(SLICE).v
+
+$(SLICE_DIR)/synth/$(SLICE).v: $(RTL_FILES) $(SLICE_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	DESIGN=$(SLICE) SYNTH_DIR=$(@D) SDC_FILE=$(SLICE_SDC) RTL_FILES="$(RTL_FILES)" \
+	BLACKBOXES= BLOCK_LIBS= $(run_synthesis) > $(@D)/synth.log 2>&1
+	cat $(@D)/results.rpt
+
+$(SLICE_DIR)/1_floorplan.odb: $(SLICE_DIR)/synth/$(SLICE).v flow/common.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl
+	$(SLICE_ENV) $(call run_layout,flow/slice/floorplan.tcl,$(SLICE_DIR)/1_floorplan.log)
+
+$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/1_floorplan.odb flow/slice/pdn.tcl
+	$(SLICE_ENV) $(call run_layout,flow/slice/pdn.tcl,$(SLICE_DIR)/2_pdn.log)
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb flow/slice/place.tcl flow/checks.tcl
+	$(SLICE_ENV) $(call run_layout_checked,flow/slice/place.tcl,$(SLICE_DIR)/3_place.log,$(SLICE_DIR)/3_place.record.json)
+
+# The views are timed from constraints without driving cells, which a view
+# would otherwise count into every arc. ISCHIA_BLOCK_VIEWS leaves them out.
+SLICE_VIEW_ENV = $(SLICE_ENV) ISCHIA_BLOCK_VIEWS=1
+
+$(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_slow.lib &: $(SLICE_DIR)/3_place.odb flow/slice/abstract.tcl
+	mkdir -p $(SLICE_DIR)/views
+	$(SLICE_VIEW_ENV) CORNER=slow $(call run_layout,flow/slice/abstract.tcl,$(SLICE_DIR)/views/slow.log)
+
+$(SLICE_DIR)/views/$(SLICE)_typical.lib $(SLICE_DIR)/views/$(SLICE)_fast.lib: $(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/3_place.odb flow/slice/abstract.tcl
+	mkdir -p $(SLICE_DIR)/views
+	$(SLICE_VIEW_ENV) CORNER=$* $(call run_layout,flow/slice/abstract.tcl,$(SLICE_DIR)/views/$*.log)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+top-synth:     $(TOP_DIR)/synth/$(TOP).v
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-pdn:       $(TOP_DIR)/2_pdn.odb
+top-place:     $(TOP_DIR)/3_place.odb
+
+SLICE_VIEWS = BLOCK_LEFS=$(SLICE_DIR)/views/$(SLICE).lef BLOCK_LIBS=$(SLICE_DIR)/views/$(SLICE)_slow.lib
+TOP_ENV     = DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
+              NETLIST=$(TOP_DIR)/synth/$(TOP).v $(SLICE_VIEWS)
+
+$(TOP_DIR)/synth/$(TOP).v: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl $(SLICE_DIR)/views/$(SLICE)_slow.lib
+	mkdir -p $(@D)
+	DESIGN=$(TOP) SYNTH_DIR=$(@D) SDC_FILE=$(TOP_SDC) RTL_FILES="$(RTL_FILES)" \
+	BLACKBOXES=$(SLICE) BLOCK_LIBS=$(SLICE_DIR)/views/$(SLICE)_slow.lib \
+	$(run_synthesis) > $(@D)/synth.log 2>&1
+	cat $(@D)/results.rpt
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(SLICE_DIR)/views/$(SLICE).lef flow/common.tcl flow/top/settings.tcl flow/top/floorplan.tcl
+	$(TOP_ENV) $(call run_layout,flow/top/floorplan.tcl,$(TOP_DIR)/1_floorplan.log)
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb flow/top/pdn.tcl
+	$(TOP_ENV) $(call run_layout,flow/top/pdn.tcl,$(TOP_DIR)/2_pdn.log)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl flow/checks.tcl
+	$(TOP_ENV) $(call run_layout_checked,flow/top/place.tcl,$(TOP_DIR)/3_place.log,$(TOP_DIR)/3_place.record.json,$(TOP_LAYOUT_ALLOW),$(TOP_PLACE_CHECKS))
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+CELL_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+check_floorplan = LEF_FILES="$(CELL_LEFS) $(3)" DEF_FILE=$(2) LEVEL=$(1) \
+                  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(SLICE_DIR)/3_place.odb
+	$(call check_floorplan,slice,$(SLICE_DIR)/3_place.def,)
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb
+	$(call check_floorplan,top,$(TOP_DIR)/3_place.def,$(SLICE_DIR)/views/$(SLICE).lef)
+
+# The bad floorplan in tests/cases must be refused: this target passes only
+# when the check fails on it.
+check-floorplan-fails:
+	! $(call check_floorplan,slice,tests/cases/slice_bad_floorplan.def,)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed slice with its RTL
+# ----------------------------------------------------------------------------
+equivalence: $(SLICE_DIR)/3_place.odb
+	$(call run_equivalence,$(SLICE),$(SLICE_DIR)/3_place.v,$(SLICE_DIR)/equivalence,$(SLICE_DIR)/synth/stages,'core_clk',)
+
+# ----------------------------------------------------------------------------
+# Sign-off's early checks on each level
+# ----------------------------------------------------------------------------
+early: $(SLICE_DIR)/3_place.odb $(TOP_DIR)/synth/$(TOP).v slice-views
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/3_place.def
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+ci-flow: slice-place check-floorplan check-floorplan-fails equivalence early
+
+ci: ci-flow
+	signoff run signoff/$(SLICE).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Protocol models and testbench
+# ----------------------------------------------------------------------------
+MODEL_FRAGMENTS := $(wildcard models/*.mk)
+ifneq ($(MODEL_FRAGMENTS),)
+include $(MODEL_FRAGMENTS)
+else
+model:
+	@echo "no protocol model fragment in models/"
+	@false
+endif
+
+# The testbench, its files and its tests are those that the design file of
+# the top names for sign-off.
+BENCH_DESIGN := designs/$(TOP).json
+BENCH_SEED   ?= 1
+bench_field   = python3 -c 'import glob, json, sys; d = json.load(open(sys.argv[1])); \
+                macros = [m["model"] for m in d["macros"] if "model" in m]; \
+                files = d["files"] + macros + [f for p in d["bench"]["files"] for f in sorted(glob.glob(p))]; \
+                print({"top": d["bench"]["top"], "files": "\n".join(files), "tests": " ".join(d["bench"]["plusargs"])}[sys.argv[2]])' $(BENCH_DESIGN)
+
+$(BUILD)/bench/bench.f: $(BENCH_DESIGN)
+	mkdir -p $(@D)
+	$(bench_field) files > $@
+
+bench: $(BUILD)/bench/bench.f
+	for test in $$($(bench_field) tests); do \
+	  echo "=== $$test"; \
+	  $(call run_simulation,$<,$$($(bench_field) top),$(BENCH_SEED),$$test) || exit 1; \
+	done 2>&1 | tee $(BUILD)/bench/bench.log
+
+clean:
+	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP) $(BUILD)/bench

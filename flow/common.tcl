@@ -1,0 +1,124 @@
+# ============================================================================
+# common.tcl : technology, libraries and checkpoints for every stage
+# ============================================================================
+set design       $::env(DESIGN)
+set results_dir  $::env(RESULTS_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set lef_dir      $platform_dir/lef
+set lib_dir      $platform_dir/lib/NLDM
+
+set corner slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corner $::env(CORNER)
+}
+
+# ----------------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------------
+set macro_masters {fakeram_256x128 fakeram7_64x28}
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $lef_dir/$macro.lef
+}
+
+set block_lefs {}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  set block_lefs $::env(BLOCK_LEFS)
+}
+foreach view $block_lefs {
+  read_lef $view
+}
+
+# ----------------------------------------------------------------------------
+# Libraries of one corner
+# ----------------------------------------------------------------------------
+# One corner a session: sign-off times the corners apart, and a view written
+# with two corners loaded mixes their clock-to-output delays.
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib.gz]
+  }
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_*.lib]
+}
+
+# The memories have one typical view, which stands in at every corner.
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+
+set block_libs {}
+if {[info exists ::env(BLOCK_LIBS)]} {
+  set block_libs $::env(BLOCK_LIBS)
+}
+foreach view $block_libs {
+  read_liberty $view
+}
+
+# ----------------------------------------------------------------------------
+# Cells kept out of repair
+# ----------------------------------------------------------------------------
+# The same list as synthesis: flops with a scan twin or an asynchronous reset
+# for the TAP, and no small xp cells.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+set tap_master  TAPCELL_ASAP7_75t_R
+set site_name   asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Checkpoints
+# ----------------------------------------------------------------------------
+proc load_stage {stage} {
+  global results_dir
+  read_db $results_dir/$stage.odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Every stage leaves a database for the next stage and a DEF for sign-off
+# and pictures, which the open tools read.
+proc save_stage {stage} {
+  global results_dir
+  write_db  $results_dir/$stage.odb
+  write_def $results_dir/$stage.def
+}
+
+# One line of figures a stage, collected for the run records. Cells leave out
+# taps, and utilization counts cells, taps and macros over the core.
+proc record_figures {stage} {
+  global results_dir design
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set cell_count 0
+  set cell_area  0.0
+  set macro_area 0.0
+  set tap_area   0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master isCore]} {
+      incr cell_count
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  set line [format "%-10s %-14s wns_ps %9.1f  tns_ps %12.1f  cells %7d  cell_area_um2 %9.1f  macro_area_um2 %8.1f  utilization_pct %5.1f" \
+    $design $stage [expr {min(0.0, $wns)}] $tns $cell_count $cell_area $macro_area $utilization]
+  puts $line
+  set channel [open $results_dir/$stage.figures w]
+  puts $channel $line
+  close $channel
+}
