@@ -1,0 +1,141 @@
+// ============================================================================
+// cfg_bridge_core.sv : configuration bridge, core clock side
+// ============================================================================
+module cfg_bridge_core
+  import ischia_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               cfg_rst_n,
+
+  input  logic               request,
+  input  logic               request_write,
+  input  logic [2:0]         request_slice,
+  input  logic [11:0]        request_addr,
+  input  logic [31:0]        request_data,
+  output logic               acknowledge,
+  output logic               acknowledge_error,
+  output logic [31:0]        acknowledge_data,
+
+  output logic               inject_valid,
+  output logic [FLIT_W-1:0]  inject_flit,
+  input  logic               inject_ready,
+  input  logic               eject_valid,
+  input  logic [FLIT_W-1:0]  eject_flit
+);
+
+  // ---------------------------------------------------------------------------
+  // Crossings from the register-ring clock
+  // ---------------------------------------------------------------------------
+  logic request_sync;
+  logic cfg_rst_n_sync;
+  logic request_live;
+
+  ischia_sync #(
+    .WIDTH  (2),
+    .STAGES (2)
+  ) u_sync (
+    .clk      (clk),
+    .async_in ({request, cfg_rst_n}),
+    .sync_out ({request_sync, cfg_rst_n_sync})
+  );
+
+  assign request_live = request_sync && cfg_rst_n_sync;
+
+  // ---------------------------------------------------------------------------
+  // Reply decode
+  // ---------------------------------------------------------------------------
+  logic outstanding_q;
+  logic orphan_q;
+  logic sequence_q;
+  logic start;
+  logic reply_match;
+
+  assign start       = request_live && !acknowledge && !outstanding_q;
+  assign reply_match = eject_valid && !inject_valid && outstanding_q
+                       && eject_flit[DATA_W + HDR_CLASS_LSB +: 2] == CLASS_CONFIG
+                       && eject_flit[DATA_W + CFG_REPLY_BIT]
+                       && eject_flit[DATA_W + CFG_SEQ_BIT] == sequence_q;
+
+  // ---------------------------------------------------------------------------
+  // Access state
+  // ---------------------------------------------------------------------------
+  // A reset of the register-ring side alone withdraws the request, but the
+  // access stays outstanding here until its reply returns and is dropped, so
+  // a late reply can never answer a newer access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding_q <= 1'b0;
+      orphan_q      <= 1'b0;
+      sequence_q    <= 1'b0;
+    end
+    else if (start) begin
+      outstanding_q <= 1'b1;
+      orphan_q      <= 1'b0;
+      sequence_q    <= !sequence_q;
+    end
+    else if (reply_match) begin
+      outstanding_q <= 1'b0;
+      orphan_q      <= 1'b0;
+    end
+    else if (outstanding_q && !request_live) begin
+      orphan_q      <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access flit
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_valid <= 1'b0;
+    end
+    else if (start) begin
+      inject_valid <= 1'b1;
+    end
+    else if (inject_ready) begin
+      inject_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_flit <= '0;
+    end
+    else if (start) begin
+      inject_flit                                  <= '0;
+      inject_flit[DATA_W + HDR_CLASS_LSB +: 2]     <= CLASS_CONFIG;
+      inject_flit[DATA_W + CFG_DEST_LSB +: 4]      <= {1'b0, request_slice};
+      inject_flit[DATA_W + CFG_WRITE_BIT]          <= request_write;
+      inject_flit[DATA_W + CFG_SEQ_BIT]            <= !sequence_q;
+      inject_flit[CFG_ADDR_LSB +: CFG_ADDR_W]      <= request_addr;
+      inject_flit[31:0]                            <= request_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge
+  // ---------------------------------------------------------------------------
+  // While the core side is in reset it answers every request with an error,
+  // which also completes an access that the reset cut off. The reply fields
+  // change only while acknowledge is low, because the other side samples them
+  // while it is high.
+  always_ff @(posedge clk) begin
+    if (acknowledge) begin
+      if (!request_live) begin
+        acknowledge <= 1'b0;
+      end
+    end
+    else if (!rst_n) begin
+      acknowledge       <= request_live;
+      acknowledge_error <= 1'b1;
+      acknowledge_data  <= '0;
+    end
+    else if (reply_match && request_live && !orphan_q) begin
+      acknowledge       <= 1'b1;
+      acknowledge_error <= eject_flit[DATA_W + CFG_ERROR_BIT];
+      acknowledge_data  <= eject_flit[31:0];
+    end
+  end
+
+endmodule
