@@ -1,0 +1,200 @@
+// ============================================================================
+// slice_mshr.sv : address-matched miss status holding registers
+// ============================================================================
+module slice_mshr
+  import ischia_pkg::*;
+#(
+  parameter int ENTRIES = MSHR_DEPTH,
+  localparam int ENTRY_W = $clog2(ENTRIES)
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [TAG_W-1:0]              lookup_tag,
+  input  logic [SET_W-1:0]              lookup_set,
+  output logic                          lookup_match,
+  output logic [ENTRY_W-1:0]            lookup_index,
+  output logic                          lookup_open,
+  output logic [NUM_CLIENTS-1:0]        lookup_mask,
+  output logic [ENTRIES-1:0]            free_entries,
+  output logic [ENTRIES-1:0]            open_entries,
+
+  input  logic                          allocate,
+  input  logic [ENTRY_W-1:0]            allocate_index,
+  input  logic [TAG_W-1:0]              allocate_tag,
+  input  logic [SET_W-1:0]              allocate_set,
+  input  logic [1:0]                    allocate_way,
+  input  logic [1:0]                    allocate_client,
+  input  logic [CTAG_W-1:0]             allocate_ctag,
+
+  input  logic                          merge,
+  input  logic [ENTRY_W-1:0]            merge_index,
+  input  logic [1:0]                    merge_client,
+  input  logic [CTAG_W-1:0]             merge_ctag,
+
+  input  logic [ENTRY_W-1:0]            line_index,
+  output logic [TAG_W-1:0]              line_tag,
+  output logic [SET_W-1:0]              line_set,
+
+  input  logic                          fill_valid,
+  input  logic [ENTRY_W-1:0]            fill_index,
+  output logic                          fill_live,
+  output logic [SET_W-1:0]              fill_set,
+  output logic [1:0]                    fill_way,
+
+  output logic                          done_valid,
+  output logic [ENTRY_W-1:0]            done_index,
+  output logic [SET_W-1:0]              done_set,
+  output logic [1:0]                    done_way,
+  output logic                          done_stale,
+  output logic [NUM_CLIENTS-1:0]        done_mask,
+  output logic [NUM_CLIENTS*CTAG_W-1:0] done_tags,
+
+  input  logic                          invalidate_all,
+
+  input  logic                          release_valid,
+  input  logic [ENTRY_W-1:0]            release_index
+);
+
+  localparam int TAGS_W = NUM_CLIENTS * CTAG_W;
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+  // closed: the read-back has taken the client mask, so nothing may merge.
+  // stale: an invalidate-all came after allocation, so the fill is delivered
+  // but not installed and the line may not be merged into.
+  logic [ENTRIES-1:0]     valid_q;
+  logic [ENTRIES-1:0]     closed_q;
+  logic [ENTRIES-1:0]     stale_q;
+  logic [TAG_W-1:0]       tag_q    [ENTRIES];
+  logic [SET_W-1:0]       set_q    [ENTRIES];
+  logic [1:0]             way_q    [ENTRIES];
+  logic [NUM_CLIENTS-1:0] mask_q   [ENTRIES];
+  logic [TAGS_W-1:0]      tags_q   [ENTRIES];
+  logic [1:0]             beats_q  [ENTRIES];
+
+  assign free_entries = ~valid_q;
+  assign open_entries = valid_q & ~closed_q & ~stale_q;
+
+  // ---------------------------------------------------------------------------
+  // Line match
+  // ---------------------------------------------------------------------------
+  // At most one live entry holds a line, because a request that finds a
+  // closed or stale entry waits for it to be freed instead of allocating.
+  logic [ENTRIES-1:0] match;
+
+  always_comb begin
+    lookup_index = '0;
+    lookup_mask  = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      match[e] = valid_q[e] && tag_q[e] == lookup_tag && set_q[e] == lookup_set;
+      if (match[e]) begin
+        lookup_index = lookup_index | ENTRY_W'(e);
+        lookup_mask  = lookup_mask | mask_q[e];
+      end
+    end
+  end
+
+  assign lookup_match = match != '0;
+  assign lookup_open  = (match & open_entries) != '0;
+
+  // ---------------------------------------------------------------------------
+  // Read ports
+  // ---------------------------------------------------------------------------
+  logic [NUM_CLIENTS-1:0] merge_bit;
+  logic                   last_beat;
+
+  assign merge_bit = NUM_CLIENTS'(1) << merge_client;
+  assign line_tag  = tag_q[line_index];
+  assign line_set  = set_q[line_index];
+
+  assign fill_live = fill_valid && valid_q[fill_index] && !closed_q[fill_index];
+  assign fill_set  = set_q[fill_index];
+  assign fill_way  = way_q[fill_index];
+  assign last_beat = fill_live && beats_q[fill_index] == 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Fill completion, one cycle after the last beat is written
+  // ---------------------------------------------------------------------------
+  // The entry closes at the same edge, so every merge that passed its check
+  // is already in the mask that the read-back takes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end
+    else begin
+      done_valid <= last_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_beat) begin
+      done_index <= fill_index;
+      done_set   <= fill_set;
+      done_way   <= fill_way;
+    end
+  end
+
+  assign done_stale = stale_q[done_index] || invalidate_all;
+  assign done_mask  = mask_q[done_index];
+  assign done_tags  = tags_q[done_index];
+
+  // ---------------------------------------------------------------------------
+  // Entry state
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q  <= '0;
+      closed_q <= '0;
+      stale_q  <= '0;
+    end
+    else begin
+      if (invalidate_all) begin
+        stale_q <= valid_q;
+      end
+      if (release_valid) begin
+        valid_q[release_index] <= 1'b0;
+      end
+      if (last_beat) begin
+        closed_q[fill_index] <= 1'b1;
+      end
+      if (allocate) begin
+        valid_q[allocate_index]  <= 1'b1;
+        closed_q[allocate_index] <= 1'b0;
+        stale_q[allocate_index]  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        beats_q[e] <= '0;
+      end
+    end
+    else begin
+      if (fill_live) begin
+        beats_q[fill_index] <= beats_q[fill_index] + 1'b1;
+      end
+      if (allocate) begin
+        beats_q[allocate_index] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      tag_q[allocate_index]  <= allocate_tag;
+      set_q[allocate_index]  <= allocate_set;
+      way_q[allocate_index]  <= allocate_way;
+      mask_q[allocate_index] <= NUM_CLIENTS'(1) << allocate_client;
+      tags_q[allocate_index] <= TAGS_W'(allocate_ctag) << (allocate_client * CTAG_W);
+    end
+    if (merge) begin
+      mask_q[merge_index] <= mask_q[merge_index] | merge_bit;
+      tags_q[merge_index][merge_client * CTAG_W +: CTAG_W] <= merge_ctag;
+    end
+  end
+
+endmodule
