@@ -1,0 +1,793 @@
+=========================
+Ischia-TL15 Specification
+=========================
+
+.. sectnum::
+
+Design
+======
+
+Ischia-TL15 is the 128 KB texture L1.5 cache of one GPU shader cluster. The GPU
+has twelve clusters, and each carries one Ischia-TL15. The cache serves the
+cluster's four texture units (the clients) from eight address-interleaved
+slices joined by a bidirectional ring, and it sends misses to the L2 through one
+port at its east end. It is built in ASAP7 for 900 MHz at the SS corner
+(0.63 V, 100 C, 5% OCV), and hold is also closed at the FF corner.
+
+A client sends a 40-bit byte address with an 8-bit ID and gets the 64-byte line
+back as four 128-bit beats, each carrying the ID and its beat number. A slice
+returns one beat per cycle and each client sinks one beat per cycle, so the
+four clients together take four beats per cycle. The all-clients hit workload
+must sustain at least 3.8 beats per cycle. Configuration comes over a
+daisy-chained register ring on its own clock, and test access is through an
+IEEE 1149.1 TAP.
+
+The design has two levels, shown in the table below. Cell counts are estimates
+until the first synthesis.
+
+=======  ============  ======  =====  ==========================================
+Level    Module        Copies  Cells  Macros
+=======  ============  ======  =====  ==========================================
+slice    ischia_slice  8       25000  4 fakeram_256x128 (data), 4 fakeram7_64x28 (tag)
+top      ischia_tl15   1       16000  none of its own
+=======  ============  ======  =====  ==========================================
+
+The slice is a hardened partition, placed as u_slice0 to u_slice7. Slices are
+numbered by position from west to east, and clients the same way along the
+north edge. The whole block holds about 216,000 cells and 64 macros.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has three clocks, asynchronous to one another, listed below. Setup
+uncertainty is 33 ps and hold uncertainty 8 ps on every clock.
+
+========  ========  ==========  ===============================================
+Clock     Period    Shift mode  Contents
+========  ========  ==========  ===============================================
+core_clk  1.111 ns  10 ns       cache and ring, reset and strobe pipelines, wrapper and BIST registers
+cfg_clk   5.0 ns    10 ns       configuration node and its side of the bridge
+tck       20 ns     20 ns       TAP controller, instruction, bypass and identification registers
+========  ========  ==========  ===============================================
+
+A slice has only core_clk. The TAP's wrapper port crosses into core_clk once, in
+the top, as described in `IEEE 1500 wrapper and interconnect test`_.
+
+Resets
+------
+
+Each clock has its own active-low reset (core_rst_n, cfg_rst_n, trst_n). Every
+flip-flop on core_clk and cfg_clk has a synchronous reset, so core_rst_n and
+cfg_rst_n are each synchronized in two stages at the top. The synchronized core
+reset then passes a three-stage register pipeline of equal depth to every stop,
+and it enters each slice as the synchronous input core_rst_n. All stops
+therefore leave reset in the same cycle. trst_n resets the TAP asynchronously.
+
+core_rst_n must stay low for at least 16 core_clk cycles and three cfg_clk
+cycles with both clocks running, so that the configuration side sees it.
+cfg_rst_n must stay low for at least three cfg_clk cycles and 16 core_clk
+cycles. The wrappers are reset through wrstn, which the TAP holds low in
+Test-Logic-Reset and which crosses into core_clk, so core_clk must run for at
+least ten cycles while the TAP is in Test-Logic-Reset after power up.
+
+No port accepts a transfer while the logic behind it is in reset. A core reset
+drops every request in flight, so the texture units must be reset with it. The
+L2 is not reset with the core, and it follows l2_link_ready instead. Every test
+sequence ends with a core reset, which clears stray flits and recreates the two
+ring tokens. What a reset of one domain alone does is given in
+`Reset of one clock domain`_.
+
+Modes
+-----
+
+The five timing modes below are used by name in the limits, the constraints
+and the flow.
+
+=======  =======  =========  ========  =========================================
+Mode     scan_en  test_mode  core_clk  Paths closed
+=======  =======  =========  ========  =========================================
+func     0        0          1.111 ns  every functional path
+shift    1        1          10 ns     scan chains and lockup latches (cfg_clk also 10 ns)
+capture  0        1          1.111 ns  launch-off-capture at speed, clock gates forced on
+mbist    0        0          1.111 ns  BIST controller to the macro pins and back
+extest   0        0          1.111 ns  wrapper update to wrapper capture on every inter-partition link
+=======  =======  =========  ========  =========================================
+
+Memory BIST and the interconnect test are enabled by the TAP's instructions, so
+test_mode stays low in both. The instruction codes and the data register
+layouts used below are given in the Ischia-TL15 Interface, section Test access.
+Both sequences need the clients idle and core_clk running at speed, with the
+TCK rate given in `IEEE 1500 wrapper and interconnect test`_.
+
+Memory BIST sequence
+--------------------
+
+Memory BIST tests all 64 macros at once in the following steps.
+
+1. Reset the TAP (trst_n low, or five TCK cycles with TMS high). Every wrapper
+   returns to WBYPASS.
+2. Load the instruction WIR_SCAN and shift WS_MBIST into all eight WIRs.
+   Update-DR loads them.
+3. Load WDR_SCAN and shift the eight MBIST data registers with bit 0 set in
+   each. Update-DR starts all eight controllers in the same core_clk cycle.
+4. Wait 200 TCK cycles (4 us) in Run-Test/Idle.
+5. Pass through Capture-DR and shift the eight registers out, shifting in
+   zeros so that Update-DR starts nothing. Every slice must show done 1,
+   busy 0 and all fail flags 0.
+6. Reset the TAP, then reset the core.
+
+Interconnect test sequence
+--------------------------
+
+The interconnect test checks every inter-partition link at speed in the
+following steps.
+
+1. Reset the TAP.
+2. Load WIR_SCAN and shift WS_EXTEST into all eight WIRs. From Update-DR on,
+   the output cells drive every slice's ring outputs.
+3. Load XTEST. The client and L2 stops now pass every link bit straight through
+   their ring registers.
+4. For each pattern, shift the whole boundary path in Shift-DR and go through
+   Update-DR, which starts the at-speed update and the delayed captures. The
+   next Shift-DR shifts the captured input cells out while the next pattern
+   goes in. Each slice input must hold what its upstream slice launched.
+5. Reset the TAP, then reset the core.
+
+The patterns are all zeros, all ones, all zeros, then alternating ones from
+bit 0 and alternating ones from bit 1. Every wire therefore rises and falls at
+speed, and every pair of neighbouring bits is once driven apart.
+
+
+Ring
+====
+
+Stops and order
+---------------
+
+The ring has thirteen stops (eight slices, four client stops and the L2 stop).
+In headers, slice s is stop s, client k is stop 8 + k and the L2 stop is
+stop 12. Each direction (cw, ccw) moves one slot per hop per cycle. A hop is
+one cycle from the ring register of one stop, through the next stop's bypass
+mux and wrapper cell, to the ring register of the next stop.
+
+The ring is folded. Stops laid in ring order along the strip would need a
+wrap-around link of about 1.3 mm, which takes most of the period at the slow
+corner. Instead the clockwise ring runs west from the L2 stop through the odd
+slices and back east through the even slices, so that no hop spans more than
+two slice pitches (334 um). The clockwise order is:
+
+  L2, S7, S5, C2, S3, S1, C0, S0, S2, C1, S4, S6, C3, and back to L2.
+
+The clients are spread evenly around the ring. With shortest-path routing and
+every client sinking one beat per cycle, the busiest link carries 0.81 flits
+per cycle. With the four clients side by side in ring order it would need
+2.25, so that order is excluded.
+
+Traffic takes the shorter way round, and with thirteen stops there is never a
+tie. The table below gives the hops h between each client and slice, the same
+in both directions of travel.
+
+======  ==  ==  ==  ==  ==  ==  ==  ==
+Client  S0  S1  S2  S3  S4  S5  S6  S7
+======  ==  ==  ==  ==  ==  ==  ==  ==
+C0      1   1   2   2   4   4   5   5
+C1      2   4   1   5   1   6   2   5
+C2      4   2   5   1   6   1   5   2
+C3      5   6   4   5   2   3   1   2
+======  ==  ==  ==  ==  ==  ==  ==  ==
+
+Links and headers
+-----------------
+
+A link is 159 bits: valid, a 152-bit flit (header in bits 151 to 128, data in
+bits 127 to 0) and a 6-bit token field. The header formats follow. Bit numbers
+are within the 24-bit header, whose bits 23 and 22 give the class. Unused header
+and data bits are sent as 0.
+
+=================  =================  ===========  ===============================
+Class              Field              Header bits  Notes
+=================  =================  ===========  ===============================
+request (0)        destination stop   21:18        byte address in data 39:0
+request (0)        source client      17:16
+request (0)        client tag         15:12
+response (1)       client mask        21:18        one beat in data 127:0
+response (1)       beat               17:16
+response (1)       tag of client k    4k+3:4k
+L2 (2)             kind               21:20        0 miss request, 1 fill, 2 credit
+L2 (2)             slice              19:17
+L2 (2)             MSHR index         16:12
+L2 (2)             beat               11:10        fills only
+L2 (2)             destination stop   9:6          line address in data 33:0 (miss request), beat in data 127:0 (fill)
+configuration (3)  reply              21           0 access, 1 reply
+configuration (3)  destination stop   20:17
+configuration (3)  write              16
+configuration (3)  sequence           15
+configuration (3)  error              14           register address in data 43:32, data in 31:0
+=================  =================  ===========  ===============================
+
+The token field holds present (bit 5), reserved (bit 4) and the owner stop
+(bits 3 to 0).
+
+Credits
+-------
+
+A stop always forwards a passing flit, and it injects from its two-entry inject
+FIFO only into an empty slot. Every flit other than a response is sent only
+against a credit, so its destination can always take it off the ring. The
+credits are listed below.
+
+================  =============  =============================================
+Flit              Route          Credit
+================  =============  =============================================
+request           client, slice  REQ_CREDITS per client at each slice, freed when the response's fourth beat has left the client port
+miss request      slice, L2      two per slice, returned by an L2 credit flit when the request leaves on l2_req
+fill              L2, slice      none, always taken by the owning slice
+L2 credit         L2, slice      none, always taken
+config access     L2, slice      one access outstanding in the whole block
+config reply      slice, L2      none, covered by the access
+response          slice, client  none, see `Responses`_
+================  =============  =============================================
+
+REQ_CREDITS follows the MSHR depth (see `MSHR depth`_), and the slice's request
+queue holds REQ_CREDITS requests per client. The L2 stop injects all fills for
+one slice in one direction, so a slice receives at most one fill beat per
+cycle.
+
+Tokens
+------
+
+Each direction carries exactly one token, which the L2 stop creates at a core
+reset. A stop whose inject FIFO head has waited STARVE_LIMIT (32) cycles marks
+the token reserved with its own stop number when the token passes present and
+unreserved. Once the slot that carries a reserved token is empty, no other stop
+injects into it. When the slot reaches its owner empty, the owner may inject,
+and the reservation is cleared in either case. A reservation is therefore
+never left behind by a stop that has meanwhile injected elsewhere.
+
+Responses
+---------
+
+A response to one client travels the shorter way to it. A multicast travels the
+direction in which its farthest client is nearer, clockwise on a tie. All four
+beats of one response take the same direction.
+
+A client stop takes a beat whose mask bit is its own when its four-beat eject
+buffer has room for two beats (one from each direction). It then clears its
+bit, and the slot is freed when the mask is empty. A stop without room leaves
+its bit set, and the flit comes round again. Beats therefore reach a client in
+any order, and each carries its beat number. Responses always drain, because
+the client's response port has no ready.
+
+
+Slice
+=====
+
+Units
+-----
+
+A slice is one ring stop with its part of the cache. Its units are listed
+below.
+
+======================  ======================================================
+Unit                    Function
+======================  ======================================================
+ring stop               both directions' ring registers, bypass and inject muxes, eject decode, token logic
+request queue           requests ejected from either direction and requeued misses, in arrival order
+tag pipeline            reads four tag macros, compares in the read cycle, picks the hit way or a victim
+way state               valid and pending bit of each way of each set, in reset flip-flops
+MSHR file               MSHR_DEPTH address-matched entries, each with a client mask, one tag per client and a stale mark
+L2 interface            sends miss requests to the L2 stop, takes fill beats and writes them to the data macros
+data array              four data macros, one per way, one 128-bit beat per cycle
+response injector       queues response beats for the ring in both directions
+configuration           registers reached by configuration flits
+MBIST controller        March C- on the slice's eight macros in parallel
+IEEE 1500 wrapper       wrapper cells on every ring port, WIR, WBY and the MBIST data register
+======================  ======================================================
+
+The slice's miss requests and fills travel as ring flits, so its ring ports are
+also its L2 ports, and the wrapper cells on them cover both.
+
+Address and memories
+--------------------
+
+The address is split as shown below. The slice is taken from bits 8 to 6
+without a hash, so it needs no place in the tag.
+
+===========  =====  ==========================================
+Field        Bits   Use
+===========  =====  ==========================================
+byte         5:0    byte in the line
+slice        8:6    slice and destination stop
+set          14:9   set in the slice (64 sets)
+tag          39:15  25-bit tag
+===========  =====  ==========================================
+
+Each way has one macro of each kind, as listed below.
+
+======  ===============  ============  ===================================
+Memory  Macro            Words x bits  Contents
+======  ===============  ============  ===================================
+tag     fakeram7_64x28   64 x 28       tag in bits 24:0, bits 27:25 spare (0)
+data    fakeram_256x128  256 x 128     beat b of set s at word {s, b}
+======  ===============  ============  ===================================
+
+The macros hold no state bits, because their contents are unknown after power
+up. Each data macro is single-ported, and a fill write has priority over a read
+of the same macro, which then waits one cycle.
+
+Lookup and way state
+--------------------
+
+The request queue takes up to two ejected requests and one requeued miss per
+cycle. Requests that arrive in the same cycle enter in either order. The queue
+holds 4 x REQ_CREDITS requests, and the credits keep it from overflowing.
+
+Each cycle the head of the queue is looked up. The four tag macros are read and
+compared in the read cycle, together with the way state held in flip-flops. A
+lookup hits when the way is valid, its tag matches and CONTROL.enable is set. A
+write of a tag or of way state is forwarded to a lookup of the same set in the
+next cycle. A hit reads the four beats of the hit way and sends each as a
+response to the one client. The response injector reserves room for all four
+beats before the first read starts.
+
+The outcome of every lookup is given below, first match first.
+
+====  ======================================================  ==================================
+Row   Lookup                                                  Action
+====  ======================================================  ==================================
+1     hit                                                     read the line, respond to one client
+2     miss, matching MSHR entry is stale                      requeue at the tail
+3     miss, matching entry holds a tag of the same client     requeue at the tail
+4     miss, matching entry                                    merge (add the client's bit and tag)
+5     miss, not the reserved one, needs a reserved resource   requeue at the tail
+6     miss, a free entry and an eligible victim way           allocate
+7     miss, no free entry or no eligible victim way           requeue at the tail, take the reservation if none is held
+====  ======================================================  ==================================
+
+Requeued requests go back to the tail of the queue, so hits behind them go on.
+A requeued miss of the same client (row 3) is served as a hit after the fill.
+
+Misses and MSHR allocation
+--------------------------
+
+A victim way is eligible when it is not pending, is allowed by WAY_MASK and is
+not barred. Invalid ways are taken first, then ways in round-robin order from
+one pointer per slice. A miss allocates its victim at once. The victim's tag
+entry is rewritten with the new tag, its state becomes pending and not valid,
+and a miss request goes to the L2 when an L2 credit is free. Later requests for
+the old line miss, later requests for the new line merge into its entry, and
+the way is never chosen again until its fill is complete.
+
+Barred ways
+-----------
+
+A way is barred from victim choice while any accepted hit read or fill
+read-back of that set and way has not yet left the data macro. Without this
+bar a way could become valid, be chosen again and be refilled before its first
+line had been read out, and clients would get another line's data under their
+own tags. Invalidate-all keeps the bar.
+
+Oldest refused miss
+-------------------
+
+A miss refused for lack of an eligible way or a free MSHR entry, while no
+reservation is held, becomes the reserved miss (its client and tag). The
+reservation records what the miss lacked at its latest refusal. While it is
+held, no other miss allocates a way in the reserved miss's set if it lacked a
+way, and no other miss allocates an MSHR entry if it lacked one. Hits and
+merges go on. The reservation clears when the reserved miss allocates, so a
+miss can no longer be overtaken without limit by others in its set.
+
+Fill and read-back
+------------------
+
+Fill beats arrive as L2 fill flits in any order and are always taken. Each beat
+is written to the victim way at word {set, beat}. After the fourth beat, the
+way becomes valid and pending clears, unless the entry is stale or
+CONTROL.enable is 0, in which case the way ends neither valid nor pending. The
+line is then read back and sent once, as one multicast response per beat
+carrying the entry's client mask and tags, so every waiting client receives it
+in one ring pass. A request looked up after the way has become valid hits, and
+one that merged while the way was pending is in the multicast. The MSHR entry is freed when its read-back has left the data macro.
+
+Invalidate-all and stale entries
+--------------------------------
+
+A write of INVALIDATE with bit 0 set clears every valid bit and marks every
+live MSHR entry stale, including one allocated in that cycle. A lookup in the
+same cycle sees the old state, and every later lookup sees the cleared state.
+The fill of a stale entry is still delivered to the clients that merged before
+the invalidation, but it is not installed. A request that matches a stale entry
+does not merge. It is requeued until the entry is freed and then misses again,
+so a request made after the invalidation never receives the old line. The reply
+to the write is sent after the invalidation has taken effect.
+
+
+Top
+===
+
+The top holds the client and L2 stops, the configuration node and the test
+controller, listed below.
+
+====================  ========================================================
+Unit                  Function
+====================  ========================================================
+client stop (4)       request register, 16 tags with the texture unit's ID and target slice, REQ_CREDITS per slice, ring stop, four-beat eject buffer, response port
+L2 stop               ring stop, miss request queue (two per slice) to l2_req, eight-beat fill buffer, fill and credit injection, creation of both tokens
+configuration node    register ring stop (cfg_clk), local registers, bridge to configuration flits at the L2 stop
+test controller       IEEE 1149.1 TAP, wrapper port synchronizer, at-speed interconnect test controller
+reset and strobes     equal-depth core_clk pipelines for the core reset, the wrapper port and the test strobes
+====================  ========================================================
+
+A client stop issues a request when it holds a free tag and a credit for the
+target slice. It frees both after the fourth beat of the response has left its
+port. The L2 stop sends each fill beat to the slice and MSHR index in its tag,
+and pulses l2_fill_credit for each beat that leaves its buffer.
+
+
+Configuration
+=============
+
+Register map
+------------
+
+Configuration accesses arrive as frames on the register ring. The frame's
+24-bit address selects the node, the target and the register, as below.
+
+=======  ===========================================================
+Bits     Use
+=======  ===========================================================
+23:16    nodes to pass before this one (0 selects this node)
+15:12    target (0 to 7 slice, 8 node-local, others answered with an error)
+11:0     register byte address
+=======  ===========================================================
+
+The registers of each target are listed below. Their fields, reset values and
+access are given in the Ischia-TL15 Interface, section Registers.
+
+======  =======  ===========  ================================================
+Target  Address  Register     Function
+======  =======  ===========  ================================================
+slice   0x000    CONTROL      cache enable
+slice   0x004    WAY_MASK     ways allowed as victims
+slice   0x008    INVALIDATE   invalidate-all
+slice   0x00C    HIT_COUNT    hits
+slice   0x010    MISS_COUNT   allocations
+slice   0x014    MERGE_COUNT  merges
+slice   0x018    SLICE_INFO   slice number, MSHR depth, request credits
+node    0x000    NODE_ID      identification
+node    0x004    SCRATCH      scratch register
+node    0x008    NODE_STATUS  core side in reset, access outstanding
+======  =======  ===========  ================================================
+
+Bridge
+------
+
+The node answers node-local accesses itself and sends slice accesses across a
+bridge to the core side. The request and the reply each cross as a toggle
+through a two-stage synchronizer, with the data held stable until the toggle
+has been seen. The core side puts one configuration flit on the ring at the L2
+stop, with a sequence bit that alternates from one access to the next. The
+slice answers with a reply flit to the L2 stop carrying the same sequence bit,
+and a reply whose bit does not match is dropped. One access is outstanding at a
+time, and a request that the node takes while one is outstanding is answered at
+once with an error.
+
+
+Reset of one clock domain
+=========================
+
+A reset of one clock domain alone has the effects listed below. Each reset
+reaches the other domains' side of a crossing through a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Cleared
+     - Kept, and what follows
+   * - core_rst_n
+     - Every core_clk register except the wrapper port synchronizer and the
+       wrapper and BIST registers: the ring and its tokens (recreated at the L2 stop), queues, MSHRs,
+       way state, slice registers, client tags and credits, the L2 queue and
+       fill buffer, and the core side of the bridge.
+     - The configuration node, the TAP and every wrapper and BIST register.
+       An access outstanding at a slice, and every access made while the core
+       side is in reset, is answered with an error. l2_link_ready is low
+       during the reset and for one cycle after it.
+   * - cfg_rst_n
+     - The configuration node, SCRATCH, the cfg_clk side of the bridge and
+       any frame held in the node.
+     - The core side's outstanding flag and sequence bit. A reply still on
+       the ring is discarded when it arrives, and a new access goes onto the
+       ring only after that.
+   * - trst_n
+     - The TAP controller (Test-Logic-Reset, instruction IDCODE). While the
+       TAP is in Test-Logic-Reset, wrstn holds every wrapper in WBYPASS with
+       its update stages at 0, and BIST stays idle.
+     - All core_clk and cfg_clk state. Functional traffic is not disturbed
+       unless a test was running, and the closing core reset then clears it.
+
+Frames that arrive at the node during a configuration reset are dropped, and
+the node sends no frame until it leaves reset. The ring master must therefore
+hold the register ring idle while cfg_rst_n is low.
+
+
+Scan
+====
+
+Every flip-flop on core_clk and cfg_clk is on a scan chain, the wrapper and
+BIST registers included. Only the TAP's own registers on tck are left off the
+chains, and they are tested through the TAP. Functional clock gates sit behind
+a wrapper around the ASAP7 ICG cell, whose test enable is test_mode or scan_en.
+
+Each slice has eight chains and the top eight more (scan_in and scan_out bits
+7 to 0 for the top, 8k+15 to 8k+8 for slice k). Chains are ordered by placement
+after the first global placement and balanced so that no chain is more than 5%
+longer than the shortest at its level. A lockup latch sits wherever a chain
+crosses from one clock to another and at the end of every slice chain.
+
+
+Memory BIST
+===========
+
+Each slice's controller runs March C- on its four data and four tag macros in
+parallel, clocked by core_clk. The elements are up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0) and up(r0), with every word written all zeros or all
+ones. That is ten operations per word, so the 256-word data macros take
+2,560 core_clk cycles plus a few for the read pipeline, and the 64-word tag
+macros finish earlier. The sequence's wait of 200 TCK cycles (3,600 core_clk
+cycles) covers this.
+
+While busy, the controller owns the macro pins and the functional pipeline
+starts no macro access. Functional traffic during BIST gives undefined results.
+BIST leaves the macros' contents changed while the way state still marks lines
+valid, which is one reason every test sequence ends with a core reset. The
+controller is reset by wrstn, not by the core reset.
+
+
+IEEE 1500 wrapper and interconnect test
+=======================================
+
+Each slice's 636 ring pins carry wrapper cells clocked by core_clk. Input cells
+observe their pins. Output cells have a shift stage, an update stage and a mux,
+and while the WIR holds WS_EXTEST they drive the output pin from the update
+stage. The slice's functional logic still sees its ring inputs during the test,
+so its state is undefined until the closing core reset.
+
+The TAP's wrapper port (a wrck toggle and the levels) is synchronized once, in
+the top, into core_clk. Each toggle becomes a one-cycle strobe that reaches
+every slice, with the levels and S0's wsi, through pipelines of equal depth. All
+slices therefore shift, capture and update in the same core_clk cycle, and no
+bit is lost between neighbours. An operation takes effect about ten core_clk
+cycles after the falling TCK edge that issues it, and wso must have settled
+before the next falling edge loads tdo. That is why core_clk must give at least
+12 cycles per TCK period during test access.
+
+The at-speed interconnect test controller follows "At-speed Interconnect Test
+Controller for SoC with Multiple System Clocks and Heterogeneous Cores",
+sections IV.1 to IV.3, with one capture strobe per slice input instead of one
+per system clock. On XTEST's Update-DR, after synchronization into core_clk,
+it issues one xtest_update strobe to all slices in cycle U, and
+xtest_capture_cw and xtest_capture_ccw to slice s in cycle U plus the delay
+below. The client and L2 stops have no wrapper cells. During XTEST they pass
+all 159 link bits through their ring registers without eject or inject, so a
+link through one of them is captured one cycle later for each stop. Every hop
+is still one cycle from launch to capture at its own flip-flops.
+
+The capture delays follow from the ring order and are listed below.
+
+=====  ====================  ========  ======================  =========
+Slice  Clockwise input from  Delay cw  Counter-clockwise from  Delay ccw
+=====  ====================  ========  ======================  =========
+S0     S1 through C0         2         S2                      1
+S1     S3                    1         S0 through C0           2
+S2     S0                    1         S4 through C1           2
+S3     S5 through C2         2         S1                      1
+S4     S2 through C1         2         S6                      1
+S5     S7                    1         S3 through C2           2
+S6     S4                    1         S7 through L2 and C3    3
+S7     S6 through C3 and L2  3         S5                      1
+=====  ====================  ========  ======================  =========
+
+The sixteen captures cover all 24 inter-partition links, sixteen of which touch
+a top stop. The two links between C3 and the L2 stop are tested on the way.
+
+
+Floorplan
+=========
+
+The die is a strip about ten times as long as it is tall, squeezed between the
+texture units to the north and the shader register files to the south. It has
+three regions.
+
+===========  ================================  ============================================
+Region       Place                             Contents
+===========  ================================  ============================================
+north band   full width, 26 um tall            client stops under their texture units, all ring links, strobe and reset pipelines
+slice row    below the band                    eight slices of 155 x 110 um in one row, channels of at most 12 um
+east region  east of the row, below the band   L2 stop, configuration node, test controller
+===========  ================================  ============================================
+
+The client stops sit where the folded order puts them: C0 above S0 and S1, C1
+above S2 and S3, C2 above S4 and S5, and C3 above S6 and S7. All 636 ring pins
+of a slice are on its north edge, facing the band. The odd slices (S1, S3, S5,
+S7) are mirrored about the y axis, so that their internal clockwise flow runs
+westward. The data macros sit in two mirrored pairs along the slice's south
+edge, pins facing a common logic channel. The tag macros and tag pipeline sit
+between the pairs, and the ring stop and wrapper cells sit along the north edge
+under the pins. The slice's scan pins are on its south edge.
+
+Client ports are on the die's north edge at each client's stop, and the L2
+port, the TAP and the register ring are on the east edge. core_clk enters at
+the middle of the north edge.
+
+Slices route on M1 to M6. The top routes signals on M1 to M7 and uses M8 and M9
+for power only. Each slice has M5 and M6 straps, with M5 straps over every data
+macro, and exposes its grid as M6 pins. The top joins them with M7 straps under
+M8 and M9 meshes. Each rail is fed from bumps on its own 50 um lattice, the VDD
+and VSS lattices offset by 25 um in both directions, and each bump feeds the M9
+straps under its pad rather than one point.
+
+Utilization is cells and macros over the core area, measured by the project's
+own script. The slice outline is set for 54% at RTL freeze, and the die outline
+follows from it.
+
+
+Sizes and margins
+=================
+
+Area
+----
+
+The slice area follows from the macros' LEF sizes and the utilization target,
+as derived below.
+
+=======================================  ===========  ===================================
+Item                                     Area (um2)   Basis
+=======================================  ===========  ===================================
+fakeram_256x128                          1,404.5      16.72 x 84.0 um
+fakeram7_64x28                           87.8         14.63 x 6.0 um
+macros per slice                         5,969        4 data + 4 tag
+slice outline                            17,050       155 x 110 um
+cells and macros at 54%                  9,207
+standard cells                           3,238        0.130 um2 per cell at 25,000 cells
+=======================================  ===========  ===================================
+
+The macros fill 35% of the outline. An average of 0.130 um2 per cell holds when
+about a fifth of the cells are scan flip-flops (0.36 um2 for SDFHx1) and the
+rest average 0.07 um2. The slice has about 5,600 flip-flops (ring, eject and
+inject registers 1,240, wrapper cells 954, way state 512, MSHR file and request
+queue about 1,500, response and data paths about 1,000), which is 22%, so the
+54% target is tight and the outline is fixed from the synthesized area.
+
+The data macros, 84 um tall, leave 26 um of the slice's height for the ring
+stop and the wrapper cells, and four of them take 67 um of its width. The row
+is 8 x 155 + 7 x 12 = 1,324 um long. With an east region of about 40 um the
+core is about 1,380 x 136 um, a ratio of about ten (estimate until the top is
+placed).
+
+Hop budget and slice ports
+--------------------------
+
+A hop must fit in 1111 - 33 = 1078 ps at the slow corner, split as below.
+
+=====================================================  ======
+Part                                                   Budget
+=====================================================  ======
+slice, ring register to north-edge pin                 250 ps
+band wire between stops, at most 334 um                300 ps
+slice, pin to ring register with decode and setup      350 ps
+clock skew between stops and OCV                       128 ps
+margin                                                 50 ps
+=====================================================  ======
+
+The slice's constraints follow from this split. A ring input arrives 728 ps
+after the clock edge (250 + 300 + 128 + 50), leaving 350 ps inside. A ring
+output must be at the pin with 828 ps to spare (300 + 350 + 128 + 50), so it
+has 250 ps inside. A ring output drives about 330 um of band wire, so the
+slice's ring outputs are loaded with 60 fF, above the specification's floor.
+wso feeds the next slice's wsi directly and gets the same budgets. The reset,
+wrapper port and strobe inputs come from the last register of a top pipeline in
+the band, and they get half a period outside the slice and half inside, so that
+their fan-out trees to the wrapper cells fit.
+
+Band wiring
+-----------
+
+Any vertical cut through the band crosses two links of each direction (one
+running west, one running east), which is 636 wires. The band's horizontal
+signal layers M4 and M6 offer 541 and 406 tracks in 26 um, so the ring uses 67%
+of them, and the rest is left for the reset and strobe pipelines and the client
+stops. The band cannot be made shorter without moving ring links onto M2.
+
+Power and IR drop
+-----------------
+
+The IR limit of 3% per rail holds at 1.25 times the power of the all-clients hit
+workload. Static drop is linear in current, so the limit at the workload's own
+power is 3 / 1.25 = 2.4% (15.1 mV). The two levels' drops add, so it is split
+as 0.4% (2.5 mV) inside a slice and 2.0% (12.6 mV) at the top.
+
+Each data macro counts 3.0 mW and each tag macro 0.6 mW, so a slice's macros
+draw 14.4 mW and the block's 64 macros 115 mW. Over a slice that is 0.84 W/mm2,
+and over the data macros alone 2.1 W/mm2, which is why the slice grid has M5
+straps over every data macro. The logic's power comes from the workload's
+activity.
+
+Hit latency
+-----------
+
+Without contention, the first beat of a hit reaches the client port in cycle
+9 + h1 + h2, counted from the cycle in which the request is accepted (h1 and h2
+from the hop table in `Stops and order`_). The registers on the path are:
+
+=====  ============================================  ======
+Step   Register                                      Cycles
+=====  ============================================  ======
+1      client port request register                  1
+2      client stop inject FIFO head                  1
+3      client stop ring register                     1
+4      hops to the slice, into its eject register    h1
+5      request queue                                 1
+6      tag macro read and compare                    1
+7      data macro read                               1
+8      slice inject FIFO head                        1
+9      slice ring register                           1
+10     hops to the client, into its eject register   h2
+11     client port response register                 1
+=====  ============================================  ======
+
+The longest pairs (C1 and S5, C3 and S1) give 21 cycles against the limit of
+23, so two cycles are left for pipelining that timing closure may need. The
+tag compare rides the macro read cycle, and the macro timing model gives the
+same 218 ps from clock to read data at every corner, so the margin on that
+path is an estimate.
+
+MSHR depth
+----------
+
+MSHR_DEPTH is the sizing parameter. After the first synthesis it is set,
+within 8 to 24, to bring the placed cell count nearest 216,000. Outstanding
+misses per slice follow the depth, while hit throughput does not. Every entry
+must be able to be live at once, and an entry is live only while requests that
+it serves are outstanding, so the request credits follow the depth:
+REQ_CREDITS = max(4, ceil(MSHR_DEPTH / 4)). The resulting sizes are below.
+
+==========  ===========  =====================  ================
+MSHR_DEPTH  REQ_CREDITS  Request queue entries  Misses per slice
+==========  ===========  =====================  ================
+8           4            16                     8
+16          4            16                     16
+20          5            20                     20
+24          6            24                     24
+==========  ===========  =====================  ================
+
+The L2 request tag holds the slice and a 5-bit MSHR index, enough for 24
+entries.
+
+
+Protocol models
+===============
+
+The ring, credit, MSHR merge and fill multicast protocol is model-checked in
+Murphi before its RTL is written, and ``make model`` runs the models outside
+CI. The message model covers the ring at a size where it can fill: three slots
+per direction, two clients with two tags each, one slice with a request queue
+of one per client, two lines, one MSHR entry and the token. The pipeline model
+follows the slice cycle by cycle: request queue, tag read, way state, MSHR
+match and allocation, requeue, fill write, read-back, barred ways, the
+reservation and stale entries. Both check ownership (a pending way belongs to
+exactly one live miss, and a valid way holds its own line), data (every beat
+reaches a client with the line it asked for), order (no request made after an
+invalidation gets the old line) and deadlock (every request is answered). Each
+counterexample becomes a testbench case.
+
+**Results pending.** The models' results, what they leave out and what had to
+be decided in writing them are not yet recorded here. Until they are, no
+property above counts as checked.
