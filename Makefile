@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD        := build
-THREADS      := 4
+THREADS      := 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -23,9 +23,24 @@ export PLATFORM_DIR THREADS
 
 include tools/tools.mk
 
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+# build/ outlives the checkout, which is laid anew with new dates, so a stage
+# is redone when the content of its inputs changes, not their dates. Each
+# stage has a stamp that holds the hashes of its input files and its
+# settings. The stamp is rewritten only when these differ, and the stage
+# depends on the stamp alone.
+.PHONY: FORCE
+FORCE:
+
+stamp = mkdir -p $(@D) && \
+        { sha256sum $(filter-out FORCE,$^); echo "settings $(1)"; } > $@.new && \
+        if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-views \
         top-floorplan top-pdn top-place check-floorplan check-floorplan-top check-floorplan-fails \
-        equivalence early ci-flow ci model bench clean
+        equivalence early ci-flow ci model bench clean hops images
 
 all: top-place
 
@@ -43,30 +58,47 @@ slice-views:     $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,slow typical f
 SLICE_ENV = DESIGN=$(SLICE) RESULTS_DIR=$(SLICE_DIR) SDC_FILE=$(SLICE_SDC) \
             NETLIST=$(SLICE_DIR)/synth/$(SLICE).v
 
-$(SLICE_DIR)/synth/$(SLICE).v: $(RTL_FILES) $(SLICE_SDC) tools/synth.tcl
+$(SLICE_DIR)/synth/inputs.stamp: $(RTL_FILES) $(SLICE_SDC) tools/synth.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(SLICE_DIR)/synth/$(SLICE).v: $(SLICE_DIR)/synth/inputs.stamp
 	mkdir -p $(@D)
 	DESIGN=$(SLICE) SYNTH_DIR=$(@D) SDC_FILE=$(SLICE_SDC) RTL_FILES="$(RTL_FILES)" \
 	BLACKBOXES= BLOCK_LIBS= $(run_synthesis) > $(@D)/synth.log 2>&1
 	cat $(@D)/results.rpt
 
-$(SLICE_DIR)/1_floorplan.odb: $(SLICE_DIR)/synth/$(SLICE).v flow/common.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl
+$(SLICE_DIR)/1_floorplan.stamp: $(SLICE_DIR)/synth/$(SLICE).v $(SLICE_SDC) flow/common.tcl \
+                                flow/slice/settings.tcl flow/slice/floorplan.tcl FORCE
+	@$(call stamp,$(THREADS) $(SLICE_WIDTH))
+
+$(SLICE_DIR)/1_floorplan.odb: $(SLICE_DIR)/1_floorplan.stamp
 	$(SLICE_ENV) $(call run_layout,flow/slice/floorplan.tcl,$(SLICE_DIR)/1_floorplan.log)
 
-$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/1_floorplan.odb flow/slice/pdn.tcl
+$(SLICE_DIR)/2_pdn.stamp: $(SLICE_DIR)/1_floorplan.odb flow/common.tcl flow/slice/settings.tcl flow/slice/pdn.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/2_pdn.stamp
 	$(SLICE_ENV) $(call run_layout,flow/slice/pdn.tcl,$(SLICE_DIR)/2_pdn.log)
 
-$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb flow/slice/place.tcl flow/checks.tcl
+$(SLICE_DIR)/3_place.stamp: $(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) flow/common.tcl flow/slice/settings.tcl \
+                            flow/slice/place.tcl flow/checks.tcl tools/stage.tcl FORCE
+	@$(call stamp,$(THREADS) $(PLACE_CHECKS))
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.stamp
 	$(SLICE_ENV) $(call run_layout_checked,flow/slice/place.tcl,$(SLICE_DIR)/3_place.log,$(SLICE_DIR)/3_place.record.json)
 
 # The views are timed from constraints without driving cells, which a view
 # would otherwise count into every arc. ISCHIA_BLOCK_VIEWS leaves them out.
 SLICE_VIEW_ENV = $(SLICE_ENV) ISCHIA_BLOCK_VIEWS=1
 
-$(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_slow.lib &: $(SLICE_DIR)/3_place.odb flow/slice/abstract.tcl
+$(SLICE_DIR)/views/inputs.stamp: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/common.tcl flow/slice/abstract.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_slow.lib &: $(SLICE_DIR)/views/inputs.stamp
 	mkdir -p $(SLICE_DIR)/views
 	$(SLICE_VIEW_ENV) CORNER=slow $(call run_layout,flow/slice/abstract.tcl,$(SLICE_DIR)/views/slow.log)
 
-$(SLICE_DIR)/views/$(SLICE)_typical.lib $(SLICE_DIR)/views/$(SLICE)_fast.lib: $(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/3_place.odb flow/slice/abstract.tcl
+$(SLICE_DIR)/views/$(SLICE)_typical.lib $(SLICE_DIR)/views/$(SLICE)_fast.lib: $(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/views/inputs.stamp
 	mkdir -p $(SLICE_DIR)/views
 	$(SLICE_VIEW_ENV) CORNER=$* $(call run_layout,flow/slice/abstract.tcl,$(SLICE_DIR)/views/$*.log)
 
@@ -82,20 +114,34 @@ SLICE_VIEWS = BLOCK_LEFS=$(SLICE_DIR)/views/$(SLICE).lef BLOCK_LIBS=$(SLICE_DIR)
 TOP_ENV     = DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
               NETLIST=$(TOP_DIR)/synth/$(TOP).v $(SLICE_VIEWS)
 
-$(TOP_DIR)/synth/$(TOP).v: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl $(SLICE_DIR)/views/$(SLICE)_slow.lib
+$(TOP_DIR)/synth/inputs.stamp: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl $(SLICE_DIR)/views/$(SLICE)_slow.lib FORCE
+	@$(call stamp,$(THREADS))
+
+$(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth/inputs.stamp
 	mkdir -p $(@D)
 	DESIGN=$(TOP) SYNTH_DIR=$(@D) SDC_FILE=$(TOP_SDC) RTL_FILES="$(RTL_FILES)" \
 	BLACKBOXES=$(SLICE) BLOCK_LIBS=$(SLICE_DIR)/views/$(SLICE)_slow.lib \
 	$(run_synthesis) > $(@D)/synth.log 2>&1
 	cat $(@D)/results.rpt
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(SLICE_DIR)/views/$(SLICE).lef flow/common.tcl flow/top/settings.tcl flow/top/floorplan.tcl
+$(TOP_DIR)/1_floorplan.stamp: $(TOP_DIR)/synth/$(TOP).v $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_slow.lib \
+                              $(TOP_SDC) flow/common.tcl flow/top/settings.tcl flow/top/floorplan.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp
 	$(TOP_ENV) $(call run_layout,flow/top/floorplan.tcl,$(TOP_DIR)/1_floorplan.log)
 
-$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb flow/top/pdn.tcl
+$(TOP_DIR)/2_pdn.stamp: $(TOP_DIR)/1_floorplan.odb flow/common.tcl flow/top/settings.tcl flow/top/pdn.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_pdn.stamp
 	$(TOP_ENV) $(call run_layout,flow/top/pdn.tcl,$(TOP_DIR)/2_pdn.log)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl flow/checks.tcl
+$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) flow/common.tcl flow/top/settings.tcl \
+                          flow/top/place.tcl flow/checks.tcl tools/stage.tcl FORCE
+	@$(call stamp,$(THREADS) $(TOP_LAYOUT_ALLOW) $(TOP_PLACE_CHECKS))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp
 	$(TOP_ENV) $(call run_layout_checked,flow/top/place.tcl,$(TOP_DIR)/3_place.log,$(TOP_DIR)/3_place.record.json,$(TOP_LAYOUT_ALLOW),$(TOP_PLACE_CHECKS))
 
 # ----------------------------------------------------------------------------
@@ -117,6 +163,39 @@ check-floorplan-top: $(TOP_DIR)/3_place.odb
 # when the check fails on it.
 check-floorplan-fails:
 	! $(call check_floorplan,slice,tests/cases/slice_bad_floorplan.def,)
+
+# ----------------------------------------------------------------------------
+# Flat timing of the ring hops
+# ----------------------------------------------------------------------------
+# Every hop of both directions, from the placed top and each slice's own
+# placed netlist and wires, against the hop budget.
+hops: $(TOP_DIR)/hops.rpt
+
+$(TOP_DIR)/hops.stamp: $(TOP_DIR)/3_place.odb $(SLICE_DIR)/3_place.odb $(TOP_SDC) scripts/hop_timing.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(TOP_DIR)/hops.rpt: $(TOP_DIR)/hops.stamp
+	TOP_DIR=$(TOP_DIR) SLICE_DIR=$(SLICE_DIR) SDC_FILE=$(TOP_SDC) HOP_REPORT=$@ \
+	$(call run_layout,scripts/hop_timing.tcl,$(TOP_DIR)/hops.log) > /dev/null
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# A placement density map of each level over its macros and pins, 400 pixels
+# tall for the slice and 300 for the top strip.
+layout_image = LEF_FILES="$(CELL_LEFS) $(3)" DEF_FILE=$(2) IMAGE_FILE=$(1) IMAGE_HEIGHT=$(4) \
+               QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_image.tcl > /dev/null
+
+images: doc/images/$(SLICE).png doc/images/$(TOP).png
+
+doc/images/$(SLICE).png: $(SLICE_DIR)/3_place.odb scripts/layout_image.tcl
+	mkdir -p $(@D)
+	$(call layout_image,$@,$(SLICE_DIR)/3_place.def,,400)
+
+doc/images/$(TOP).png: $(TOP_DIR)/3_place.odb scripts/layout_image.tcl
+	mkdir -p $(@D)
+	$(call layout_image,$@,$(TOP_DIR)/3_place.def,$(SLICE_DIR)/views/$(SLICE).lef,300)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed slice with its RTL

@@ -89,12 +89,14 @@ proc save_stage {stage} {
 }
 
 # One line of figures a stage, collected for the run records. Cells leave out
-# taps, and utilization counts cells, taps and macros over the core.
+# taps, and utilization counts cells, taps and macros over the core. Slacks
+# are those of the stage's own timing, with ideal clocks before the tree.
 proc record_figures {stage} {
   global results_dir design
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   set cell_count 0
+  set slvt_count 0
   set cell_area  0.0
   set macro_area 0.0
   set tap_area   0.0
@@ -108,15 +110,18 @@ proc record_figures {stage} {
     } elseif {[$master isCore]} {
       incr cell_count
       set cell_area [expr {$cell_area + $area}]
+      if {[string match *_SL [$master getName]]} {
+        incr slvt_count
+      }
     }
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-  set wns [worst_slack -max]
-  set tns [total_negative_slack -max]
-  set line [format "%-10s %-14s wns_ps %9.1f  tns_ps %12.1f  cells %7d  cell_area_um2 %9.1f  macro_area_um2 %8.1f  utilization_pct %5.1f" \
-    $design $stage [expr {min(0.0, $wns)}] $tns $cell_count $cell_area $macro_area $utilization]
+  set slvt_share  [expr {100.0 * $slvt_count / max(1, $cell_count)}]
+  set line [format "%-12s %-11s wns_ps %8.1f  tns_ps %10.1f  hold_ps %7.1f  cells %6d  slvt_pct %4.1f  cell_area_um2 %8.1f  macro_area_um2 %8.1f  utilization_pct %4.1f" \
+    $design $stage [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+    $cell_count $slvt_share $cell_area $macro_area $utilization]
   puts $line
   set channel [open $results_dir/$stage.figures w]
   puts $channel $line

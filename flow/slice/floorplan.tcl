@@ -128,9 +128,13 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# North edge, west to east: clockwise input, counter-clockwise output, the
-# control pins, counter-clockwise input, clockwise output. The clockwise flow
-# runs east, and the top mirrors odd slices so that theirs runs west.
+# North edge: the west half carries the clockwise inputs and the
+# counter-clockwise outputs, the east half the counter-clockwise inputs and
+# the clockwise outputs, with the control pins between the halves. The clockwise
+# flow runs east, and the top mirrors odd slices so that theirs runs west.
+# Within a half the two links alternate bit by bit, in the bit order of the
+# ring registers, so every bit of either direction crosses the slice over the
+# same distance (half the edge and the control pins, about 96 um).
 proc link_pins {prefix} {
   set pins [list ${prefix}_valid]
   for {set bit 0} {$bit < 152} {incr bit} {
@@ -142,22 +146,22 @@ proc link_pins {prefix} {
   return $pins
 }
 
-set edge_length [expr {$core_right - $core_left - $control_pin_span}]
-set quarter     [expr {$edge_length / 4}]
-set west_edge   $core_left
-set middle_west [expr {$core_left + 2 * $quarter}]
+proc interleave {first second} {
+  set pins {}
+  foreach a $first b $second {
+    lappend pins $a $b
+  }
+  return $pins
+}
+
+set half_edge   [expr {($core_right - $core_left - $control_pin_span) / 2}]
+set middle_west [expr {$core_left + $half_edge}]
 set middle_east [expr {$middle_west + $control_pin_span}]
 
-set north_groups [list \
-  ring_cw_in   $west_edge \
-  ring_ccw_out [expr {$west_edge + $quarter}] \
-  ring_ccw_in  $middle_east \
-  ring_cw_out  [expr {$middle_east + $quarter}]]
-
-foreach {prefix start} $north_groups {
-  set region [format "top:%.3f-%.3f" $start [expr {$start + $quarter}]]
-  set_io_pin_constraint -pin_names [link_pins $prefix] -region $region -group -order
-}
+set_io_pin_constraint -pin_names [interleave [link_pins ring_cw_in] [link_pins ring_ccw_out]] \
+  -region [format "top:%.3f-%.3f" $core_left $middle_west] -group -order
+set_io_pin_constraint -pin_names [interleave [link_pins ring_ccw_in] [link_pins ring_cw_out]] \
+  -region [format "top:%.3f-%.3f" $middle_east $core_right] -group -order
 
 set control_pins {}
 foreach port [get_ports {core_clk core_rst_n slice_id* wrck wrstn selectwir shiftwr capturewr updatewr wsi wso xtest_*}] {
@@ -176,7 +180,7 @@ set_io_pin_constraint -pin_names $scan_pins \
 
 # Ring pins are spread over their whole stretch, as far apart as it allows
 set track_pitch  0.048
-set pin_distance [expr {int($quarter / 159 / $track_pitch)}]
+set pin_distance [expr {int($half_edge / 318 / $track_pitch)}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_distance -min_distance_in_tracks
 

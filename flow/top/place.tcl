@@ -18,15 +18,18 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -density 0.6
 
 # ----------------------------------------------------------------------------
-# Electrical repair and legal placement
+# Electrical and timing repair, legal placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+# The estimates go to a SPEF file too, for flat timing of the ring hops.
+estimate_parasitics -placement -spef_file $results_dir/3_place.spef
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded > $results_dir/3_place_setup.rpt
 report_design_area
