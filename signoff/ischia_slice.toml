@@ -1,0 +1,85 @@
+# ============================================================================
+# ischia_slice.toml : sign-off configuration of the slice partition
+# ============================================================================
+include = "signoff/ischia_slice.limits.toml"
+design  = "designs/ischia_slice.json"
+
+[files]
+synth = "build/ischia_slice/synth/ischia_slice.v"
+def   = "build/ischia_slice/final.def"
+gds   = "build/ischia_slice/ischia_slice.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# The kit's own model of this macro is an empty stub.
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Timing modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ischia_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ischia_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ischia_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/ischia_slice.sdc"]
+
+[[mode]]
+name = "extest"
+sdc  = ["constraints/ischia_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Ring hop of 1111 ps less 33 ps: 250 ps out, 300 ps of band wire, 350 ps in,
+# 128 ps of skew and OCV and 50 ps of margin. The wrapper serial path from one
+# slice's wso to the next slice's wsi is a hop as well.
+[[timing.port]]
+name     = ["ring_cw_in_*", "ring_ccw_in_*", "wsi"]
+input_ns = [0.0, 0.728]
+
+[[timing.port]]
+name      = ["ring_cw_out_*", "ring_ccw_out_*"]
+output_ns = [0.0, 0.828]
+load_ff   = 60.0
+
+[[timing.port]]
+name      = ["wso"]
+output_ns = [0.0, 0.828]
+
+# Reset, strobes, identity and scan come from core_clk registers of the top,
+# or are tied there, and get half the period on each side.
+[[timing.port]]
+name = ["core_rst_n", "slice_id*", "wrck", "wrstn", "selectwir", "shiftwr", "capturewr",
+        "updatewr", "xtest_update", "xtest_capture_cw", "xtest_capture_ccw",
+        "test_mode", "scan_en", "scan_in*"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0.0, 50.0]
+
+# ----------------------------------------------------------------------------
+# Inserted test logic
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by placement during layout"
