@@ -140,14 +140,21 @@ module ring_stop
     end
 
     // -------------------------------------------------------------------------
-    // Inject FIFO, two entries, head in its own register
+    // Inject FIFO, two entries
     // -------------------------------------------------------------------------
+    // Entries are written only at the write pointer and never move. A pop
+    // only advances the read pointer and the valid bits, so the incoming
+    // header decode never selects a 152-bit data mux inside the FIFO.
     logic               head_valid_q;
-    logic [FLIT_W-1:0]  head_flit_q;
     logic               tail_valid_q;
-    logic [FLIT_W-1:0]  tail_flit_q;
+    logic [FLIT_W-1:0]  entry_q [2];
+    logic               write_pointer_q;
+    logic               read_pointer_q;
+    logic [FLIT_W-1:0]  head_flit;
     logic               push;
     logic               pop;
+
+    assign head_flit = entry_q[read_pointer_q];
 
     // -------------------------------------------------------------------------
     // Token and slot use
@@ -156,47 +163,59 @@ module ring_stop
     logic               token_reserved;
     logic               reserved_own;
     logic               reserved_other;
-    logic               slot_free;
     logic [COUNT_W-1:0] wait_count_q;
     logic               starving;
-    logic               reserve;
+    logic               may_reserve;
+    logic [TOKEN_W-1:0] token_if_busy;
+    logic [TOKEN_W-1:0] token_if_empty;
     logic [TOKEN_W-1:0] token_next;
+    logic               keep_in_flit;
 
     assign token_present  = in_token[d][TOKEN_PRESENT_BIT];
     assign token_reserved = token_present && in_token[d][TOKEN_RESERVED_BIT];
     assign reserved_own   = token_reserved && in_token[d][3:0] == stop_id;
     assign reserved_other = token_reserved && !reserved_own;
 
-    assign slot_free = !bypass_valid && !reserved_other && !passthrough;
-    assign pop       = head_valid_q && slot_free;
-    assign push      = inject_valid[d] && inject_ready_q[d];
-    assign starving  = head_valid_q && wait_count_q >= COUNT_W'(STARVE_LIMIT);
-    assign reserve   = starving && !pop && token_present && !token_reserved && !passthrough;
+    assign pop      = head_valid_q && !bypass_valid && !reserved_other && !passthrough;
+    assign push     = inject_valid[d] && inject_ready_q[d];
+    assign starving = head_valid_q && wait_count_q >= COUNT_W'(STARVE_LIMIT);
 
-    // An own reservation is released whenever its slot comes back empty, so a
-    // stop that injected elsewhere in the meantime never strands the token.
+    // A starving stop reserves a free token only when it cannot inject here.
+    // With the token free, that happens exactly when the slot stays busy, so
+    // the token's next value is one of two early values picked by
+    // bypass_valid alone. An own reservation is released whenever its slot
+    // comes back empty, so a stop that injected elsewhere in the meantime
+    // never strands the token.
+    assign may_reserve = starving && token_present && !token_reserved && !passthrough;
+
     always_comb begin
-      token_next = in_token[d];
-      if (!passthrough) begin
-        if (reserved_own && !bypass_valid) begin
-          token_next = TOKEN_W'(1 << TOKEN_PRESENT_BIT);
-        end
-        else if (reserve) begin
-          token_next = {1'b1, 1'b1, stop_id};
-        end
+      token_if_busy = in_token[d];
+      if (may_reserve) begin
+        token_if_busy = {1'b1, 1'b1, stop_id};
       end
     end
+
+    always_comb begin
+      token_if_empty = in_token[d];
+      if (reserved_own && !passthrough) begin
+        token_if_empty = TOKEN_W'(1 << TOKEN_PRESENT_BIT);
+      end
+    end
+
+    assign token_next   = bypass_valid ? token_if_busy : token_if_empty;
+    assign keep_in_flit = bypass_valid || passthrough;
 
     // -------------------------------------------------------------------------
     // Ring register
     // -------------------------------------------------------------------------
+    // In passthrough nothing is ejected, so bypass_flit equals in_flit there.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ring_valid_q[d] <= 1'b0;
         ring_token_q[d] <= TOKEN_RESET;
       end
       else begin
-        ring_valid_q[d] <= bypass_valid || pop || (passthrough && in_valid[d]);
+        ring_valid_q[d] <= bypass_valid || (head_valid_q && !reserved_other && !passthrough);
         ring_token_q[d] <= token_next;
       end
     end
@@ -205,14 +224,8 @@ module ring_stop
       if (!rst_n) begin
         ring_flit_q[d] <= '0;
       end
-      else if (bypass_valid) begin
-        ring_flit_q[d] <= bypass_flit;
-      end
-      else if (passthrough) begin
-        ring_flit_q[d] <= in_flit[d];
-      end
       else begin
-        ring_flit_q[d] <= head_flit_q;
+        ring_flit_q[d] <= keep_in_flit ? bypass_flit : head_flit;
       end
     end
 
@@ -240,6 +253,34 @@ module ring_stop
     // -------------------------------------------------------------------------
     // Inject FIFO update
     // -------------------------------------------------------------------------
+    // Pop comes late from the link decode, so the next valid and ready bits
+    // are prepared for both outcomes and pop only picks one.
+    logic head_if_hold;
+    logic tail_if_hold;
+    logic ready_if_hold;
+    logic head_if_pop;
+    logic tail_if_pop;
+    logic ready_if_pop;
+
+    always_comb begin
+      if (push) begin
+        head_if_hold  = 1'b1;
+        tail_if_hold  = head_valid_q;
+        ready_if_hold = !head_valid_q;
+        head_if_pop   = head_valid_q;
+        tail_if_pop   = tail_valid_q;
+        ready_if_pop  = !tail_valid_q;
+      end
+      else begin
+        head_if_hold  = head_valid_q;
+        tail_if_hold  = tail_valid_q;
+        ready_if_hold = !tail_valid_q;
+        head_if_pop   = tail_valid_q;
+        tail_if_pop   = 1'b0;
+        ready_if_pop  = 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid_q      <= 1'b0;
@@ -247,39 +288,34 @@ module ring_stop
         inject_ready_q[d] <= 1'b0;
       end
       else begin
-        case ({push, pop})
-          2'b10: begin
-            head_valid_q      <= 1'b1;
-            tail_valid_q      <= head_valid_q;
-            inject_ready_q[d] <= !head_valid_q;
-          end
-          2'b01: begin
-            head_valid_q      <= tail_valid_q;
-            tail_valid_q      <= 1'b0;
-            inject_ready_q[d] <= 1'b1;
-          end
-          default: begin
-            inject_ready_q[d] <= !tail_valid_q;
-          end
-        endcase
+        head_valid_q      <= pop ? head_if_pop  : head_if_hold;
+        tail_valid_q      <= pop ? tail_if_pop  : tail_if_hold;
+        inject_ready_q[d] <= pop ? ready_if_pop : ready_if_hold;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_flit_q <= '0;
-        tail_flit_q <= '0;
+        write_pointer_q <= 1'b0;
+        read_pointer_q  <= 1'b0;
       end
       else begin
+        if (push) begin
+          write_pointer_q <= !write_pointer_q;
+        end
         if (pop) begin
-          head_flit_q <= tail_valid_q ? tail_flit_q : inject_flit[d];
+          read_pointer_q <= !read_pointer_q;
         end
-        else if (push && !head_valid_q) begin
-          head_flit_q <= inject_flit[d];
-        end
+      end
+    end
 
-        if (push && (head_valid_q && !pop || tail_valid_q)) begin
-          tail_flit_q <= inject_flit[d];
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          entry_q[e] <= '0;
+        end
+        else if (push && write_pointer_q == 1'(e)) begin
+          entry_q[e] <= inject_flit[d];
         end
       end
     end

@@ -51,12 +51,22 @@ module slice_wrapper
   // The port strobe is decoded into one register per target, so each wide
   // fan-out starts at a flip-flop. Every slice adds the same cycle, which
   // keeps the serial path in step from slice to slice.
+  logic selectwir_q;
   logic wrck_wir;
   logic wrck_dr;
   logic mode_bypass;
 
-  assign wrck_wir    = wrck & selectwir;
-  assign wrck_dr     = wrck & ~selectwir;
+  // selectwir only changes with the TAP instruction, at least a tck period before any wrck strobe.
+  always_ff @(posedge clk) begin
+    if (!wrstn) begin
+      selectwir_q <= 1'b0;
+    end else begin
+      selectwir_q <= selectwir;
+    end
+  end
+
+  assign wrck_wir    = wrck & selectwir_q;
+  assign wrck_dr     = wrck & ~selectwir_q;
   assign mode_bypass = ~mode_extest_q & ~mode_mbist_q;
 
   logic wir_shift_en_q;
@@ -123,6 +133,25 @@ module slice_wrapper
     end else if (wir_update_en_q) begin
       mode_extest_q <= (wir_shift_q == WIR_WS_EXTEST);
       mode_mbist_q  <= (wir_shift_q == WIR_WS_MBIST);
+    end
+  end
+
+  // The output pin muxes take their select from copies of the extest mode,
+  // one per group of PIN_GROUP pins, so no single register drives all 318
+  // muxes along the north edge.
+  localparam int PIN_GROUP  = 16;
+  localparam int PIN_GROUPS = (LINK_W + PIN_GROUP - 1) / PIN_GROUP;
+
+  logic [PIN_GROUPS-1:0] cw_pin_extest_q;
+  logic [PIN_GROUPS-1:0] ccw_pin_extest_q;
+
+  always_ff @(posedge clk) begin
+    if (!wrstn) begin
+      cw_pin_extest_q  <= '0;
+      ccw_pin_extest_q <= '0;
+    end else if (wir_update_en_q) begin
+      cw_pin_extest_q  <= {PIN_GROUPS{wir_shift_q == WIR_WS_EXTEST}};
+      ccw_pin_extest_q <= {PIN_GROUPS{wir_shift_q == WIR_WS_EXTEST}};
     end
   end
 
@@ -193,8 +222,10 @@ module slice_wrapper
   end
 
   // One mux on each output pin. The input cells only load the pins.
-  assign cw_out_pins  = mode_extest_q ? cw_out_update_q  : cw_out_func;
-  assign ccw_out_pins = mode_extest_q ? ccw_out_update_q : ccw_out_func;
+  for (genvar b = 0; b < LINK_W; b++) begin : g_pin
+    assign cw_out_pins[b]  = cw_pin_extest_q[b / PIN_GROUP]  ? cw_out_update_q[b]  : cw_out_func[b];
+    assign ccw_out_pins[b] = ccw_pin_extest_q[b / PIN_GROUP] ? ccw_out_update_q[b] : ccw_out_func[b];
+  end
 
   // --------------------------------------------------------------------------
   // Memory BIST data register
@@ -224,7 +255,7 @@ module slice_wrapper
   // Serial output
   // --------------------------------------------------------------------------
   always_comb begin
-    if (selectwir) begin
+    if (selectwir_q) begin
       wso = wir_shift_q[0];
     end else if (mode_extest_q) begin
       wso = cw_in_cell_q[0];

@@ -3,6 +3,7 @@
 // ============================================================================
 module test_controller
   import ischia_pkg::NUM_SLICES;
+  import ischia_pkg::NUM_CLIENTS;
 #(
   parameter int DIST_STAGES = 3
 ) (
@@ -25,7 +26,7 @@ module test_controller
   output logic [NUM_SLICES-1:0] slice_xtest_capture_ccw,
   output logic                  slice0_wsi,
   input  logic                  slice7_wso,
-  output logic                  extest_passthrough
+  output logic [NUM_CLIENTS:0]  extest_passthrough
 );
 
   // --------------------------------------------------------------------------

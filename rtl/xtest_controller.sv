@@ -3,6 +3,7 @@
 // ============================================================================
 module xtest_controller
   import ischia_pkg::NUM_SLICES;
+  import ischia_pkg::NUM_CLIENTS;
 #(
   parameter int DIST_STAGES = 3
 ) (
@@ -13,7 +14,7 @@ module xtest_controller
   output logic [NUM_SLICES-1:0] slice_xtest_update,
   output logic [NUM_SLICES-1:0] slice_xtest_capture_cw,
   output logic [NUM_SLICES-1:0] slice_xtest_capture_ccw,
-  output logic                  extest_passthrough
+  output logic [NUM_CLIENTS:0]  extest_passthrough
 );
 
   // --------------------------------------------------------------------------
@@ -54,12 +55,15 @@ module xtest_controller
   end
 
   // --------------------------------------------------------------------------
-  // Distribution to the slices
+  // Distribution to the slices and top stops
   // --------------------------------------------------------------------------
-  logic [NUM_SLICES-1:0] update_pipe      [DIST_STAGES];
-  logic [NUM_SLICES-1:0] capture_cw_pipe  [DIST_STAGES];
-  logic [NUM_SLICES-1:0] capture_ccw_pipe [DIST_STAGES];
-  logic                  passthrough_pipe [DIST_STAGES];
+  // Every destination has its own chain of equal depth, so that its last
+  // register can be placed at the slice or stop it drives. Bits 0 to 3 of the
+  // passthrough chains go to client stops 0 to 3 and bit 4 to the L2 stop.
+  logic [NUM_SLICES-1:0]  update_pipe      [DIST_STAGES];
+  logic [NUM_SLICES-1:0]  capture_cw_pipe  [DIST_STAGES];
+  logic [NUM_SLICES-1:0]  capture_ccw_pipe [DIST_STAGES];
+  logic [NUM_CLIENTS:0]   passthrough_pipe [DIST_STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,13 +71,13 @@ module xtest_controller
         update_pipe[i]      <= '0;
         capture_cw_pipe[i]  <= '0;
         capture_ccw_pipe[i] <= '0;
-        passthrough_pipe[i] <= 1'b0;
+        passthrough_pipe[i] <= '0;
       end
     end else begin
       update_pipe[0]      <= update_now;
       capture_cw_pipe[0]  <= capture_cw_now;
       capture_ccw_pipe[0] <= capture_ccw_now;
-      passthrough_pipe[0] <= active;
+      passthrough_pipe[0] <= {(NUM_CLIENTS + 1){active}};
       for (int i = 1; i < DIST_STAGES; i++) begin
         update_pipe[i]      <= update_pipe[i-1];
         capture_cw_pipe[i]  <= capture_cw_pipe[i-1];
