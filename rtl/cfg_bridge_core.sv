@@ -6,7 +6,6 @@ module cfg_bridge_core
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               cfg_rst_n,
 
   input  logic               request,
   input  logic               request_write,
@@ -27,20 +26,19 @@ module cfg_bridge_core
   // ---------------------------------------------------------------------------
   // Crossings from the register-ring clock
   // ---------------------------------------------------------------------------
-  logic request_sync;
-  logic cfg_rst_n_sync;
+  // A reset of the register-ring side clears request, so it reaches this side
+  // as a withdrawn request. The node cannot raise a new request until at
+  // least two cfg_clk cycles after that, which this side always sees.
   logic request_live;
 
   ischia_sync #(
-    .WIDTH  (2),
+    .WIDTH  (1),
     .STAGES (2)
   ) u_sync (
     .clk      (clk),
-    .async_in ({request, cfg_rst_n}),
-    .sync_out ({request_sync, cfg_rst_n_sync})
+    .async_in (request),
+    .sync_out (request_live)
   );
-
-  assign request_live = request_sync && cfg_rst_n_sync;
 
   // ---------------------------------------------------------------------------
   // Reply decode

@@ -91,7 +91,7 @@ module ischia_tl15
   localparam int RESET_BRIDGE = NUM_SLICES + NUM_CLIENTS + 1;
 
   logic [CORE_RESETS-1:0] core_rst_n_stop;
-  logic [1:0]             cfg_rst_n_node;
+  logic                   cfg_rst_n_node;
 
   reset_pipeline #(
     .OUTPUTS (CORE_RESETS),
@@ -100,15 +100,6 @@ module ischia_tl15
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
     .rst_n       (core_rst_n_stop)
-  );
-
-  reset_pipeline #(
-    .OUTPUTS (2),
-    .DEPTH   (3)
-  ) u_cfg_reset (
-    .clk         (cfg_clk),
-    .async_rst_n (cfg_rst_n),
-    .rst_n       (cfg_rst_n_node)
   );
 
   // ---------------------------------------------------------------------------
@@ -137,7 +128,7 @@ module ischia_tl15
   logic [NUM_SLICES-1:0] slice_xtest_capture_ccw;
   logic [NUM_SLICES-1:0] slice_wso;
   logic                  slice0_wsi;
-  logic                  extest_passthrough;
+  logic [NUM_CLIENTS:0]  extest_passthrough;
 
   test_controller u_test (
     .tck                     (tck),
@@ -437,7 +428,7 @@ module ischia_tl15
   ) u_client0 (
     .clk           (core_clk),
     .rst_n         (core_rst_n_stop[NUM_SLICES + 0]),
-    .passthrough   (extest_passthrough),
+    .passthrough   (extest_passthrough[0]),
     .req_valid     (client0_req_valid),
     .req_ready     (client0_req_ready),
     .req_addr      (client0_req_addr),
@@ -465,7 +456,7 @@ module ischia_tl15
   ) u_client1 (
     .clk           (core_clk),
     .rst_n         (core_rst_n_stop[NUM_SLICES + 1]),
-    .passthrough   (extest_passthrough),
+    .passthrough   (extest_passthrough[1]),
     .req_valid     (client1_req_valid),
     .req_ready     (client1_req_ready),
     .req_addr      (client1_req_addr),
@@ -493,7 +484,7 @@ module ischia_tl15
   ) u_client2 (
     .clk           (core_clk),
     .rst_n         (core_rst_n_stop[NUM_SLICES + 2]),
-    .passthrough   (extest_passthrough),
+    .passthrough   (extest_passthrough[2]),
     .req_valid     (client2_req_valid),
     .req_ready     (client2_req_ready),
     .req_addr      (client2_req_addr),
@@ -521,7 +512,7 @@ module ischia_tl15
   ) u_client3 (
     .clk           (core_clk),
     .rst_n         (core_rst_n_stop[NUM_SLICES + 3]),
-    .passthrough   (extest_passthrough),
+    .passthrough   (extest_passthrough[3]),
     .req_valid     (client3_req_valid),
     .req_ready     (client3_req_ready),
     .req_addr      (client3_req_addr),
@@ -556,7 +547,7 @@ module ischia_tl15
   l2_stop u_l2_stop (
     .clk                 (core_clk),
     .rst_n               (core_rst_n_stop[RESET_L2]),
-    .passthrough         (extest_passthrough),
+    .passthrough         (extest_passthrough[NUM_CLIENTS]),
     .l2_req_valid        (l2_req_valid),
     .l2_req_ready        (l2_req_ready),
     .l2_req_line         (l2_req_line),
@@ -611,7 +602,8 @@ module ischia_tl15
 
   cfg_node u_cfg_node (
     .clk                (cfg_clk),
-    .rst_n              (cfg_rst_n_node[0]),
+    .cfg_rst_n          (cfg_rst_n),
+    .node_rst_n         (cfg_rst_n_node),
     .cfg_in_valid       (cfg_in_valid),
     .cfg_in_reply       (cfg_in_reply),
     .cfg_in_write       (cfg_in_write),
@@ -638,7 +630,7 @@ module ischia_tl15
 
   cfg_bridge_cfg u_cfg_bridge_cfg (
     .clk               (cfg_clk),
-    .rst_n             (cfg_rst_n_node[1]),
+    .rst_n             (cfg_rst_n_node),
     .start             (bridge_start),
     .start_write       (bridge_write),
     .start_slice       (bridge_slice),
@@ -663,7 +655,6 @@ module ischia_tl15
   cfg_bridge_core u_cfg_bridge_core (
     .clk               (core_clk),
     .rst_n             (core_rst_n_stop[RESET_BRIDGE]),
-    .cfg_rst_n         (cfg_rst_n_node[1]),
     .request           (request),
     .request_write     (request_write),
     .request_slice     (request_slice),
