@@ -138,17 +138,20 @@ set_output_delay {*}$tap -min 0    [get_ports tdo]
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# core_rst_n and cfg_rst_n are asynchronous and enter two-stage synchronizers.
-# Bound the wire to the first stage to one core_clk period and drop its hold
-# check, since the synchronizer resolves any arrival time.
+# core_rst_n is asynchronous and enters a two-stage synchronizer. Bound the
+# wire to the first stage to one core_clk period and drop its hold check,
+# since the synchronizer resolves any arrival time.
 set_input_delay {*}$core -max 0 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg  -max 0 [get_ports cfg_rst_n]
-set_input_delay {*}$cfg  -min 0 [get_ports cfg_rst_n]
 
-# Reset synchronizer inputs: bounded wire, hold resolved by the synchronizer
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# Reset synchronizer input: bounded wire, hold resolved by the synchronizer
+set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# cfg_rst_n is released by the ring master from its own cfg_clk register and
+# releases the node in the same cycle, so it is timed like the frame inputs.
+set_input_delay {*}$cfg -max 2000 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg -min 0    [get_ports cfg_rst_n]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

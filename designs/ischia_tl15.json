@@ -58,7 +58,7 @@
     {
       "port": "cfg_rst_n",
       "active": "low",
-      "sync": false
+      "sync": true
     },
     {
       "port": "trst_n",

@@ -97,13 +97,13 @@ input_ns = [0.0, 8.0]
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "cfg_rst_n"]
-reason = "asynchronous reset pins, each released through a two-stage synchronizer in its own clock"
+from   = ["core_rst_n"]
+reason = "asynchronous core reset pin, released through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_bridge_cfg.request$*", "u_cfg_reset.g_chain*"]
-reason = "configuration bridge request level and the synchronized cfg_clk reset, each through a two-stage synchronizer on the core side"
+from   = ["u_cfg_bridge_cfg.request$*"]
+reason = "configuration bridge request level, through a two-stage synchronizer on the core side"
 
 [[crossing]]
 scheme = "qualified"
