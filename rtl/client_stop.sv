@@ -4,7 +4,8 @@
 module client_stop
   import ischia_pkg::*;
 #(
-  parameter int CLIENT = 0
+  parameter int CLIENT      = 0,
+  parameter int EJECT_DEPTH = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -34,7 +35,8 @@ module client_stop
 );
 
   localparam logic [3:0] STOP_ID     = STOP_CLIENT0 + 4'(CLIENT);
-  localparam int         EJECT_DEPTH = 4;
+  localparam int         POINTER_W   = $clog2(EJECT_DEPTH);
+  localparam int         COUNT_W     = $clog2(EJECT_DEPTH + 1);
   localparam int         CREDIT_W    = $clog2(REQ_CREDITS + 1);
 
   function automatic logic [NUM_SLICES-1:0] slice_directions();
@@ -136,11 +138,11 @@ module client_stop
   // ---------------------------------------------------------------------------
   // Tag, credit and direction
   // ---------------------------------------------------------------------------
-  logic [CTAGS-1:0]          tag_busy_q;
-  logic [ID_W-1:0]           tag_id_q    [CTAGS];
-  logic [2:0]                tag_slice_q [CTAGS];
-  logic [1:0]                tag_beats_q [CTAGS];
-  logic [CREDIT_W-1:0]       credit_q    [NUM_SLICES];
+  logic [CTAGS-1:0]                      tag_busy_q;
+  logic [ID_W-1:0]                       tag_id_q    [CTAGS];
+  logic [2:0]                            tag_slice_q [CTAGS];
+  logic [CTAGS-1:0][1:0]                 tag_beats_q;
+  logic [NUM_SLICES-1:0][CREDIT_W-1:0]   credit_q;
 
   logic [2:0]                slice;
   logic                      direction;
@@ -183,19 +185,28 @@ module client_stop
   // ---------------------------------------------------------------------------
   localparam int ENTRY_W = CTAG_W + 2 + DATA_W;
 
-  logic [ENTRY_W-1:0]  cw_entry;
-  logic [ENTRY_W-1:0]  ccw_entry;
-  logic [ENTRY_W-1:0]  buffer_q [EJECT_DEPTH];
-  logic [1:0]          read_ptr_q;
-  logic [1:0]          write_ptr_q;
-  logic [2:0]          count_q;
-  logic [2:0]          count_next;
-  logic                from_buffer;
-  logic                out_valid;
-  logic [ENTRY_W-1:0]  out_entry;
-  logic                push_cw;
-  logic                push_ccw;
-  logic [1:0]          pushes;
+  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer, input logic [1:0] step);
+    logic [POINTER_W+1:0] sum;
+    sum = {2'b00, pointer} + {{POINTER_W{1'b0}}, step};
+    if (sum >= (POINTER_W+2)'(EJECT_DEPTH)) begin
+      sum = sum - (POINTER_W+2)'(EJECT_DEPTH);
+    end
+    return sum[POINTER_W-1:0];
+  endfunction
+
+  logic [ENTRY_W-1:0]   cw_entry;
+  logic [ENTRY_W-1:0]   ccw_entry;
+  logic [ENTRY_W-1:0]   buffer_q [EJECT_DEPTH];
+  logic [POINTER_W-1:0] read_ptr_q;
+  logic [POINTER_W-1:0] write_ptr_q;
+  logic [COUNT_W-1:0]   count_q;
+  logic [COUNT_W-1:0]   count_next;
+  logic                 from_buffer;
+  logic                 out_valid;
+  logic [ENTRY_W-1:0]   out_entry;
+  logic                 push_cw;
+  logic                 push_ccw;
+  logic [1:0]           pushes;
 
   assign cw_entry  = {cw_eject_flit[DATA_W + RSP_CTAG_LSB + 4*CLIENT +: CTAG_W],
                       cw_eject_flit[DATA_W + RSP_BEAT_LSB +: 2],
@@ -205,12 +216,12 @@ module client_stop
                       ccw_eject_flit[DATA_W-1:0]};
 
   // Older buffered beats leave first; a new beat bypasses an empty buffer.
-  assign from_buffer = count_q != 3'd0;
+  assign from_buffer = count_q != '0;
   assign out_valid   = from_buffer || cw_eject_valid || ccw_eject_valid;
   assign push_cw     = cw_eject_valid && from_buffer;
   assign push_ccw    = ccw_eject_valid && (from_buffer || cw_eject_valid);
   assign pushes      = 2'(push_cw) + 2'(push_ccw);
-  assign count_next  = count_q + 3'(pushes) - 3'(from_buffer);
+  assign count_next  = count_q + COUNT_W'(pushes) - COUNT_W'(from_buffer);
 
   always_comb begin
     if (from_buffer) begin
@@ -231,8 +242,8 @@ module client_stop
       count_q     <= '0;
     end
     else begin
-      read_ptr_q  <= read_ptr_q + 2'(from_buffer);
-      write_ptr_q <= write_ptr_q + pushes;
+      read_ptr_q  <= advance(read_ptr_q, 2'(from_buffer));
+      write_ptr_q <= advance(write_ptr_q, pushes);
       count_q     <= count_next;
     end
   end
@@ -242,19 +253,21 @@ module client_stop
       buffer_q[write_ptr_q] <= cw_entry;
     end
     if (push_ccw) begin
-      buffer_q[write_ptr_q + 2'(push_cw)] <= ccw_entry;
+      buffer_q[advance(write_ptr_q, 2'(push_cw))] <= ccw_entry;
     end
   end
 
   // Beats ejected in this cycle reach the buffer two edges later, and the
   // eject registers may already hold two more, so take is granted only when
-  // the buffer has room for both.
+  // the buffer has room for both. A refused beat is away for a whole ring
+  // turn, so the buffer holds six beats rather than four to keep the port
+  // busy under full load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eject_take_q <= 1'b0;
     end
     else begin
-      eject_take_q <= 4'(count_next) + (eject_take_q ? 4'd2 : 4'd0) <= 4'(EJECT_DEPTH);
+      eject_take_q <= (COUNT_W+1)'(count_next) + (eject_take_q ? (COUNT_W+1)'(2) : '0) <= (COUNT_W+1)'(EJECT_DEPTH);
     end
   end
 
@@ -294,51 +307,50 @@ module client_stop
   assign release_tag   = rsp_valid && tag_beats_q[rsp_tag_q] == 2'd3;
   assign release_slice = tag_slice_q[rsp_tag_q];
 
+  // A free tag is never the one being released, so the two updates meet
+  // only on a credit counter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_busy_q <= '0;
-      for (int t = 0; t < CTAGS; t++) begin
-        tag_beats_q[t] <= '0;
-      end
+      tag_busy_q  <= '0;
+      tag_beats_q <= '0;
     end
     else begin
-      for (int t = 0; t < CTAGS; t++) begin
-        if (issue && free_tag == CTAG_W'(t)) begin
-          tag_busy_q[t]  <= 1'b1;
-          tag_beats_q[t] <= '0;
-        end
-        else if (rsp_valid && rsp_tag_q == CTAG_W'(t)) begin
-          tag_beats_q[t] <= tag_beats_q[t] + 2'd1;
-          if (release_tag) begin
-            tag_busy_q[t] <= 1'b0;
-          end
-        end
+      if (rsp_valid) begin
+        tag_beats_q[rsp_tag_q] <= tag_beats_q[rsp_tag_q] + 2'd1;
+      end
+      if (release_tag) begin
+        tag_busy_q[rsp_tag_q] <= 1'b0;
+      end
+      if (issue) begin
+        tag_busy_q[free_tag]  <= 1'b1;
+        tag_beats_q[free_tag] <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < CTAGS; t++) begin
-      if (issue && free_tag == CTAG_W'(t)) begin
-        tag_id_q[t]    <= port_id_q;
-        tag_slice_q[t] <= slice;
-      end
+    if (issue) begin
+      tag_id_q[free_tag]    <= port_id_q;
+      tag_slice_q[free_tag] <= slice;
     end
   end
 
+  logic credit_spent;
+  logic credit_back;
+
+  assign credit_spent = issue && !(release_tag && release_slice == slice);
+  assign credit_back  = release_tag && !(issue && release_slice == slice);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        credit_q[s] <= CREDIT_W'(REQ_CREDITS);
-      end
+      credit_q <= {NUM_SLICES{CREDIT_W'(REQ_CREDITS)}};
     end
     else begin
-      for (int s = 0; s < NUM_SLICES; s++) begin
-        case ({issue && slice == 3'(s), release_tag && release_slice == 3'(s)})
-          2'b10:   credit_q[s] <= credit_q[s] - 1'b1;
-          2'b01:   credit_q[s] <= credit_q[s] + 1'b1;
-          default: credit_q[s] <= credit_q[s];
-        endcase
+      if (credit_spent) begin
+        credit_q[slice] <= credit_q[slice] - 1'b1;
+      end
+      if (credit_back) begin
+        credit_q[release_slice] <= credit_q[release_slice] + 1'b1;
       end
     end
   end

@@ -47,7 +47,9 @@ module slice_l2_interface
   logic l2_direction_q;
 
   always_ff @(posedge clk) begin
-    l2_direction_q <= ring_direction({1'b0, slice_id}, STOP_L2);
+    if (!rst_n) begin
+      l2_direction_q <= ring_direction({1'b0, slice_id}, STOP_L2);
+    end
   end
 
   assign l2_direction = l2_direction_q;

@@ -72,7 +72,7 @@ module slice_mshr
   logic [1:0]             way_q    [ENTRIES];
   logic [NUM_CLIENTS-1:0] mask_q   [ENTRIES];
   logic [TAGS_W-1:0]      tags_q   [ENTRIES];
-  logic [1:0]             beats_q  [ENTRIES];
+  logic [ENTRIES-1:0][1:0] beats_q;
 
   assign free_entries = ~valid_q;
   assign open_entries = valid_q & ~closed_q & ~stale_q;
@@ -169,9 +169,7 @@ module slice_mshr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        beats_q[e] <= '0;
-      end
+      beats_q <= '0;
     end
     else begin
       if (fill_live) begin

@@ -69,12 +69,15 @@ module slice_response_injector
   // ---------------------------------------------------------------------------
   // Response direction by client mask
   // ---------------------------------------------------------------------------
-  // Recomputed every cycle from the tied slice number, so it holds no state.
+  // Loaded from the tied slice number during reset, which every start of
+  // operation passes, so the table is not recomputed while traffic runs.
   logic [15:0] direction_q;
 
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 16; m++) begin
-      direction_q[m] <= multicast_direction({1'b0, slice_id}, 4'(m));
+    if (!rst_n) begin
+      for (int m = 0; m < 16; m++) begin
+        direction_q[m] <= multicast_direction({1'b0, slice_id}, 4'(m));
+      end
     end
   end
 
@@ -229,10 +232,8 @@ module slice_response_injector
   always_comb begin
     barred_ways = '0;
     for (int j = 0; j < JOBS; j++) begin
-      for (int w = 0; w < NUM_WAYS; w++) begin
-        if (slot_valid_q[j] && job_set_q[j] == barred_set && job_way_q[j] == 2'(w)) begin
-          barred_ways[w] = 1'b1;
-        end
+      if (slot_valid_q[j] && job_set_q[j] == barred_set) begin
+        barred_ways = barred_ways | (NUM_WAYS'(1) << job_way_q[j]);
       end
     end
   end

@@ -23,8 +23,8 @@ module slice_way_state
   input  logic                invalidate_all
 );
 
-  logic [NUM_WAYS-1:0] valid_q   [NUM_SETS];
-  logic [NUM_WAYS-1:0] pending_q [NUM_SETS];
+  logic [NUM_SETS-1:0][NUM_WAYS-1:0] valid_q;
+  logic [NUM_SETS-1:0][NUM_WAYS-1:0] pending_q;
 
   assign read_valid   = valid_q[read_set];
   assign read_pending = pending_q[read_set];
@@ -33,29 +33,25 @@ module slice_way_state
   // Update
   // ---------------------------------------------------------------------------
   // Allocation only takes a way that is not pending, and a completing fill
-  // is always on a pending way, so the two never meet on one way.
+  // is always on a pending way, so the two never meet on one way. Later
+  // assignments win, so allocation goes ahead of the fill and the fill ahead
+  // of invalidate-all.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < NUM_SETS; s++) begin
-        valid_q[s]   <= '0;
-        pending_q[s] <= '0;
-      end
+      valid_q   <= '0;
+      pending_q <= '0;
     end
     else begin
-      for (int s = 0; s < NUM_SETS; s++) begin
-        for (int w = 0; w < NUM_WAYS; w++) begin
-          if (allocate && allocate_set == SET_W'(s) && allocate_way == 2'(w)) begin
-            valid_q[s][w]   <= 1'b0;
-            pending_q[s][w] <= 1'b1;
-          end
-          else if (fill_done && fill_set == SET_W'(s) && fill_way == 2'(w)) begin
-            valid_q[s][w]   <= fill_install;
-            pending_q[s][w] <= 1'b0;
-          end
-          else if (invalidate_all) begin
-            valid_q[s][w] <= 1'b0;
-          end
-        end
+      if (invalidate_all) begin
+        valid_q <= '0;
+      end
+      if (fill_done) begin
+        valid_q[fill_set][fill_way]   <= fill_install;
+        pending_q[fill_set][fill_way] <= 1'b0;
+      end
+      if (allocate) begin
+        valid_q[allocate_set][allocate_way]   <= 1'b0;
+        pending_q[allocate_set][allocate_way] <= 1'b1;
       end
     end
   end
