@@ -23,13 +23,14 @@ package ischia_pkg;
 
   localparam int DATA_W       = 128;
   localparam int HDR_W        = 24;
-  localparam int FLIT_W       = 152;
+  localparam int FLIT_W       = DATA_W + HDR_W;
   localparam int TOKEN_W      = 6;
-  localparam int LINK_W       = 159;
+  localparam int LINK_W       = 1 + FLIT_W + TOKEN_W;
 
-  // MSHR depth is the sizing parameter (8 to 24). Request credits follow it so
-  // that every entry can be live at once.
-  localparam int MSHR_DEPTH   = 16;
+  // MSHR depth is the sizing parameter (8 to 24). It is set to 8 because the
+  // placed total of eight slices and the top is nearest 216,000 cells there.
+  // Request credits follow it so that every entry can be live at once.
+  localparam int MSHR_DEPTH   = 8;
   localparam int MSHR_IDX_W   = 5;
   localparam int REQ_CREDITS  = ((MSHR_DEPTH + 3) / 4 < 4) ? 4 : (MSHR_DEPTH + 3) / 4;
   localparam int L2_CREDITS   = 2;
