@@ -124,5 +124,13 @@ set half_period [expr {$core_period / 2.0}]
 
 set_input_delay  {*}$core -max $half_period $control_inputs
 set_input_delay  {*}$core -min 0            $control_inputs
-set_output_delay {*}$core -max $half_period [get_ports scan_out[*]]
+
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+# Every chain ends in a lockup latch that opens on the falling edge, so
+# scan_out moves half a period after the clock. The pin feeds a top port
+# directly, and the tester strobes it 40% of the period ahead of the next edge.
+set scan_strobe [expr {0.4 * $core_period}]
+set_output_delay {*}$core -max $scan_strobe [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0            [get_ports scan_out[*]]

@@ -63,7 +63,7 @@ load_ff   = 60.0
 name      = ["wso"]
 output_ns = [0.0, 0.828]
 
-# Reset, strobes, identity and scan come from core_clk registers of the top,
+# Reset, strobes, identity and scan inputs come from core_clk registers of the top,
 # or are tied there, and get half the period on each side.
 [[timing.port]]
 name = ["core_rst_n", "slice_id*", "wrck", "wrstn", "selectwir", "shiftwr", "capturewr",
@@ -71,9 +71,11 @@ name = ["core_rst_n", "slice_id*", "wrck", "wrstn", "selectwir", "shiftwr", "cap
         "test_mode", "scan_en", "scan_in*"]
 input_pct = [0.0, 50.0]
 
+# Every chain ends in a lockup latch that opens on the falling edge, and the
+# tester strobes scan_out 40% of the period ahead of the next edge.
 [[timing.port]]
 name       = ["scan_out*"]
-output_pct = [0.0, 50.0]
+output_pct = [0.0, 40.0]
 
 # ----------------------------------------------------------------------------
 # Inserted test logic
@@ -83,3 +85,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched by placement during layout"
+
+# ----------------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent in the low phase of the launching clock"

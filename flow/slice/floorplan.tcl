@@ -184,5 +184,7 @@ set pin_distance [expr {int($half_edge / 318 / $track_pitch)}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_distance -min_distance_in_tracks
 
+source [file join [file dirname [info script]] .. scan swap.tcl]
+
 save_stage 1_floorplan
 record_figures 1_floorplan

@@ -15,6 +15,7 @@ set_dont_use $dont_use_cells
 # The logic fills about a third of the room left by the macros. A density of
 # 0.6 keeps it near its pins and macros instead of spread over the slice.
 global_placement -timing_driven -density 0.6
+source [file join [file dirname [info script]] .. scan stitch.tcl]
 
 # ----------------------------------------------------------------------------
 # Electrical and timing repair, legal placement
@@ -39,6 +40,8 @@ report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_c
 report_design_area
 
 source [file join [file dirname [info script]] .. checks.tcl]
+
+source [file join [file dirname [info script]] .. scan chains.tcl]
 
 save_stage 3_place
 write_verilog $results_dir/3_place.v

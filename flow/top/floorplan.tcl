@@ -124,5 +124,7 @@ set_io_pin_constraint -pin_names $chains \
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance 4 -min_distance_in_tracks
 
+source [file join [file dirname [info script]] .. scan swap.tcl]
+
 save_stage 1_floorplan
 record_figures 1_floorplan

@@ -16,6 +16,7 @@ set_dont_use $dont_use_cells
 # A density of 0.6 keeps each stop near its pins instead of spread along the
 # band.
 global_placement -timing_driven -density 0.6
+source [file join [file dirname [info script]] .. scan stitch.tcl]
 
 # ----------------------------------------------------------------------------
 # Electrical and timing repair, legal placement
@@ -35,6 +36,8 @@ report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_c
 report_design_area
 
 source [file join [file dirname [info script]] .. checks.tcl]
+
+source [file join [file dirname [info script]] .. scan chains.tcl]
 
 save_stage 3_place
 write_verilog $results_dir/3_place.v
