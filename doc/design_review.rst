@@ -11,8 +11,13 @@ The plan was reviewed before any design work by working concrete cases through
 it, recomputing its budgets and looking for its own hazards. The fifteen
 findings are listed below, serious ones first, each with its fix and the test
 or run that covers it. The specification carries every fix. Testbench runs are
-named as the testbench names them, and a run or check marked planned has not
-been run yet.
+named as the testbench names them, and every run named without a mark passes on
+the RTL as it stands. A run or check marked planned has not been run yet.
+
+The sign-off configuration runs extest with +xtest_pair, which tests the two
+three-hop paths between S6 and S7 through C3 and the L2 stop. The full
+extest run tests all 16 slice inputs and so all 24 inter-partition links. It
+takes about 550,000 core_clk cycles and runs outside sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +27,7 @@ been run yet.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - 1
      - With all four clients reading lines of one slice (a 512-byte stride),
        requests fill all 26 ring registers, and the slice can neither eject
@@ -31,14 +36,14 @@ been run yet.
      - Every flit other than a response travels against a credit: request
        credits per client at each slice, two L2 queue places per slice and
        one configuration access. Fills are always taken.
-     - message model (planned), one_slice (planned)
+     - one_slice, message model (planned)
    * - 2
      - A miss at the head of an in-order request queue that finds the MSHR
        file full waits for a fill, and every hit behind it waits too.
      - serious
      - The miss returns to the tail of the request queue, so the hits go on.
-     - pipeline model (planned), misses (planned) with the MSHR file full and
-       hit throughput measured
+     - mshr (MSHR file full while hits to the other slices run at 3.0 beats
+       per cycle or more), pipeline model (planned)
    * - 3
      - A victim way either keeps its old line until the fill, is chosen again
        by a second miss, or hits before its fill, because the tag entry has
@@ -47,8 +52,8 @@ been run yet.
      - Valid and pending bits per way in flip-flops. The victim is allocated
        and written pending at the miss, becomes valid after the fourth beat,
        and a tag write is forwarded to the next lookup of its set.
-     - pipeline model (planned), misses (planned) with misses, fills and hits
-       on one set in consecutive cycles
+     - merge (misses, fills and hits on one set in consecutive cycles, then
+       random traffic over eight lines of one set), pipeline model (planned)
    * - 4
      - A client that reads one line twice in a row is held at its stop until
        the first response ends, which breaks the 23-cycle limit and gives a
@@ -56,7 +61,8 @@ been run yet.
      - serious
      - The hold is removed. The second request is requeued in the slice and
        served as a hit after the fill.
-     - latency (planned) with repeated reads of one line
+     - merge (one client twice on a missing line, second first beat within
+       23 cycles of the first, and repeated hits of one line), latency
    * - 5
      - A link through a top stop (S5, C2, S3) takes two cycles from update to
        capture, so a single capture strobe reads the old value on 16 of the
@@ -64,8 +70,10 @@ been run yet.
      - serious
      - One capture strobe per slice input, delayed one cycle per hop. Top
        stops pass every link bit through their ring registers in XTEST.
-     - mbist_xtest (planned) on the routed netlist from the TAP, with a fault
-       placed on a link through a top stop
+     - extest +xtest_pair (sign-off), extest on all 24 links (outside
+       sign-off), the same from the TAP on the routed netlist (planned). No
+       run places a fault on a link through a top stop, so that check is
+       open.
    * - 6
      - After a core reset alone, a fill for a request made before it is
        written into the line that reused its tag, and beats in the fill
@@ -74,15 +82,16 @@ been run yet.
      - l2_link_ready, low while the L2 stop is in reset. The L2 drops this
        block's requests, fills and credits while it is low and holds eight
        credits after it rises.
-     - resets (planned) with fills in flight, an L2 model that follows
-       l2_link_ready and an access in the first cycle after the reset
+     - reset (core reset with fills in flight, fill beats sent while
+       l2_link_ready is low, an L2 model that follows it and requests in the
+       first cycle after the reset)
    * - 7
      - Valid bits kept in the tag macros start unknown or all ones, so the
        first lookup after reset can hit in every way.
      - serious
      - Way state in reset flip-flops. The macros hold only tags.
-     - four-state reset simulation (planned), resets (planned), gate-level
-       runs from all ones (planned)
+     - reset (requests in the first cycle after a core reset), four-state
+       reset simulation (planned), gate-level runs from all ones (planned)
    * - 8
      - A core reset during a register read leaves the configuration side
        waiting for ever, and a configuration reset lets a late reply answer
@@ -90,7 +99,8 @@ been run yet.
      - serious
      - Each side's reset is synchronized into the other. Accesses during a
        core reset get an error reply, and a sequence bit drops stale replies.
-     - config (planned), resets (planned)
+     - reset (each reset alone with a configuration access in flight, and an
+       access in the first cycle after each), registers
    * - 9
      - Bumps in a checkerboard on a 50 um array are 70.7 um apart per rail,
        and the top's drop comes to 2.3 to 3.9% against its share of 1.8%.
@@ -99,21 +109,23 @@ been run yet.
        feeding the straps under its pad. The 2.4% is split as 0.4% in a
        slice and 2.0% at the top.
      - sign-off IR drop at both levels (planned), the sum at 1.25 times the
-       power of the workload run (planned)
+       power of the workload run's window (planned)
    * - 10
      - After the interconnect test the top stops hold patterns with valid set
        and no token or several, so a stray response can reach every client.
      - minor
      - Every test sequence ends with a core reset, and the L2 stop creates
        both tokens at reset.
-     - mbist_xtest (planned), returning to functional traffic after the test
+     - mbist, extest (each ends with a TAP reset and a core reset, then checked
+       functional traffic)
    * - 11
      - Memory BIST and the interconnect test run from the TAP with test_mode
        low, but were timed only with it high.
      - minor
      - Their enables come from the TAP instructions, and the mbist and extest
        modes are closed with test_mode low.
-     - sign-off timing in the mbist and extest modes (planned)
+     - mbist, extest (both from the TAP with test_mode low), sign-off timing in
+       the mbist and extest modes (planned)
    * - 12
      - The 636 wrapper shift stages per slice were clocked by the test clock
        and left off the scan chains, feeding unknown values into scanned
@@ -122,45 +134,52 @@ been run yet.
      - The wrapper port is sampled in core_clk, so every wrapper and BIST
        register is a scanned core_clk flip-flop. Only the TAP's own
        registers stay off the chains.
-     - scan shift simulation through every chain (planned)
+     - scan shift simulation through every chain, with the chain lengths
+       recorded (planned)
    * - 13
      - The hit latency count left out the client stop's inject cycle.
      - minor
      - The count was redone from the registers on the path. It is now
        9 + h1 + h2, at most 21 cycles, with the inject FIFO head and the ring
        register each counted.
-     - latency (planned) over every client and slice pair
+     - latency (every client and slice pair at 9 + h1 + h2, 21 cycles at
+       worst)
    * - 14
      - A fill requested before invalidate-all sets its way valid after it, so
        stale data hits later.
      - minor
      - Invalidate-all marks every live MSHR entry stale, and its fill is
        delivered but not installed.
-     - config (planned) with invalidate-all between a miss and its fill
+     - merge (invalidate-all while a fill is held at the L2, then the line
+       requested again after the reply, which must get the new contents)
    * - 15
      - The slice's input side needs about 325 ps against 250 ps, while the
        band wire needs about 200 ps against 450 ps.
      - minor
      - The hop is split as 250 ps out, 300 ps wire, 350 ps in, 128 ps skew
        and OCV, and 50 ps margin.
-     - sign-off timing of the slice's ring ports and flat timing of every hop
+     - flat timing of every hop at placement, where all 26 hops meet with a
+       worst slack of 190 ps on ideal clocks (runs r07 and r09), sign-off
+       timing of the ring ports and of every hop with the clock tree
        (planned)
 
 Second review
 =============
 
 A second review of the revised plan found the six cases below. Each held for
-the plan, and the specification now carries its fix.
+the plan, and the specification now carries its fix. The status is that of the
+RTL as it stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 32 8 32 24
+   :widths: 4 26 7 25 12 26
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Status
+     - Test or run
    * - 1
      - With the ring busy, a way made valid by a fill can be chosen and
        refilled before its delayed read-back, which then sends the new line
@@ -169,16 +188,18 @@ the plan, and the specification now carries its fix.
      - serious
      - A way is barred from victim choice until every accepted hit read and
        read-back of it has left the data macro, also after invalidate-all.
-     - pipeline model (planned), misses (planned) with the response path held
-       back
+     - fixed (barred ways)
+     - refill (the read-back held behind a full response injector, with a
+       miss to the same set at ten delays), merge, pipeline model (planned)
    * - 2
      - A request made after invalidate-all merges into an older miss whose
        fill is still on its way, and receives the line as it was before.
      - serious
      - A request that matches a stale entry does not merge. It is requeued
        until the entry is freed and then misses again.
-     - pipeline model (planned), config (planned) with a second client's
-       request after the invalidation
+     - fixed (stale entries never merge)
+     - merge (a request after the invalidation's reply gets the new contents
+       and makes a new L2 request), pipeline model (planned)
    * - 3
      - Slices that each synchronize wrck can resolve one edge in different
        cycles, so neighbours shift one cycle apart and a bit is lost on the
@@ -186,7 +207,12 @@ the plan, and the specification now carries its fix.
      - serious
      - The wrapper port is synchronized once in the top, and its strobes,
        levels and wsi reach all slices through pipelines of equal depth.
-     - mbist_xtest (planned), clock-domain crossing check (planned)
+     - fixed (one synchronizer at the top)
+     - mbist and extest show the serial path working, but a zero-delay
+       simulation cannot show the failure. Equal arrival at the slices rests
+       on the pipelines' last stages being timed as core_clk paths, so the
+       per-slice skew is covered by sign-off timing with the clock tree and
+       the single crossing by the clock-domain crossing check (both planned).
    * - 4
      - After a register ring reset alone, a reply still waiting on a busy ring
        matches the reset sequence bit and is taken as the answer to the next
@@ -195,21 +221,27 @@ the plan, and the specification now carries its fix.
      - The core side keeps its outstanding flag and sequence bit through a
        register ring reset, and sends no new access until the old reply has
        been discarded.
-     - config (planned) with a register ring reset while a reply waits
+     - fixed
+     - reset (three register ring resets, each with a read delayed by
+       traffic and a new read in the first cycle after, which must get its
+       own data)
    * - 5
      - At an MSHR depth of 24, four request credits per client allow only 16
        requests at a slice, so eight entries per slice can never be live.
      - serious
      - Request credits follow the depth, max(4, ceil(depth / 4)), and the
        request queue holds that many per client.
-     - misses (planned) with every MSHR entry live at once
+     - fixed by design. At the chosen depth of 8 the credits are 4.
+     - mshr (MISS_COUNT reaches the depth with every entry live), registers
+       (SLICE_INFO)
    * - 6
      - A miss refused for lack of a way returns to the tail, and misses of
        other clients to its set can take every freed way first, so it may
        never be served.
      - serious
      - The oldest refused miss holds a reservation, and no other miss
-       allocates the resource it lacks until it allocates. Hits and merges go
-       on.
-     - pipeline model (planned), misses (planned) with three clients on one
-       set and a fourth client's miss that must complete
+       allocates the resource it lacks until it is served, apart from the one
+       lookup right behind the refusal. Hits and merges go on.
+     - fixed (reservation)
+     - mshr (a miss among three clients' streams of misses to one set is
+       served before those streams end)

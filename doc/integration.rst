@@ -42,16 +42,20 @@ cfg_clk   200 MHz     100 MHz        register ring clock
 tck       50 MHz max  50 MHz max     TAP clock
 ========  ==========  =============  ==========================================
 
-Each clock has its own active-low reset, which may be asserted and released
-at any time, because the block synchronizes core_rst_n and cfg_rst_n itself
-and trst_n is asynchronous in the TAP. The chip must meet the following.
+Each clock has its own active-low reset, and each may be asserted at any
+time. core_rst_n may also be released at any time, because the block
+synchronizes it, and trst_n is asynchronous in the TAP. cfg_rst_n releases the
+configuration node in the cycle in which it rises, so it must be released from
+a cfg_clk register. The chip must meet the following.
 
 - core_rst_n is held low for at least 16 core_clk cycles and three cfg_clk
   cycles, with both clocks running.
 - The cluster's four texture units are reset together with core_rst_n,
   because a core reset drops every request in flight.
-- cfg_rst_n is held low for at least three cfg_clk cycles and 16 core_clk
-  cycles, and the register ring carries no frame meanwhile.
+- cfg_rst_n is held low for at least four cfg_clk cycles with core_clk
+  running, and released by the ring master from its own cfg_clk register with
+  the timing of cfg_in. The register ring carries no frame meanwhile, and
+  cfg_out is not valid.
 - trst_n is asserted at power-up, or the TAP is taken to Test-Logic-Reset,
   with core_clk running for at least ten cycles meanwhile, before the core
   leaves reset. Until then the wrappers may drive the ring links from their
@@ -70,11 +74,11 @@ Ports                           Clock     Input delay  Output delay  Inside
 ==============================  ========  ===========  ============  ============
 clientK_*                       core_clk  450 ps       450 ps        628 ps
 l2_*                            core_clk  610 ps       610 ps        468 ps
-cfg_in_*, cfg_out_*             cfg_clk   2.0 ns       2.0 ns        2,967 ps
+cfg_in_*, cfg_out_*, cfg_rst_n  cfg_clk   2.0 ns       2.0 ns        2,967 ps
 tms, tdi, trst_n                tck       8 ns         none          11,967 ps
 tdo (launched on falling edge)  tck       none         8 ns          1,967 ps
 scan_in, scan_out, scan_en      core_clk  4.0 ns       4.0 ns        shift mode only
-core_rst_n, cfg_rst_n           async     none         none          synchronized
+core_rst_n                      async     none         none          synchronized
 ==============================  ========  ===========  ============  ============
 
 test_mode is static in every mode. Every functional input and output is
@@ -110,11 +114,13 @@ its addr[23:16] equals the number of nodes before it on the ring. Each node
 passes it on with that field less one. addr[15:12] selects a slice (0 to 7) or
 the node's own registers (8), and addr[11:0] the register.
 
-The node keeps one access outstanding and refuses a second with an error
-reply. The reply comes out of cfg_out in the first empty slot, with
-addr[23:16] cleared and addr[15:0] as requested, so a ring master that keeps
-several accesses outstanding tells replies apart by addr[15:0]. The frame fields are listed in the Ischia-TL15 Interface, section
-Register ring ports.
+The node keeps one slice access outstanding and refuses every other request
+with an error reply until that access has been answered, node registers
+included. The reply to a slice access comes out of cfg_out in the first empty
+slot, with addr[23:16] cleared and addr[15:0] as requested, so a ring master
+that keeps several accesses outstanding tells replies apart by addr[15:0].
+Replies to writes and refusals carry data 0. The frame fields are listed in
+the Ischia-TL15 Interface, section Register ring ports.
 
 
 Test access

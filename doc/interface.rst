@@ -26,7 +26,7 @@ Port              Dir  Width  Clock     Function
 core_clk          in   1      none      cache, ring and test logic clock, 900 MHz
 core_rst_n        in   1      async     core reset, active low, synchronized inside
 cfg_clk           in   1      none      register ring clock, 200 MHz
-cfg_rst_n         in   1      async     register ring reset, active low, synchronized inside
+cfg_rst_n         in   1      cfg_clk   register ring reset, active low, asserted at any time, released from cfg_clk
 tck               in   1      none      TAP clock, at most 50 MHz
 tms               in   1      tck       TAP mode select
 tdi               in   1      tck       TAP data in
@@ -110,7 +110,11 @@ Register ring ports
 -------------------
 
 cfg_in and cfg_out each carry one frame per cfg_clk cycle, with the fields
-below. cfg_out is a register, one cfg_clk cycle behind cfg_in.
+below. cfg_out is a register, one cfg_clk cycle behind cfg_in, and it is not
+valid while cfg_rst_n is low. Frames on cfg_in are dropped while cfg_rst_n is
+low. The node leaves reset in the cycle in which cfg_rst_n rises, so a frame in
+that cycle is taken, and the pin must be released from a cfg_clk register with
+the timing of cfg_in.
 
 ==========  =====  ==========================================================
 Field       Width  Meaning
@@ -120,22 +124,26 @@ reply       1      0 request, 1 reply
 write       1      1 write, 0 read
 error       1      in a reply, the access was refused and had no effect
 addr        24     [23:16] nodes to pass, [15:12] target, [11:0] register byte address
-data        32     write data in a request, read data in a reply (0 for a write)
+data        32     write data in a request, read data in a reply (0 for a write or a refusal)
 ==========  =====  ==========================================================
 
 Each field is a port cfg_in_FIELD and cfg_out_FIELD. A request frame with
 addr[23:16] other than 0 is passed on with addr[23:16] less one. A request frame
 with addr[23:16] equal to 0 is taken by this node, and its slot leaves empty.
 Replies and frames for other nodes are passed on unchanged. The node's reply
-carries reply 1, the request's write bit and addr[15:0], with addr[23:16] 0,
-and it goes out in the first slot that leaves the node empty. A ring master that
-keeps several accesses outstanding tells their replies apart by addr[15:0].
+carries reply 1, the request's write bit and addr[15:0], with addr[23:16] 0.
+A node register access and every refusal are answered in the request's own
+slot. A slice access leaves its slot empty, is held in the node until the
+bridge to the core side is free, and its reply goes out in the first slot that
+reaches the node empty. A ring master that keeps several accesses outstanding
+tells their replies apart by addr[15:0].
 
 An access is refused with error 1, and has no effect, when its target is not 0
 to 8, its register address is not listed in `Registers`_ or not a multiple of
-four, it writes a read-only register, it writes 0 to WAY_MASK, another access
-of this node is still outstanding, or its target is a slice while the core side
-is in reset.
+four, it writes a read-only register, it writes 0 to WAY_MASK, its target is a
+slice while the core side is in reset, or a slice access of this node is still
+outstanding. The last applies to node registers too. An access is outstanding
+from the cycle the node takes it until its reply has left the node.
 
 
 Ports of ischia_slice
@@ -213,7 +221,7 @@ Address  Register     Bits   Access    Reset        Function
 0x018    SLICE_INFO   19:16  R         REQ_CREDITS  request credits per client
 =======  ===========  =====  ========  ===========  ====================================================
 
-At the planned depth of 16, SLICE_INFO reads 0x0004_1000 plus the slice
+At the chosen depth of 8, SLICE_INFO reads 0x0004_0800 plus the slice
 number. A write of CONTROL, WAY_MASK or INVALIDATE takes effect from the next
 cycle, so a lookup or allocation in the cycle of the write uses the old value.
 Clearing enable invalidates nothing, and lines already valid hit again when it
@@ -235,7 +243,8 @@ Address  Register     Bits   Access  Reset         Function
 =======  ===========  =====  ======  ============  =============================================
 
 NODE_STATUS bit 0 shows the core side's reset state at all times. Node
-registers are answered during a core reset.
+registers are answered during a core reset. Bit 1 reads 0 in practice, because
+a read of NODE_STATUS while a slice access is outstanding is refused.
 
 
 Test access
@@ -363,10 +372,11 @@ lives in one slice. Every case holds at every MSHR depth.
        responses is free.
    * - Two clients on one line, X not present
      - The first lookup allocates and sends one L2 request. A later lookup
-       while the way is pending merges, and both clients receive X from the
-       one fill as multicast beats carrying both tags. A lookup after the
-       fourth fill beat hits instead. One L2 request is made for X unless X
-       is evicted or invalidated between the two lookups.
+       before the fourth fill beat is written merges, and both clients
+       receive X from the one fill as multicast beats carrying both tags. A
+       lookup after that is requeued until the read-back has left the data
+       macro, and then hits. One L2 request is made for X unless X is evicted
+       or invalidated between the two lookups.
    * - One client twice on one line, X valid
      - Two hits with their own beats, which may interleave at the port.
    * - One client twice on one line, X not present
@@ -374,10 +384,12 @@ lives in one slice. Every case holds at every MSHR depth.
        read-back has left the data macro, and then hits. Its first beat
        follows the fill. One L2 request is made.
    * - Two requests reach a slice in one cycle, one from each direction
-     - Both enter the request queue. Their order is free.
+     - Both enter the request queue, the one from the clockwise direction
+       first.
    * - A fill and a request on one set, request for the line being filled
-     - Merges while the way is pending, hits once it is valid. It never sees
-       a partly written line.
+     - Merges until the fourth beat is written, and is then requeued until
+       the read-back has left the data macro, after which it hits. It never
+       sees a partly written line.
    * - A fill and a request on one set, request for another line
      - A hit in another way is served at once. A miss takes another eligible
        way, or is requeued if there is none. The filling way is never chosen.
@@ -389,7 +401,9 @@ lives in one slice. Every case holds at every MSHR depth.
        pending. This holds also when the fourth beat is written in the cycle
        of the invalidation. A request looked up after the invalidation that
        matches the entry is requeued until the entry is freed, then misses
-       and makes a new L2 request.
+       and makes a new L2 request. A miss allocated in the cycle of the
+       invalidation is not affected, because its L2 request leaves after
+       it.
    * - Invalidate-all against a hit in flight
      - A hit looked up before the invalidation returns its line. Its way
        stays barred until the beats have been read.
@@ -399,18 +413,20 @@ lives in one slice. Every case holds at every MSHR depth.
        read-back always returns the line filled. A miss that finds only
        pending or barred ways is requeued.
    * - A miss starved by others
-     - The oldest refused miss holds a reservation. Until it allocates, no
-       other miss allocates the resource it lacked at its latest refusal (a
-       way in its set, or an MSHR entry). It allocates at its first lookup at
-       which that resource is free. Hits and merges go on meanwhile.
+     - The oldest refused miss holds a reservation. Until it is served, no
+       other miss allocates a resource that it lacked at a refusal (a way in
+       its set, an MSHR entry, or both), except the one lookup right behind
+       the refusal, which the reservation reaches one cycle late. It
+       allocates at its first lookup at which that resource is free. Hits and
+       merges go on meanwhile.
    * - Beats of one response
      - All four go in one direction, but a beat that its client stop could
        not take goes round again, so they reach the port in any order,
        interleaved with other responses, each with its beat number. The client
        stop handles beats from both directions alike. Two beats that arrive in
        one cycle, one from each direction, are both taken and leave one per
-       cycle in either order. The tag and credit are freed after the fourth
-       beat has left the port.
+       cycle, the clockwise one first. The tag and credit are freed after the
+       fourth beat has left the port.
    * - Requests to a slice without a free credit
      - req_ready stays low until a credit returns, also for requests behind it
        to other slices.
@@ -428,10 +444,13 @@ lives in one slice. Every case holds at every MSHR depth.
    * - Configuration access against a register ring reset
      - An access outstanding when cfg_rst_n falls gets no reply, and a write
        may or may not have been performed. Its late reply is discarded. The
-       first access after the reset waits for that, then gets its own reply.
+       first slice access after the reset is held in the node until then, and
+       then gets its own reply. A frame in the first cycle after the reset is
+       taken.
    * - Two configuration accesses to the node
-     - One is outstanding at a time. A second request taken before the first
-       is answered is refused at once with error 1.
+     - One slice access is outstanding at a time. Every other request taken
+       before its reply has left the node, node registers included, is
+       refused at once with error 1 and data 0.
    * - A reply frame against passing frames
      - Passing frames keep their slots. The reply waits for the first slot
        that leaves the node empty.

@@ -22,19 +22,21 @@ must sustain at least 3.8 beats per cycle. Configuration comes over a
 daisy-chained register ring on its own clock, and test access is through an
 IEEE 1149.1 TAP.
 
-The design has two levels, shown in the table below. Cell counts are estimates
-until the first synthesis.
+The design has two levels, shown in the table below with the estimated cell
+counts and those of the first placements, the slice at an MSHR depth of 8.
 
-=======  ============  ======  =====  ==========================================
-Level    Module        Copies  Cells  Macros
-=======  ============  ======  =====  ==========================================
-slice    ischia_slice  8       25000  4 fakeram_256x128 (data), 4 fakeram7_64x28 (tag)
-top      ischia_tl15   1       16000  none of its own
-=======  ============  ======  =====  ==========================================
+=======  ============  ======  ========  ======  ==========================================
+Level    Module        Copies  Estimate  Placed  Macros
+=======  ============  ======  ========  ======  ==========================================
+slice    ischia_slice  8       25,000    29,476  4 fakeram_256x128 (data), 4 fakeram7_64x28 (tag)
+top      ischia_tl15   1       16,000    56,567  none of its own
+=======  ============  ======  ========  ======  ==========================================
 
 The slice is a hardened partition, placed as u_slice0 to u_slice7. Slices are
 numbered by position from west to east, and clients the same way along the
-north edge. The whole block holds about 216,000 cells and 64 macros.
+north edge. The statement of work puts the whole block at about 216,000 cells
+and 64 macros. As placed it holds 292,375 cells, for the reasons given in
+`MSHR depth`_.
 
 
 Clocks, resets and modes
@@ -61,18 +63,26 @@ Resets
 ------
 
 Each clock has its own active-low reset (core_rst_n, cfg_rst_n, trst_n). Every
-flip-flop on core_clk and cfg_clk has a synchronous reset, so core_rst_n and
-cfg_rst_n are each synchronized in two stages at the top. The synchronized core
-reset then passes a three-stage register pipeline of equal depth to every stop,
-and it enters each slice as the synchronous input core_rst_n. All stops
-therefore leave reset in the same cycle. trst_n resets the TAP asynchronously.
+flip-flop on core_clk and cfg_clk has a synchronous reset. core_rst_n is
+synchronized in two stages at the top and then passes a three-stage register
+pipeline of equal depth to every stop, and it enters each slice as the
+synchronous input core_rst_n. All stops therefore leave reset in the same
+cycle. trst_n resets the TAP asynchronously.
+
+cfg_rst_n may be asserted asynchronously. The configuration node enters reset
+through a two-stage synchronizer, but it leaves reset in the cfg_clk cycle in
+which the pin rises, so that a frame in the first cycle after the reset is
+taken. The ring master must therefore release cfg_rst_n from its own cfg_clk
+register, and the pin is timed like cfg_in (2.0 ns). cfg_out is not valid while
+cfg_rst_n is low.
 
 core_rst_n must stay low for at least 16 core_clk cycles and three cfg_clk
 cycles with both clocks running, so that the configuration side sees it.
-cfg_rst_n must stay low for at least three cfg_clk cycles and 16 core_clk
-cycles. The wrappers are reset through wrstn, which the TAP holds low in
-Test-Logic-Reset and which crosses into core_clk, so core_clk must run for at
-least ten cycles while the TAP is in Test-Logic-Reset after power up.
+cfg_rst_n must stay low for at least four cfg_clk cycles with core_clk running,
+which covers the synchronizer and one reset edge. The wrappers are reset
+through wrstn, which the TAP holds low in Test-Logic-Reset and which crosses
+into core_clk, so core_clk must run for at least ten cycles while the TAP is in
+Test-Logic-Reset after power up.
 
 No port accepts a transfer while the logic behind it is in reset. A core reset
 drops every request in flight, so the texture units must be reset with it. The
@@ -255,12 +265,17 @@ A response to one client travels the shorter way to it. A multicast travels the
 direction in which its farthest client is nearer, clockwise on a tie. All four
 beats of one response take the same direction.
 
-A client stop takes a beat whose mask bit is its own when its four-beat eject
+A client stop takes a beat whose mask bit is its own when its six-beat eject
 buffer has room for two beats (one from each direction). It then clears its
 bit, and the slot is freed when the mask is empty. A stop without room leaves
 its bit set, and the flit comes round again. Beats therefore reach a client in
 any order, and each carries its beat number. Responses always drain, because
 the client's response port has no ready.
+
+The eject buffer holds six beats rather than four because a refused beat stays
+on the ring for a whole turn and takes slots from other traffic. With four
+beats the all-clients hit workload reached 3.757 beats per cycle, and with six
+it reaches 3.953 (workload run).
 
 
 Slice
@@ -279,10 +294,10 @@ ring stop               both directions' ring registers, bypass and inject muxes
 request queue           requests ejected from either direction and requeued misses, in arrival order
 tag pipeline            reads four tag macros, compares in the read cycle, picks the hit way or a victim
 way state               valid and pending bit of each way of each set, in reset flip-flops
-MSHR file               MSHR_DEPTH address-matched entries, each with a client mask, one tag per client and a stale mark
+MSHR file               MSHR_DEPTH address-matched entries, each with a client mask, one tag per client, a closed mark and a stale mark
 L2 interface            sends miss requests to the L2 stop, takes fill beats and writes them to the data macros
 data array              four data macros, one per way, one 128-bit beat per cycle
-response injector       queues response beats for the ring in both directions
+response injector       serves read jobs in order and queues response beats, five per direction
 configuration           registers reached by configuration flits
 MBIST controller        March C- on the slice's eight macros in parallel
 IEEE 1500 wrapper       wrapper cells on every ring port, WIR, WBY and the MBIST data register
@@ -322,17 +337,18 @@ of the same macro, which then waits one cycle.
 Lookup and way state
 --------------------
 
-The request queue takes up to two ejected requests and one requeued miss per
-cycle. Requests that arrive in the same cycle enter in either order. The queue
-holds 4 x REQ_CREDITS requests, and the credits keep it from overflowing.
+The request queue takes up to two ejected requests and one refused miss per
+cycle. Arrivals of one cycle enter with the clockwise one first, then the
+counter-clockwise one, then the refused miss. The queue holds
+4 x REQ_CREDITS requests, and the credits keep it from overflowing.
 
 Each cycle the head of the queue is looked up. The four tag macros are read and
 compared in the read cycle, together with the way state held in flip-flops. A
 lookup hits when the way is valid, its tag matches and CONTROL.enable is set. A
 write of a tag or of way state is forwarded to a lookup of the same set in the
-next cycle. A hit reads the four beats of the hit way and sends each as a
-response to the one client. The response injector reserves room for all four
-beats before the first read starts.
+next cycle. A victim's tag write takes the tag macros for one cycle, in which
+no lookup starts. A hit reads the four beats of the hit way and sends each as a
+response to the one client.
 
 The outcome of every lookup is given below, first match first.
 
@@ -340,27 +356,34 @@ The outcome of every lookup is given below, first match first.
 Row   Lookup                                                  Action
 ====  ======================================================  ==================================
 1     hit                                                     read the line, respond to one client
-2     miss, matching MSHR entry is stale                      requeue at the tail
+2     miss, matching MSHR entry is closed or stale            requeue at the tail
 3     miss, matching entry holds a tag of the same client     requeue at the tail
 4     miss, matching entry                                    merge (add the client's bit and tag)
 5     miss, not the reserved one, needs a reserved resource   requeue at the tail
 6     miss, a free entry and an eligible victim way           allocate
-7     miss, no free entry or no eligible victim way           requeue at the tail, take the reservation if none is held
+7     miss, no free entry or no eligible victim way           requeue at the tail, take or extend the reservation
 ====  ======================================================  ==================================
 
 Requeued requests go back to the tail of the queue, so hits behind them go on.
-A requeued miss of the same client (row 3) is served as a hit after the fill.
+A request that matches a closed or stale entry (rows 2 and 3) is requeued until
+that entry is freed, and then looked up afresh. A requeued request of the same
+client as the entry's is therefore served as a hit after the fill. The outcome
+is decided in the lookup cycle and takes effect in the next. A merge decided
+before its entry closed or turned stale, which would take effect after that, is
+requeued instead.
 
 Misses and MSHR allocation
 --------------------------
 
 A victim way is eligible when it is not pending, is allowed by WAY_MASK and is
-not barred. Invalid ways are taken first, then ways in round-robin order from
-one pointer per slice. A miss allocates its victim at once. The victim's tag
-entry is rewritten with the new tag, its state becomes pending and not valid,
-and a miss request goes to the L2 when an L2 credit is free. Later requests for
-the old line miss, later requests for the new line merge into its entry, and
-the way is never chosen again until its fill is complete.
+not barred. The lowest-numbered invalid eligible way is taken first. Otherwise
+the victim is the first eligible way at or after a round-robin pointer, which
+is one pointer for all sets of the slice and advances on every allocation. A
+miss allocates its victim at once. The victim's tag entry is rewritten with the
+new tag, its state becomes pending and not valid, and the way is never chosen
+again until its fill is complete. Later requests for the old line miss, and
+later requests for the new line merge into its entry while the entry is open.
+Miss requests go to the L2 in allocation order, each when an L2 credit is free.
 
 Barred ways
 -----------
@@ -376,35 +399,59 @@ Oldest refused miss
 
 A miss refused for lack of an eligible way or a free MSHR entry, while no
 reservation is held, becomes the reserved miss (its client and tag). The
-reservation records what the miss lacked at its latest refusal. While it is
-held, no other miss allocates a way in the reserved miss's set if it lacked a
-way, and no other miss allocates an MSHR entry if it lacked one. Hits and
-merges go on. The reservation clears when the reserved miss allocates, so a
-miss can no longer be overtaken without limit by others in its set.
+reservation records what the miss lacked, and each later refusal of the same
+miss adds what it lacked then. While the reservation is held, no other miss
+allocates a way in the reserved miss's set if it lacked a way, and no other
+miss allocates an MSHR entry if it lacked one. Hits and merges go on. The
+reservation clears when the reserved miss allocates, merges or hits.
+
+The reservation is written from the decision stage, to keep it off the lookup
+path, so it takes effect one cycle late. The one lookup right behind the
+refusal that takes or extends the reservation can still allocate the reserved
+resource. That lookup is the only exception, so a miss can still never be
+overtaken without limit by others in its set.
 
 Fill and read-back
 ------------------
 
 Fill beats arrive as L2 fill flits in any order and are always taken. Each beat
-is written to the victim way at word {set, beat}. After the fourth beat, the
-way becomes valid and pending clears, unless the entry is stale or
-CONTROL.enable is 0, in which case the way ends neither valid nor pending. The
-line is then read back and sent once, as one multicast response per beat
-carrying the entry's client mask and tags, so every waiting client receives it
-in one ring pass. A request looked up after the way has become valid hits, and
-one that merged while the way was pending is in the multicast. The MSHR entry is freed when its read-back has left the data macro.
+is written to the victim way at word {set, beat}. The MSHR entry closes at the
+clock edge that writes its fourth beat, and in the next cycle the read-back
+takes the entry's client mask and tags and the way state is written. The way
+becomes valid and pending clears, unless the entry is stale or CONTROL.enable
+is 0, in which case the way ends neither valid nor pending. The line is then
+read back and sent once, as one multicast response per beat carrying the
+entry's client mask and tags, so every waiting client receives it in one ring
+pass. A request that merged while the entry was open is in the multicast, and
+one looked up after the way has become valid hits. The MSHR entry is freed when
+its read-back has left the data macro.
+
+Response injector
+-----------------
+
+Hits and read-backs queue as read jobs and are served in order, a hit ahead of
+a read-back queued in the same cycle. A job starts its first read only when its
+direction has room for all four beats, so a started job never stalls. Each
+direction of the response injector holds five beats. A fill write has priority
+over a read of the same data macro, which then waits one cycle.
+
+The response direction for every client mask and the direction to the L2 stop
+are loaded from slice_id while core_rst_n is held low, so slice_id must be
+stable during the core reset (it is tied at the top).
 
 Invalidate-all and stale entries
 --------------------------------
 
 A write of INVALIDATE with bit 0 set clears every valid bit and marks every
-live MSHR entry stale, including one allocated in that cycle. A lookup in the
-same cycle sees the old state, and every later lookup sees the cleared state.
-The fill of a stale entry is still delivered to the clients that merged before
-the invalidation, but it is not installed. A request that matches a stale entry
-does not merge. It is requeued until the entry is freed and then misses again,
-so a request made after the invalidation never receives the old line. The reply
-to the write is sent after the invalidation has taken effect.
+live MSHR entry stale. An entry allocated in the cycle of the invalidation is
+not marked, because its L2 request leaves after the invalidation. A lookup in
+the same cycle sees the old state, and every later lookup sees the cleared
+state. The fill of a stale entry is still delivered to the clients that merged
+before the invalidation, but it is not installed, and neither is a fill that
+completes in the cycle of the invalidation. A request that matches a
+stale entry does not merge. It is requeued until the entry is freed and then
+misses again, so a request made after the invalidation never receives the old
+line. The reply to the write is sent after the invalidation has taken effect.
 
 
 Top
@@ -416,7 +463,7 @@ controller, listed below.
 ====================  ========================================================
 Unit                  Function
 ====================  ========================================================
-client stop (4)       request register, 16 tags with the texture unit's ID and target slice, REQ_CREDITS per slice, ring stop, four-beat eject buffer, response port
+client stop (4)       request register, 16 tags with the texture unit's ID and target slice, REQ_CREDITS per slice, ring stop, six-beat eject buffer, response port
 L2 stop               ring stop, miss request queue (two per slice) to l2_req, eight-beat fill buffer, fill and credit injection, creation of both tokens
 configuration node    register ring stop (cfg_clk), local registers, bridge to configuration flits at the L2 stop
 test controller       IEEE 1149.1 TAP, wrapper port synchronizer, at-speed interconnect test controller
@@ -467,15 +514,24 @@ node    0x008    NODE_STATUS  core side in reset, access outstanding
 Bridge
 ------
 
-The node answers node-local accesses itself and sends slice accesses across a
-bridge to the core side. The request and the reply each cross as a toggle
-through a two-stage synchronizer, with the data held stable until the toggle
-has been seen. The core side puts one configuration flit on the ring at the L2
-stop, with a sequence bit that alternates from one access to the next. The
-slice answers with a reply flit to the L2 stop carrying the same sequence bit,
-and a reply whose bit does not match is dropped. One access is outstanding at a
-time, and a request that the node takes while one is outstanding is answered at
-once with an error.
+The node answers node-local accesses itself in the request's own slot and
+sends slice accesses across a bridge to the core side. A slice access taken by
+the node leaves its slot empty and is held in the node until the bridge is
+free. The request and the reply cross in a four-phase handshake, each level
+through a two-stage synchronizer, with the data held stable while it is high.
+The core side
+puts one configuration flit on the ring at the L2 stop, with a sequence bit that
+alternates from one access to the next. The slice answers with a reply flit to
+the L2 stop carrying the same sequence bit, and a reply whose bit does not
+match is dropped. The node's reply goes out in the first slot that reaches the
+node empty.
+
+One access is outstanding at a time, from the cycle the node takes it until
+its reply has left the node. Every other request taken meanwhile, node
+registers included, is refused at once with error 1. A read of NODE_STATUS is
+therefore answered only while no access is outstanding, so its bit 1 reads 0 in
+practice. Every reply carries addr[23:16] = 0 and the request's addr[15:0] and
+write bit, and its data is 0 for every write and every refusal.
 
 
 Reset of one clock domain
@@ -502,10 +558,13 @@ reaches the other domains' side of a crossing through a synchronizer.
        during the reset and for one cycle after it.
    * - cfg_rst_n
      - The configuration node, SCRATCH, the cfg_clk side of the bridge and
-       any frame held in the node.
+       any access or reply held in the node. An access outstanding when
+       cfg_rst_n falls gets no reply, and a write may or may not have been
+       performed.
      - The core side's outstanding flag and sequence bit. A reply still on
-       the ring is discarded when it arrives, and a new access goes onto the
-       ring only after that.
+       the ring is discarded when it arrives. The first slice access after
+       the reset is held in the node until then, and then gets its own
+       reply.
    * - trst_n
      - The TAP controller (Test-Logic-Reset, instruction IDCODE). While the
        TAP is in Test-Logic-Reset, wrstn holds every wrapper in WBYPASS with
@@ -513,9 +572,8 @@ reaches the other domains' side of a crossing through a synchronizer.
      - All core_clk and cfg_clk state. Functional traffic is not disturbed
        unless a test was running, and the closing core reset then clears it.
 
-Frames that arrive at the node during a configuration reset are dropped, and
-the node sends no frame until it leaves reset. The ring master must therefore
-hold the register ring idle while cfg_rst_n is low.
+Frames that arrive at the node while cfg_rst_n is low are dropped, so the ring
+master must hold the register ring idle meanwhile.
 
 
 Scan
@@ -577,7 +635,9 @@ it issues one xtest_update strobe to all slices in cycle U, and
 xtest_capture_cw and xtest_capture_ccw to slice s in cycle U plus the delay
 below. The client and L2 stops have no wrapper cells. During XTEST they pass
 all 159 link bits through their ring registers without eject or inject, so a
-link through one of them is captured one cycle later for each stop. Every hop
+link through one of them is captured one cycle later for each stop. The
+passthrough level reaches each top stop through its own pipeline, of the same
+depth as the strobe pipelines to the slices. Every hop
 is still one cycle from launch to capture at its own flip-flops.
 
 The capture delays follow from the ring order and are listed below.
@@ -745,6 +805,8 @@ Step   Register                                      Cycles
 
 The longest pairs (C1 and S5, C3 and S1) give 21 cycles against the limit of
 23, so two cycles are left for pipelining that timing closure may need. The
+latency run measures every pair and finds 9 + h1 + h2 for each, 21 cycles at
+worst. The
 tag compare rides the macro read cycle, and the macro timing model gives the
 same 218 ps from clock to read data at every corner, so the margin on that
 path is an estimate.
@@ -752,12 +814,13 @@ path is an estimate.
 MSHR depth
 ----------
 
-MSHR_DEPTH is the sizing parameter. After the first synthesis it is set,
-within 8 to 24, to bring the placed cell count nearest 216,000. Outstanding
-misses per slice follow the depth, while hit throughput does not. Every entry
-must be able to be live at once, and an entry is live only while requests that
-it serves are outstanding, so the request credits follow the depth:
-REQ_CREDITS = max(4, ceil(MSHR_DEPTH / 4)). The resulting sizes are below.
+MSHR_DEPTH is the sizing parameter. It may be set within 8 to 24, and it is
+chosen to bring the placed cell count nearest the statement of work's 216,000.
+Outstanding misses per slice follow the depth, while hit throughput does not.
+Every entry must be able to be live at once, and an entry is live only while
+requests that it serves are outstanding, so the request credits follow the
+depth: REQ_CREDITS = max(4, ceil(MSHR_DEPTH / 4)). The resulting sizes are
+below.
 
 ==========  ===========  =====================  ================
 MSHR_DEPTH  REQ_CREDITS  Request queue entries  Misses per slice
@@ -770,6 +833,24 @@ MSHR_DEPTH  REQ_CREDITS  Request queue entries  Misses per slice
 
 The L2 request tag holds the slice and a 5-bit MSHR index, enough for 24
 entries.
+
+The first placements of eight slices and the top gave the totals below (runs
+r09 and r10). An entry costs about 280 placed cells a slice.
+
+=====  =====  ===========  =========  =======  =========
+Run    Depth  Slice cells  Top cells  Total    Over 216k
+=====  =====  ===========  =========  =======  =========
+r09    16     31,704       56,567     310,199  +44%
+r10    8      29,476       56,567     292,375  +35%
+=====  =====  ===========  =========  =======  =========
+
+MSHR_DEPTH is therefore 8, the least allowed, with four request credits per
+client at each slice. The total is still about 35% over, mostly because the
+top has about 56,600 placed cells against its estimate of 16,000. The estimate
+left out most of what the top holds: the ring registers, inject FIFOs and
+eject buffers of its five stops, the L2 stop's fill buffer and miss queue, and
+the repeaters along the band. The counts are from placement, before scan, the
+clock tree and hold repair.
 
 
 Protocol models
