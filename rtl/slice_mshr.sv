@@ -191,7 +191,13 @@ module slice_mshr
     end
     if (merge) begin
       mask_q[merge_index] <= mask_q[merge_index] | merge_bit;
-      tags_q[merge_index][merge_client * CTAG_W +: CTAG_W] <= merge_ctag;
+      // A constant field select per client keeps a variable-offset shift out
+      // of the netlist, which netlist simulators do not all evaluate alike.
+      for (int k = 0; k < NUM_CLIENTS; k++) begin
+        if (merge_client == 2'(k)) begin
+          tags_q[merge_index][k * CTAG_W +: CTAG_W] <= merge_ctag;
+        end
+      end
     end
   end
 
