@@ -1,0 +1,122 @@
+# ============================================================================
+# checks.mk : own checks of what sign-off does not measure
+# ============================================================================
+.PHONY: flat-timing flat-timing-fails check-vt check-vt-fails check-ir-sum check-ir-sum-fails \
+        xcheck xcheck-rtl xcheck-netlist xcheck-fails
+
+# Each level's last sign-off run, and the folder of these checks' output
+SLICE_SIGNOFF ?= $(BUILD)/signoff/$(SLICE)
+TOP_SIGNOFF   ?= $(BUILD)/signoff/$(TOP)
+CHECKS_DIR    := $(BUILD)/checks
+
+# The final netlist of a level's sign-off run, or else its placed netlist
+level_netlist = $(firstword $(wildcard $(1)/layout/final.v) $(2)/3_place.v)
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+# One session per mode and corner, as sign-off times each level. A level
+# without sign-off output is read from its placement, which the summary
+# marks as an estimate. FLAT_STAGE=routed refuses that.
+FLAT_MODES   := func shift capture mbist extest
+FLAT_CORNERS := SS FF
+FLAT_STAGE   ?= any
+FLAT_DIR     := $(CHECKS_DIR)/flat_timing
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
+FLAT_ENV      = SLICE_SIGNOFF=$(SLICE_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_DIR=$(SLICE_DIR) \
+                TOP_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) FLAT_STAGE=$(FLAT_STAGE)
+
+flat_session = $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3).rpt \
+               $(call run_layout,scripts/flat_timing.tcl,$(3).log) > $(3).out 2>&1
+
+flat-timing: THREADS = 4
+flat-timing:
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    stem=$(FLAT_DIR)/$${mode}_$$corner; \
+	    $(call flat_session,$$mode,$$corner,$$stem) || { tail -n 5 $$stem.out; exit 1; }; \
+	  done; \
+	done
+	tclsh scripts/flat_timing_summary.tcl $(FLAT_DIR)/summary.rpt $(FLAT_REPORTS)
+
+# Both faults must be refused: a session report cut short with a negative
+# hop, and a session with neither sign-off output nor placement to read.
+flat-timing-fails:
+	mkdir -p $(CHECKS_DIR)/fails
+	status=0; tclsh scripts/flat_timing_summary.tcl $(CHECKS_DIR)/fails/flat_summary.rpt tests/cases/flat_timing_cut.rpt \
+	  > $(CHECKS_DIR)/fails/flat_summary.log || status=$$?; \
+	cat $(CHECKS_DIR)/fails/flat_summary.log; \
+	test $$status -eq 1 && \
+	grep -q 'cut short, no end line' $(CHECKS_DIR)/fails/flat_summary.log && \
+	grep -q 'setup slack -42.5 ps on the cw hop u_slice5 to u_client2' $(CHECKS_DIR)/fails/flat_summary.log
+	status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_DIR=$(CHECKS_DIR)/fails/flat_timing \
+	  SLICE_SIGNOFF=tests/cases SLICE_DIR=tests/cases > $(CHECKS_DIR)/fails/flat_session.log 2>&1 || status=$$?; \
+	tail -n 3 $(CHECKS_DIR)/fails/flat_session.log; \
+	test $$status -ne 0 && grep -q 'no sign-off output of ischia_slice' $(CHECKS_DIR)/fails/flat_session.log
+
+# ----------------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------------
+check-vt:
+	tclsh scripts/check_vt.tcl $(SLICE) $(call level_netlist,$(SLICE_SIGNOFF),$(SLICE_DIR))
+	tclsh scripts/check_vt.tcl $(TOP) $(call level_netlist,$(TOP_SIGNOFF),$(TOP_DIR))
+
+check-vt-fails:
+	mkdir -p $(CHECKS_DIR)/fails
+	status=0; tclsh scripts/check_vt.tcl $(SLICE) tests/cases/slice_vt_over.v > $(CHECKS_DIR)/fails/vt.log || status=$$?; \
+	cat $(CHECKS_DIR)/fails/vt.log; \
+	test $$status -eq 1 && grep -q 'SLVT share 40.00% is over' $(CHECKS_DIR)/fails/vt.log
+
+# ----------------------------------------------------------------------------
+# Static IR drop of both levels
+# ----------------------------------------------------------------------------
+check-ir-sum:
+	python3 scripts/check_ir_sum.py $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+check-ir-sum-fails:
+	mkdir -p $(CHECKS_DIR)/fails
+	status=0; python3 scripts/check_ir_sum.py tests/cases/ir_report_slice.json tests/cases/ir_report_no_vss.json \
+	  > $(CHECKS_DIR)/fails/ir_sum.log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/fails/ir_sum.log; \
+	test $$status -eq 1 && grep -q 'no drop figure for VSS' $(CHECKS_DIR)/fails/ir_sum.log
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+# The RTL always, and netlists when XCHECK_NETLISTS names them (the slice's,
+# then the top's). The netlist run takes the kit's cell models as the scan
+# shift simulation prepares them.
+XCHECK_DIR    := $(CHECKS_DIR)/xcheck
+XCHECK_MACROS := tb/macros/fakeram_256x128.sv tb/macros/fakeram7_64x28.sv
+XCHECK_CELLS  := $(BUILD)/scan_shift/cells.v
+XCHECK_NETLISTS ?=
+
+xcheck_run = $(call run_simulation,$(1),xcheck_tb,1,) 2>&1 | tee $(2) && grep -q '^xcheck: PASS' $(2)
+
+xcheck: xcheck-rtl $(if $(XCHECK_NETLISTS),xcheck-netlist)
+
+xcheck-rtl:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(RTL_FILES) $(XCHECK_MACROS) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	$(call xcheck_run,$(XCHECK_DIR)/rtl.f,$(XCHECK_DIR)/rtl.log)
+
+xcheck-netlist: XCHECK_NETLISTS := $(or $(XCHECK_NETLISTS),$(call level_netlist,$(SLICE_SIGNOFF),$(SLICE_DIR)) \
+                                       $(call level_netlist,$(TOP_SIGNOFF),$(TOP_DIR)))
+xcheck-netlist: $(XCHECK_CELLS)
+	mkdir -p $(XCHECK_DIR)
+	ls $(XCHECK_NETLISTS) > /dev/null
+	printf '%s\n' $(XCHECK_CELLS) $(XCHECK_MACROS) $(XCHECK_NETLISTS) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
+	$(call xcheck_run,$(XCHECK_DIR)/netlist.f,$(XCHECK_DIR)/netlist.log)
+
+# A top whose client2_req_ready is never reset must be refused.
+xcheck-fails:
+	mkdir -p $(CHECKS_DIR)/fails
+	printf '%s\n' tests/cases/xcheck_unreset_top.sv tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/fails/xcheck.f
+	status=0; $(call run_simulation,$(CHECKS_DIR)/fails/xcheck.f,xcheck_tb,1,) > $(CHECKS_DIR)/fails/xcheck.log 2>&1 \
+	  || status=$$?; \
+	cat $(CHECKS_DIR)/fails/xcheck.log; \
+	test $$status -ne 0 && grep -q 'client2_req_ready unknown' $(CHECKS_DIR)/fails/xcheck.log && \
+	! grep -q 'client0_req_ready unknown' $(CHECKS_DIR)/fails/xcheck.log
+
+ci-flow: xcheck-rtl flat-timing-fails check-vt-fails check-ir-sum-fails xcheck-fails

@@ -1,0 +1,198 @@
+# ============================================================================
+# flat_timing.tcl : flat timing of the top and its eight slices
+# ============================================================================
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_file $::env(FLAT_REPORT)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+if {$mode ni {func shift capture mbist extest}} {
+  error "flat_timing.tcl: unknown mode $mode"
+}
+if {$corner ni {SS FF}} {
+  error "flat_timing.tcl: unknown corner $corner"
+}
+
+# ----------------------------------------------------------------------------
+# Inputs of each level
+# ----------------------------------------------------------------------------
+# A level is read from its sign-off run (final netlist and extracted
+# parasitics of the corner) when that run has left them, and otherwise from
+# its placement (placed netlist and estimated parasitics), which is only an
+# estimate. FLAT_STAGE=routed refuses the placed fallback.
+set stage_rule [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "any"}]
+if {$stage_rule ni {any routed}} {
+  error "flat_timing.tcl: FLAT_STAGE is $stage_rule, any or routed expected"
+}
+
+proc level_inputs {signoff_dir place_dir design corner stage_rule} {
+  set netlist $signoff_dir/layout/final.v
+  set parasitics $signoff_dir/parasitics/$corner.spef
+  if {[file exists $netlist] && [file exists $parasitics]} {
+    return [list routed $netlist $parasitics]
+  }
+  if {$stage_rule eq "routed"} {
+    error "flat_timing.tcl: $netlist or $parasitics is missing, and FLAT_STAGE=routed"
+  }
+  set netlist $place_dir/3_place.v
+  set parasitics $place_dir/3_place.spef
+  foreach file [list $netlist $parasitics] {
+    if {![file exists $file]} {
+      error "flat_timing.tcl: no sign-off output of $design and no $file"
+    }
+  }
+  return [list placed $netlist $parasitics]
+}
+
+lassign [level_inputs $::env(SLICE_SIGNOFF) $::env(SLICE_DIR) ischia_slice $corner $stage_rule] \
+  slice_stage slice_netlist slice_parasitics
+lassign [level_inputs $::env(TOP_SIGNOFF) $::env(TOP_DIR) ischia_tl15 $corner $stage_rule] \
+  top_stage top_netlist top_parasitics
+
+# ----------------------------------------------------------------------------
+# Libraries of the corner
+# ----------------------------------------------------------------------------
+foreach vt {RVT LVT SLVT} {
+  # INVBUF is dated later than the other groups
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz \
+                       $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_220122.lib.gz]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram7_64x28} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# ----------------------------------------------------------------------------
+# Netlists, parasitics and constraints
+# ----------------------------------------------------------------------------
+read_verilog $slice_netlist
+read_verilog $top_netlist
+link_design -hier ischia_tl15
+
+read_spef $top_parasitics
+set slices {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend slices u_slice$index
+  read_spef -path u_slice$index $slice_parasitics
+}
+
+# Clocks are propagated only through built trees at both levels. With either
+# level placed they stay ideal, as at placement.
+set routed [expr {$slice_stage eq "routed" && $top_stage eq "routed"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+set ::SIGNOFF_MODE $mode
+read_sdc $::env(SDC_FILE)
+if {$routed} {
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Ring hops between partitions
+# ----------------------------------------------------------------------------
+# Clockwise ring order. Each hop with a slice on at least one end is a link
+# between partitions, in both directions: 12 neighbour pairs, 24 links.
+set clockwise_order {
+  u_l2_stop u_slice7 u_slice5 u_client2 u_slice3 u_slice1 u_client0
+  u_slice0 u_slice2 u_client1 u_slice4 u_slice6 u_client3
+}
+
+set hops {}
+set count [llength $clockwise_order]
+for {set position 0} {$position < $count} {incr position} {
+  set here [lindex $clockwise_order $position]
+  set next [lindex $clockwise_order [expr {($position + 1) % $count}]]
+  if {$here in $slices || $next in $slices} {
+    lappend hops [list cw $here $next] [list ccw $next $here]
+  }
+}
+if {[llength $hops] != 24} {
+  error "flat_timing.tcl: [llength $hops] hops between partitions, 24 expected"
+}
+
+# A slice is entered and left through its ring pins. A top stop launches
+# from and captures into its own registers, whose names carry the stop's
+# instance name in the flat top netlist.
+proc stop_registers {stop} {
+  set cells [get_cells -quiet -filter "is_sequential == 1" [list $stop.* $stop/*]]
+  if {[llength $cells] == 0} {
+    error "flat_timing.tcl: no registers of $stop in the top netlist"
+  }
+  return $cells
+}
+
+proc launch_option {stop direction slices} {
+  if {$stop in $slices} {
+    return [list -through [get_pins $stop/ring_${direction}_out_*]]
+  }
+  return [list -from [stop_registers $stop]]
+}
+
+proc capture_option {stop direction slices} {
+  if {$stop in $slices} {
+    return [list -through [get_pins $stop/ring_${direction}_in_*]]
+  }
+  return [list -to [stop_registers $stop]]
+}
+
+proc worst_path {side options} {
+  set paths [find_timing_paths {*}$options -path_delay $side -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $report_file w]
+proc emit {report line} {
+  puts $report $line
+  puts $line
+}
+
+emit $report "mode $mode"
+emit $report "corner $corner"
+emit $report "clocks [expr {$routed ? "propagated" : "ideal"}]"
+emit $report "level ischia_slice $slice_stage $slice_netlist $slice_parasitics"
+emit $report "level ischia_tl15 $top_stage $top_netlist $top_parasitics"
+
+# Slack in ps, the session's time unit, with the worst endpoint
+foreach {side name} {max setup min hold} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "flat_timing.tcl: no $name path"
+  }
+  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  emit $report [format "slack %-5s wns %10.1f tns %12.1f %s" $name $worst $total $endpoint]
+}
+
+foreach hop $hops {
+  lassign $hop direction from to
+  set options [concat [launch_option $from $direction $slices] [capture_option $to $direction $slices]]
+  set line [format "hop %-3s %-9s %-9s" $direction $from $to]
+  foreach side {max min} {
+    set found [worst_path $side $options]
+    if {[llength $found] == 0} {
+      append line "  none"
+      continue
+    }
+    lassign $found slack endpoint
+    append line [format "  %8.1f %s" $slack $endpoint]
+  }
+  emit $report $line
+}
+
+emit $report "end"
+close $report
