@@ -67,8 +67,9 @@ module client_stop
   logic [FLIT_W-1:0]   inject_flit;
 
   ring_stop #(
-    .CLIENT_STOP (1'b1),
-    .TOKEN_HOME  (1'b0)
+    .CLIENT_STOP   (1'b1),
+    .TOKEN_HOME    (1'b0),
+    .INJECT_DATA_W (ADDR_W)
   ) u_ring_stop (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -128,8 +129,10 @@ module client_stop
     end
   end
 
+  // The port register loads whenever it is empty, so req_valid stays out of
+  // the enable of its 48 bits. Its contents count only with port_valid_q.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!port_valid_q) begin
       port_addr_q <= req_addr;
       port_id_q   <= req_id;
     end

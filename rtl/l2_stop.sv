@@ -63,9 +63,12 @@ module l2_stop
   logic [FLIT_W-1:0]   inject_flit  [2];
   logic                inject_ready [2];
 
+  // Miss requests carry the line address and configuration replies the
+  // register address and data, so 44 data bits are ejected here.
   ring_stop #(
-    .CLIENT_STOP (1'b0),
-    .TOKEN_HOME  (1'b1)
+    .CLIENT_STOP  (1'b0),
+    .TOKEN_HOME   (1'b1),
+    .EJECT_DATA_W (CFG_ADDR_LSB + CFG_ADDR_W)
   ) u_ring_stop (
     .clk              (clk),
     .rst_n            (rst_n),

@@ -4,8 +4,10 @@
 module ring_stop
   import ischia_pkg::*;
 #(
-  parameter bit CLIENT_STOP = 1'b0,
-  parameter bit TOKEN_HOME  = 1'b0
+  parameter bit CLIENT_STOP   = 1'b0,
+  parameter bit TOKEN_HOME    = 1'b0,
+  parameter int INJECT_DATA_W = DATA_W,
+  parameter int EJECT_DATA_W  = DATA_W
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -58,6 +60,7 @@ module ring_stop
   logic [FLIT_W-1:0]    ring_flit_q  [2];
   logic [TOKEN_W-1:0]   ring_token_q [2];
   logic                 eject_valid_q [2];
+  logic [HDR_W+EJECT_DATA_W-1:0] eject_stored_q [2];
   logic [FLIT_W-1:0]    eject_flit_q [2];
   logic                 inject_ready_q [2];
 
@@ -147,14 +150,20 @@ module ring_stop
     // header decode never selects a 152-bit data mux inside the FIFO.
     logic               head_valid_q;
     logic               tail_valid_q;
-    logic [FLIT_W-1:0]  entry_q [2];
+    logic [HDR_W+INJECT_DATA_W-1:0] entry_q [2];
     logic               write_pointer_q;
     logic               read_pointer_q;
     logic [FLIT_W-1:0]  head_flit;
     logic               push;
     logic               pop;
 
-    assign head_flit = entry_q[read_pointer_q];
+    // Data bits above INJECT_DATA_W are never set by this stop's agent, so
+    // they are not stored.
+    always_comb begin
+      head_flit                        = '0;
+      head_flit[FLIT_W-1 -: HDR_W]     = entry_q[read_pointer_q][HDR_W+INJECT_DATA_W-1 -: HDR_W];
+      head_flit[INJECT_DATA_W-1:0]     = entry_q[read_pointer_q][INJECT_DATA_W-1:0];
+    end
 
     // -------------------------------------------------------------------------
     // Token and slot use
@@ -241,13 +250,20 @@ module ring_stop
       end
     end
 
+    // Only the data bits that this stop's agent reads are kept.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        eject_flit_q[d] <= '0;
+        eject_stored_q[d] <= '0;
       end
       else if (eject) begin
-        eject_flit_q[d] <= in_flit[d];
+        eject_stored_q[d] <= {in_flit[d][FLIT_W-1 -: HDR_W], in_flit[d][EJECT_DATA_W-1:0]};
       end
+    end
+
+    always_comb begin
+      eject_flit_q[d]                    = '0;
+      eject_flit_q[d][FLIT_W-1 -: HDR_W] = eject_stored_q[d][HDR_W+EJECT_DATA_W-1 -: HDR_W];
+      eject_flit_q[d][EJECT_DATA_W-1:0]  = eject_stored_q[d][EJECT_DATA_W-1:0];
     end
 
     // -------------------------------------------------------------------------
@@ -315,7 +331,7 @@ module ring_stop
           entry_q[e] <= '0;
         end
         else if (push && write_pointer_q == 1'(e)) begin
-          entry_q[e] <= inject_flit[d];
+          entry_q[e] <= {inject_flit[d][FLIT_W-1 -: HDR_W], inject_flit[d][INJECT_DATA_W-1:0]};
         end
       end
     end
