@@ -66,9 +66,8 @@ module slice_tag_pipeline
   logic [1:0]            result_way_q;
   logic [ENTRY_W-1:0]    result_index_q;
   logic                  result_refused_q;
-  logic                  result_lacks_entry_q;
-  logic                  result_lacks_way_q;
-  logic                  result_reserved_q;
+  logic                  result_needs_entry_q;
+  logic                  result_needs_way_q;
 
   logic [TAG_W-1:0]      result_tag;
   logic [SET_W-1:0]      result_set;
@@ -299,26 +298,117 @@ module slice_tag_pipeline
   assign victim_way = (empty_candidates != '0) ? empty_way : rotated_way;
 
   // ---------------------------------------------------------------------------
-  // Reservation for the oldest refused miss
+  // Refused miss list
   // ---------------------------------------------------------------------------
-  logic                reserve_valid_q;
-  logic [1:0]          reserve_client_q;
-  logic [CTAG_W-1:0]   reserve_ctag_q;
-  logic [SET_W-1:0]    reserve_set_q;
-  logic                reserve_entry_q;
-  logic                reserve_way_q;
+  // Refused misses are kept in the order of their first refusal, packed from
+  // entry 0, which is the oldest. Each entry holds the client and client tag,
+  // the set, and whether the miss needs a way in that set or an MSHR entry.
+  localparam int LIST_DEPTH  = NUM_CLIENTS * REQ_CREDITS;
+  localparam int REQUESTER_W = 2 + CTAG_W;
 
-  logic                reserved_request;
-  logic                blocked_entry;
-  logic                blocked_way;
-  logic                lacks_entry;
-  logic                lacks_way;
+  logic [LIST_DEPTH-1:0]                   list_valid_q;
+  logic [LIST_DEPTH-1:0][REQUESTER_W-1:0]  list_id_q;
+  logic [LIST_DEPTH-1:0][SET_W-1:0]        list_set_q;
+  logic [LIST_DEPTH-1:0]                   list_needs_way_q;
+  logic [LIST_DEPTH-1:0]                   list_needs_entry_q;
 
-  assign reserved_request = reserve_valid_q && reserve_client_q == lookup_client && reserve_ctag_q == lookup_ctag;
-  assign blocked_entry    = reserve_valid_q && !reserved_request && reserve_entry_q;
-  assign blocked_way      = reserve_valid_q && !reserved_request && reserve_way_q && reserve_set_q == lookup_set;
-  assign lacks_entry      = !have_entry;
-  assign lacks_way        = !have_way;
+  logic [REQUESTER_W-1:0]                  lookup_id;
+  logic [LIST_DEPTH-1:0]                   lookup_listed;
+
+  assign lookup_id = {lookup_client, lookup_ctag};
+
+  always_comb begin
+    for (int i = 0; i < LIST_DEPTH; i++) begin
+      lookup_listed[i] = list_valid_q[i] && list_id_q[i] == lookup_id;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // List change from the decision stage
+  // ---------------------------------------------------------------------------
+  // The request in the decision stage leaves the list when it is placed or
+  // requeued for another reason, and joins it or updates its needs when it is
+  // refused. Its position was found in the lookup cycle.
+  logic [LIST_DEPTH-1:0] result_position_q;
+  logic                  result_listed;
+  logic                  result_leaves;
+  logic                  result_stays;
+  logic                  result_joins;
+  logic [LIST_DEPTH-1:0] list_shift;
+  logic [LIST_DEPTH-1:0] list_tail;
+  logic [LIST_DEPTH-1:0] valid_above;
+  logic [LIST_DEPTH-1:0] listed_above;
+
+  assign result_listed = result_position_q != '0;
+  assign result_leaves = result_valid_q && !result_refused_q && result_listed;
+  assign result_stays  = result_valid_q && result_refused_q && result_listed;
+  assign result_joins  = result_valid_q && result_refused_q && !result_listed;
+
+  // Entries at and above the leaving one move down by one place.
+  always_comb begin
+    logic above;
+    above = 1'b0;
+    for (int i = 0; i < LIST_DEPTH; i++) begin
+      above         = above || result_position_q[i];
+      list_shift[i] = result_leaves && above;
+    end
+  end
+
+  assign list_tail    = ~list_valid_q & {list_valid_q[LIST_DEPTH-2:0], 1'b1};
+  assign valid_above  = {1'b0, list_valid_q[LIST_DEPTH-1:1]};
+  assign listed_above = {1'b0, lookup_listed[LIST_DEPTH-1:1]};
+
+  // ---------------------------------------------------------------------------
+  // Oldest refused miss as seen by the lookup
+  // ---------------------------------------------------------------------------
+  // The list is written from the decision stage, one cycle after the lookup
+  // that refused or placed the miss. The lookup therefore applies the change
+  // of the request right ahead itself, so no lookup can take a resource that
+  // the oldest refused miss lacks.
+  logic oldest_leaves;
+  logic oldest_refused_again;
+  logic oldest_joins;
+  logic oldest_valid;
+  logic oldest_is_lookup;
+  logic oldest_same_set;
+  logic oldest_needs_way;
+  logic oldest_needs_entry;
+
+  assign oldest_leaves        = result_valid_q && result_position_q[0] && !result_refused_q;
+  assign oldest_refused_again = result_valid_q && result_position_q[0] && result_refused_q;
+  assign oldest_joins         = result_valid_q && result_refused_q && !list_valid_q[0];
+
+  always_comb begin
+    oldest_valid       = list_valid_q[0];
+    oldest_is_lookup   = lookup_listed[0];
+    oldest_same_set    = list_set_q[0] == lookup_set;
+    oldest_needs_way   = list_needs_way_q[0];
+    oldest_needs_entry = list_needs_entry_q[0];
+    if (oldest_leaves) begin
+      oldest_valid       = list_valid_q[1];
+      oldest_is_lookup   = lookup_listed[1];
+      oldest_same_set    = list_set_q[1] == lookup_set;
+      oldest_needs_way   = list_needs_way_q[1];
+      oldest_needs_entry = list_needs_entry_q[1];
+    end
+    else if (oldest_refused_again || oldest_joins) begin
+      oldest_valid       = 1'b1;
+      oldest_is_lookup   = 1'b0;
+      oldest_same_set    = same_set;
+      oldest_needs_way   = result_needs_way_q;
+      oldest_needs_entry = result_needs_entry_q;
+    end
+  end
+
+  logic blocked_entry;
+  logic blocked_way;
+  logic lacks_entry;
+  logic lacks_way;
+
+  assign blocked_entry = oldest_valid && !oldest_is_lookup && oldest_needs_entry;
+  assign blocked_way   = oldest_valid && !oldest_is_lookup && oldest_needs_way && oldest_same_set;
+  assign lacks_entry   = !have_entry;
+  assign lacks_way     = !have_way;
 
   // ---------------------------------------------------------------------------
   // Decision
@@ -343,7 +433,7 @@ module slice_tag_pipeline
     end
     else if (lacks_entry || lacks_way || blocked_entry || blocked_way) begin
       action  = ACTION_REQUEUE;
-      refused = lacks_entry || lacks_way;
+      refused = 1'b1;
     end
     else begin
       action = ACTION_ALLOCATE;
@@ -368,12 +458,14 @@ module slice_tag_pipeline
     end
   end
 
+  // A miss held back for the oldest refused miss is listed as needing what
+  // it was denied, so it keeps that resource once it is the oldest.
   always_ff @(posedge clk) begin
     if (lookup_valid_q) begin
       result_refused_q     <= refused;
-      result_lacks_entry_q <= lacks_entry;
-      result_lacks_way_q   <= lacks_way;
-      result_reserved_q    <= reserved_request;
+      result_needs_entry_q <= lacks_entry || blocked_entry;
+      result_needs_way_q   <= lacks_way || blocked_way;
+      result_position_q    <= (list_shift & listed_above) | (~list_shift & lookup_listed);
     end
   end
 
@@ -387,41 +479,51 @@ module slice_tag_pipeline
   end
 
   // ---------------------------------------------------------------------------
-  // Reservation update
+  // List update
   // ---------------------------------------------------------------------------
-  // A reservation is taken by the first miss refused for lack of an entry or
-  // a way, grows with each later refusal of that miss, and ends when it is
-  // served. It is updated from the decision stage to keep it off the lookup
-  // path, so one lookup right behind a new reservation does not see it yet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserve_valid_q <= 1'b0;
-      reserve_entry_q <= 1'b0;
-      reserve_way_q   <= 1'b0;
+      list_valid_q <= '0;
     end
-    else if (result_valid_q) begin
-      if (result_refused_q && !reserve_valid_q) begin
-        reserve_valid_q <= 1'b1;
-        reserve_entry_q <= result_lacks_entry_q;
-        reserve_way_q   <= result_lacks_way_q;
-      end
-      else if (result_refused_q && result_reserved_q) begin
-        reserve_entry_q <= reserve_entry_q || result_lacks_entry_q;
-        reserve_way_q   <= reserve_way_q || result_lacks_way_q;
-      end
-      else if (result_reserved_q && result_action_q != ACTION_REQUEUE) begin
-        reserve_valid_q <= 1'b0;
-        reserve_entry_q <= 1'b0;
-        reserve_way_q   <= 1'b0;
-      end
+    else if (result_leaves) begin
+      list_valid_q <= (list_shift & valid_above) | (~list_shift & list_valid_q);
+    end
+    else if (result_joins) begin
+      list_valid_q <= list_valid_q | list_tail;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid_q && result_refused_q && !reserve_valid_q) begin
-      reserve_client_q <= result_client;
-      reserve_ctag_q   <= result_ctag;
-      reserve_set_q    <= result_set;
+    for (int i = 0; i < LIST_DEPTH - 1; i++) begin
+      if (list_shift[i]) begin
+        list_id_q[i]  <= list_id_q[i + 1];
+        list_set_q[i] <= list_set_q[i + 1];
+      end
+      else if (result_joins && list_tail[i]) begin
+        list_id_q[i]  <= {result_client, result_ctag};
+        list_set_q[i] <= result_set;
+      end
+    end
+    if (result_joins && list_tail[LIST_DEPTH - 1]) begin
+      list_id_q[LIST_DEPTH - 1]  <= {result_client, result_ctag};
+      list_set_q[LIST_DEPTH - 1] <= result_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LIST_DEPTH - 1; i++) begin
+      if (list_shift[i]) begin
+        list_needs_way_q[i]   <= list_needs_way_q[i + 1];
+        list_needs_entry_q[i] <= list_needs_entry_q[i + 1];
+      end
+      else if (result_joins && list_tail[i] || result_stays && result_position_q[i]) begin
+        list_needs_way_q[i]   <= result_needs_way_q;
+        list_needs_entry_q[i] <= result_needs_entry_q;
+      end
+    end
+    if (result_joins && list_tail[LIST_DEPTH - 1] || result_stays && result_position_q[LIST_DEPTH - 1]) begin
+      list_needs_way_q[LIST_DEPTH - 1]   <= result_needs_way_q;
+      list_needs_entry_q[LIST_DEPTH - 1] <= result_needs_entry_q;
     end
   end
 
