@@ -239,9 +239,9 @@ RTL as it stands.
        other clients to its set can take every freed way first, so it may
        never be served.
      - serious
-     - The oldest refused miss holds a reservation, and no other miss
-       allocates the resource it lacks until it is served, apart from the one
-       lookup right behind the refusal. Hits and merges go on.
-     - fixed (reservation)
+     - Refused misses wait in a list in the order of their first refusal, and
+       only the oldest may allocate what it needs. Hits and merges go on. The
+       pipeline model showed that a single reservation was not enough.
+     - fixed (refused-miss list)
      - mshr (a miss among three clients' streams of misses to one set is
        served before those streams end)

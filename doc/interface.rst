@@ -70,7 +70,11 @@ block does not need IDs to be unique, but a client that reuses an ID before its
 fourth beat cannot tell the two responses apart. Beat b carries bytes 16b to
 16b + 15 of the line, byte 16b + i in bits 8i + 7 to 8i, exactly as the L2
 returned that beat. Without contention the first beat appears within the hit
-latency given in the Ischia-TL15 Specification, section Hit latency.
+latency given in the Ischia-TL15 Specification, section Hit latency. Without
+contention a miss request appears on l2_req_valid in cycle 11 + h1 + h3,
+counted from the cycle in which the client's request is accepted, where h1 is
+the client's hop count to the slice and h3 the slice's hop count to the L2 stop
+(1 for S7, 2 for S5 and S6, 3 for S4, 4 for S3, 5 for S1 and S2, 6 for S0).
 
 L2 ports
 --------
@@ -413,12 +417,11 @@ lives in one slice. Every case holds at every MSHR depth.
        read-back always returns the line filled. A miss that finds only
        pending or barred ways is requeued.
    * - A miss starved by others
-     - The oldest refused miss holds a reservation. Until it is served, no
-       other miss allocates a resource that it lacked at a refusal (a way in
-       its set, an MSHR entry, or both), except the one lookup right behind
-       the refusal, which the reservation reaches one cycle late. It
-       allocates at its first lookup at which that resource is free. Hits and
-       merges go on meanwhile.
+     - Refused misses are served in the order of their first refusal. Only
+       the oldest listed miss may allocate what it needs (a way in its set or
+       an MSHR entry), so a miss is overtaken at most by the misses refused
+       before it in its set when traffic goes to one set. Hits and merges go
+       on meanwhile.
    * - Beats of one response
      - All four go in one direction, but a beat that its client stop could
        not take goes round again, so they reach the port in any order,

@@ -359,9 +359,9 @@ Row   Lookup                                                  Action
 2     miss, matching MSHR entry is closed or stale            requeue at the tail
 3     miss, matching entry holds a tag of the same client     requeue at the tail
 4     miss, matching entry                                    merge (add the client's bit and tag)
-5     miss, not the reserved one, needs a reserved resource   requeue at the tail
+5     miss, not the oldest listed, needs the oldest's need    requeue at the tail, join the list
 6     miss, a free entry and an eligible victim way           allocate
-7     miss, no free entry or no eligible victim way           requeue at the tail, take or extend the reservation
+7     miss, no free entry or no eligible victim way           requeue at the tail, join the list
 ====  ======================================================  ==================================
 
 Requeued requests go back to the tail of the queue, so hits behind them go on.
@@ -394,22 +394,28 @@ bar a way could become valid, be chosen again and be refilled before its first
 line had been read out, and clients would get another line's data under their
 own tags. Invalidate-all keeps the bar.
 
-Oldest refused miss
--------------------
+Refused misses
+--------------
 
-A miss refused for lack of an eligible way or a free MSHR entry, while no
-reservation is held, becomes the reserved miss (its client and tag). The
-reservation records what the miss lacked, and each later refusal of the same
-miss adds what it lacked then. While the reservation is held, no other miss
-allocates a way in the reserved miss's set if it lacked a way, and no other
-miss allocates an MSHR entry if it lacked one. Hits and merges go on. The
-reservation clears when the reserved miss allocates, merges or hits.
+Refused misses are served in the order of their first refusal. A miss refused
+for lack of an eligible way or a free MSHR entry joins a list of up to
+4 x REQ_CREDITS misses, which records its client and client tag, its set, and
+whether it needs a way in that set or an MSHR entry. Only the oldest listed
+miss may allocate what it needs. Any other miss that needs that resource is
+refused, joins the list if it is not listed, and is recorded as needing what it
+was denied. A later refusal replaces a listed miss's needs. A miss leaves the
+list when it hits, merges or allocates, or when it is requeued for another
+reason (rows 2 and 3). Hits and merges go on.
 
-The reservation is written from the decision stage, to keep it off the lookup
-path, so it takes effect one cycle late. The one lookup right behind the
-refusal that takes or extends the reservation can still allocate the reserved
-resource. That lookup is the only exception, so a miss can still never be
-overtaken without limit by others in its set.
+The list is written from the decision stage. Each lookup applies the change
+made by the request right ahead of it, so every lookup sees the list as it
+stands after all earlier decisions. The pipeline model showed that a single
+reservation for the first refused miss does not bound the wait, because each
+release goes to whichever miss is refused next. With the list, a miss in the
+model's case is overtaken exactly as many times as there are misses listed
+ahead of it. Only the oldest miss holds a resource, so with traffic to several
+sets a listed miss can be overtaken in its own set while the oldest waits on
+another set. It still moves up the list and cannot starve.
 
 Fill and read-back
 ------------------
@@ -857,18 +863,57 @@ Protocol models
 ===============
 
 The ring, credit, MSHR merge and fill multicast protocol is model-checked in
-Murphi before its RTL is written, and ``make model`` runs the models outside
-CI. The message model covers the ring at a size where it can fill: three slots
-per direction, two clients with two tags each, one slice with a request queue
-of one per client, two lines, one MSHR entry and the token. The pipeline model
-follows the slice cycle by cycle: request queue, tag read, way state, MSHR
-match and allocation, requeue, fill write, read-back, barred ways, the
-reservation and stale entries. Both check ownership (a pending way belongs to
-exactly one live miss, and a valid way holds its own line), data (every beat
-reaches a client with the line it asked for), order (no request made after an
-invalidation gets the old line) and deadlock (every request is answered). Each
-counterexample becomes a testbench case.
+Murphi, and ``make model`` runs the models outside CI (``models/``). The models
+were written alongside the RTL. Their finding on refused misses changed the
+RTL afterwards, and every counterexample is a case in ``tests/cases/``.
 
-**Results pending.** The models' results, what they leave out and what had to
-be decided in writing them are not yet recorded here. Until they are, no
-property above counts as checked.
+The message model (``ring_messages.m``) is a cycle-synchronous ring of three
+slots per direction with two clients of two tags each, one slice with a request
+queue of one per client, one way, one MSHR entry, two lines and the token. The
+pipeline model (``slice_pipeline.m``) follows the slice cycle by cycle: request
+queue, tag read, way state, MSHR match, merge and allocation, requeue, hit
+queue, single-port data macro with fill priority, response injector room,
+barred ways, the refused-miss list, invalidate-all and stale entries. A
+message that a state does not expect is an error in both. They check
+ownership (a pending way belongs to exactly one live miss, a valid way holds
+its own line), data (every beat reaches its client with the line it asked for,
+and no request made after an invalidation gets the old line), order and
+deadlock, and that credits are conserved.
+
+The table below gives the last runs, on two threads.
+
+====================  ===========  ======  ===============================================
+Run                   States       Time    Result
+====================  ===========  ======  ===============================================
+ring_messages         644,341      65 s    pass, including "every request is answered"
+slice_pipeline        6,601,194    135 s   pass, with a progress check after traffic stops
+pipeline, two ways    13,655       1 s     pass
+no request credit     789          0 s     fails: request at a full request queue
+no barred ways        454,033      19 s    fails: a client gets another line's data
+stale entry merges    40,425       1 s     fails: a request after invalidate-all gets old data
+no reservation        144,262      2 s     fails: a refused miss is overtaken without bound
+single reservation    2,312,922    36 s    fails: a refused miss is overtaken without bound
+no forwarding         73           0 s     fails: two misses share one pending way
+credits below depth   13,655       0 s     fails: an MSHR entry is never live
+====================  ===========  ======  ===============================================
+
+The broken variants show that each check bites. The single reservation of the
+first refused miss was the design's own rule until the model showed a miss
+overtaken eight times in one streak; the refused-miss list replaced it.
+
+Writing the models settled these points. The tables a lookup reads are those
+written up to the previous cycle. A fill completing in the cycle of a lookup of
+its line makes that lookup merge, and the read-back takes the entry's mask and
+tags no earlier than the cycle after the fourth beat. An allocation in the
+cycle of invalidate-all is not marked stale, because its L2 read comes after
+the invalidation.
+
+The models leave out configuration flits, resets, the interconnect test and
+memory BIST, round-robin victim choice (the lowest free way is taken), several
+sets, CONTROL.enable and WAY_MASK, the fill buffer, and the per-beat flit
+encoding. The message model runs with an inject FIFO of one, a starvation
+limit of one and one L2 credit. Deadlock in the pipeline model is checked by
+progress within 12 cycles after traffic stops, because Murphi's own liveness
+check did not finish at that size. The message model's token is released only
+when its owner injects, while the ring stop also releases it when the reserved
+slot comes back empty with nothing to send, which the model does not cover.
