@@ -109,7 +109,15 @@ set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
 
 set_input_delay  {*}$core -max $scan_budget $scan_inputs
 set_input_delay  {*}$core -min 0            $scan_inputs
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out[*]]
+# Scan outputs are strobed only while shifting. In the other modes they
+# change with the last flop of each chain and need only settle in the period,
+# with 10% kept for the tester.
+if {$mode eq "shift"} {
+  set scan_strobe $scan_budget
+} else {
+  set scan_strobe [expr {0.1 * $core_period}]
+}
+set_output_delay {*}$core -max $scan_strobe [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0            [get_ports scan_out[*]]
 
 # ----------------------------------------------------------------------------
@@ -185,4 +193,14 @@ if {$mode ne "shift"} {
   # reset through synchronizers, and the reply fields held behind them
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+} else {
+  # While shifting, the bridge's functional crossings still reach flops of
+  # the other clock, and their scan multiplexers pass only the scan input, so
+  # they keep the functional bound. The chain's own step from cfg_clk to
+  # core_clk goes through its lockup latch, which is outside the bridge.
+  set bridge_cfg_cells [get_cells u_cfg_bridge_cfg.*]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $bridge_cfg_cells -to [get_clocks core_clk]
+  set_false_path -hold -from $bridge_cfg_cells -to [get_clocks core_clk]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $bridge_cfg_cells
+  set_false_path -hold -from [get_clocks core_clk] -to $bridge_cfg_cells
 }
