@@ -31,6 +31,17 @@ run_layout_checked = STAGE_SCRIPT=$(1) STAGE_CHECKS="$(or $(5),$(PLACE_CHECKS))"
 # still fails on any other unconstrained endpoint.
 TOP_LAYOUT_ALLOW := STA-9716,STA-3793,STA-9764
 
+# Clock tree limits that laypnr's tree builder takes beyond OpenROAD's
+# options. Without -max_skew it spends skew on data paths, which the port
+# budgets and the ring hops between slices can't afford. -max_slew aims the
+# leaves below sign-off's clock slew limit of 60 ps at the typical corner.
+SLICE_CTS_ARGS := -max_skew 30 -max_slew 50
+TOP_CTS_ARGS   := -max_skew 30 -max_slew 50
+
+# Settings of laypnr's own that each level's clock tree stage sources first
+SLICE_STAGE_SETUP := tools/slice_layout.tcl
+TOP_STAGE_SETUP   := tools/top_layout.tcl
+
 # Closing checks of a placement. The top leaves out 'timed' for the same
 # scan outputs; flow/checks.tcl judges its other endpoints.
 PLACE_CHECKS     := placement power_grid clocked timed
