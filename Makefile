@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : synthesis, floorplan, grid, placement and checks
+# Makefile : synthesis, layout to GDS, views and checks
 # ============================================================================
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
@@ -38,11 +38,12 @@ stamp = mkdir -p $(@D) && \
         { sha256sum $(filter-out FORCE,$^); echo "settings $(1)"; } > $@.new && \
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-views \
-        top-floorplan top-pdn top-place check-floorplan check-floorplan-top check-floorplan-fails \
-        equivalence early ci-flow ci model bench clean hops images
+.PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-cts slice-route \
+        slice-final slice-gds slice-views top-floorplan top-pdn top-place top-cts top-route top-final \
+        top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci \
+        model bench clean hops images signoff signoff-slice signoff-top
 
-all: top-place
+all: top-gds
 
 synth: slice-synth top-synth
 
@@ -53,7 +54,12 @@ slice-synth:     $(SLICE_DIR)/synth/$(SLICE).v
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-pdn:       $(SLICE_DIR)/2_pdn.odb
 slice-place:     $(SLICE_DIR)/3_place.odb
-slice-views:     $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,slow typical fast,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib)
+slice-cts:       $(SLICE_DIR)/4_cts.odb
+slice-route:     $(SLICE_DIR)/5_route.odb
+slice-final:     $(SLICE_DIR)/final.odb
+slice-gds:       $(SLICE_DIR)/$(SLICE).gds
+slice-views:     $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,slow typical fast,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib) \
+                 $(SLICE_DIR)/$(SLICE).gds
 
 SLICE_ENV = DESIGN=$(SLICE) RESULTS_DIR=$(SLICE_DIR) SDC_FILE=$(SLICE_SDC) \
             NETLIST=$(SLICE_DIR)/synth/$(SLICE).v
@@ -87,11 +93,50 @@ $(SLICE_DIR)/3_place.stamp: $(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) flow/common.tcl 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.stamp
 	$(SLICE_ENV) $(call run_layout_checked,flow/slice/place.tcl,$(SLICE_DIR)/3_place.log,$(SLICE_DIR)/3_place.record.json)
 
+$(SLICE_DIR)/4_cts.stamp: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/common.tcl flow/scenes.tcl \
+                          flow/slice/settings.tcl flow/slice/cts.tcl $(SLICE_STAGE_SETUP) FORCE
+	@$(call stamp,$(THREADS) $(SLICE_CTS_ARGS))
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.stamp
+	$(SLICE_ENV) CTS_ARGS="$(SLICE_CTS_ARGS)" STAGE_SETUP=$(SLICE_STAGE_SETUP) \
+	$(call run_layout,flow/slice/cts.tcl,$(SLICE_DIR)/4_cts.log)
+
+$(SLICE_DIR)/5_route.stamp: $(SLICE_DIR)/4_cts.odb $(SLICE_SDC) flow/common.tcl flow/scenes.tcl \
+                            flow/slice/settings.tcl flow/slice/route.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/5_route.stamp
+	$(SLICE_ENV) $(call run_layout,flow/slice/route.tcl,$(SLICE_DIR)/5_route.log)
+
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/5_route.odb $(SLICE_SDC) flow/common.tcl flow/scenes.tcl \
+                          flow/slice/settings.tcl flow/slice/finish.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.stamp
+	$(SLICE_ENV) $(call run_layout,flow/slice/finish.tcl,$(SLICE_DIR)/final.log)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The routed DEF is streamed with the platform's layer map, and each cell's
+# own layout is merged in as a cell, so that cells stay instances. The
+# memories have no layout in the kit and stay empty cells.
+CELL_GDS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+stream_gds = klayout -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+             -rd def=$(1) -rd lefs="$(CELL_LEFS) $(3)" -rd cells="$(CELL_GDS) $(4)" \
+             -rd empty='fakeram.*' -rd out=$(2)
+
+$(SLICE_DIR)/$(SLICE).gds: $(SLICE_DIR)/final.odb scripts/stream_gds.py
+	$(call stream_gds,$(SLICE_DIR)/final.def,$@,,) > $(SLICE_DIR)/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
 # The views are timed from constraints without driving cells, which a view
 # would otherwise count into every arc. ISCHIA_BLOCK_VIEWS leaves them out.
 SLICE_VIEW_ENV = $(SLICE_ENV) ISCHIA_BLOCK_VIEWS=1
 
-$(SLICE_DIR)/views/inputs.stamp: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/common.tcl flow/slice/abstract.tcl FORCE
+$(SLICE_DIR)/views/inputs.stamp: $(SLICE_DIR)/final.odb $(SLICE_SDC) flow/common.tcl flow/slice/abstract.tcl FORCE
 	@$(call stamp,$(THREADS))
 
 $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_slow.lib &: $(SLICE_DIR)/views/inputs.stamp
@@ -109,8 +154,13 @@ top-synth:     $(TOP_DIR)/synth/$(TOP).v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn:       $(TOP_DIR)/2_pdn.odb
 top-place:     $(TOP_DIR)/3_place.odb
+top-cts:       $(TOP_DIR)/4_cts.odb
+top-route:     $(TOP_DIR)/5_route.odb
+top-final:     $(TOP_DIR)/final.odb
+top-gds:       $(TOP_DIR)/$(TOP).gds
 
-SLICE_VIEWS = BLOCK_LEFS=$(SLICE_DIR)/views/$(SLICE).lef BLOCK_LIBS=$(SLICE_DIR)/views/$(SLICE)_slow.lib
+SLICE_VIEWS = BLOCK_LEFS=$(SLICE_DIR)/views/$(SLICE).lef BLOCK_LIBS=$(SLICE_DIR)/views/$(SLICE)_slow.lib \
+              BLOCK_LIBS_FAST=$(SLICE_DIR)/views/$(SLICE)_fast.lib
 TOP_ENV     = DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
               NETLIST=$(TOP_DIR)/synth/$(TOP).v $(SLICE_VIEWS)
 
@@ -143,6 +193,32 @@ $(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) flow/common.tcl flow/t
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp
 	$(TOP_ENV) $(call run_layout_checked,flow/top/place.tcl,$(TOP_DIR)/3_place.log,$(TOP_DIR)/3_place.record.json,$(TOP_LAYOUT_ALLOW),$(TOP_PLACE_CHECKS))
+
+TOP_STAGE_INPUTS = $(TOP_SDC) $(SLICE_DIR)/views/$(SLICE)_fast.lib flow/common.tcl flow/scenes.tcl \
+                   flow/top/settings.tcl
+
+$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.odb $(TOP_STAGE_INPUTS) flow/top/cts.tcl $(TOP_STAGE_SETUP) FORCE
+	@$(call stamp,$(THREADS) $(TOP_CTS_ARGS))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
+	$(TOP_ENV) CTS_ARGS="$(TOP_CTS_ARGS)" STAGE_SETUP=$(TOP_STAGE_SETUP) \
+	$(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/4_cts.log)
+
+$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_STAGE_INPUTS) flow/top/route.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
+	$(TOP_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/5_route.log)
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_route.odb $(TOP_STAGE_INPUTS) flow/top/finish.tcl FORCE
+	@$(call stamp,$(THREADS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(TOP_ENV) $(call run_layout,flow/top/finish.tcl,$(TOP_DIR)/final.log)
+
+# The slices come in as cells of their own GDS.
+$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/$(SLICE).gds scripts/stream_gds.py
+	$(call stream_gds,$(TOP_DIR)/final.def,$@,$(SLICE_DIR)/views/$(SLICE).lef,$(SLICE_DIR)/$(SLICE).gds) > $(TOP_DIR)/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -211,6 +287,21 @@ early: $(SLICE_DIR)/3_place.odb $(TOP_DIR)/synth/$(TOP).v slice-views
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v
 
 # ----------------------------------------------------------------------------
+# Whole sign-off of each level
+# ----------------------------------------------------------------------------
+# One run at a time: a level's run takes most of the machine's memory. The
+# top's run reads the slice's last one for its levels check.
+signoff-slice: slice-views
+	signoff run signoff/$(SLICE).toml -j $(THREADS)
+
+signoff-top: top-gds
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 ci-flow: slice-place check-floorplan check-floorplan-fails equivalence early
@@ -249,6 +340,11 @@ bench: $(BUILD)/bench/bench.f
 	  echo "=== $$test"; \
 	  $(call run_simulation,$<,$$($(bench_field) top),$(BENCH_SEED),$$test) || exit 1; \
 	done 2>&1 | tee $(BUILD)/bench/bench.log
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+include flow/scan/scan.mk
 
 clean:
 	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP) $(BUILD)/bench

@@ -13,3 +13,22 @@ r08,ischia_slice,3_place,43.1,0.0,2.1,0.0998,,29785,8.5,4086.3,53.1,3c01d17+rtl,
 r09,ischia_slice,3_place,42.2,0.0,2.6,0.0990,,31704,7.3,4422.5,52.9,3c01d17+rtl,552da58ec8c0,ring stop pop path prepared for both outcomes,04-ring-hops.rst
 r09,ischia_tl15,3_place,68.8,0.0,5.9,0.0981,,56567,0.1,7767.2,78.3,3c01d17+rtl,623ac19068fd,top on the r09 slice views,04-ring-hops.rst
 r10,ischia_slice,3_place,38.3,0.0,4.9,0.0999,,29476,7.4,4078.2,53.0,3c01d17+rtl,552da58ec8c0,MSHR depth 8 set in a scratch copy of the r09 RTL,05-mshr-depth.rst
+r11,ischia_slice,4_cts,2.6,0.0,6.0,,,32566,7.1,4513.7,53.4,74e0d96~,,clock tree on the unscanned netlist at MSHR depth 16; memories on copies of their nearest leaf buffer,06-clock-tree-and-routing.rst
+r11,ischia_slice,final,11.2,0.0,7.9,0,0,,,,,74e0d96~,,first route of the unscanned slice; extracted,06-clock-tree-and-routing.rst
+r12,ischia_slice,final,-19.3,-168.1,4.3,0,0,33879,,5129.7,,d1108b3,,scanned netlist; first whole sign-off run,06-clock-tree-and-routing.rst
+r13,ischia_slice,4_cts,-9.6,-74.2,6.1,,,30695,,4661.4,56.1,d554298+,b56c42462bd0,MSHR depth 8; port buffers; scan enable tree,06-clock-tree-and-routing.rst
+r13,ischia_slice,5_global_route,-12.5,-98.0,6.2,0,,31235,,4718.1,,d554298+,b56c42462bd0,repair on global routes,06-clock-tree-and-routing.rst
+r13,ischia_slice,final,-10.8,-136.6,8.5,0,0,31341,10.1,4711.3,56.3,d554298+,b56c42462bd0,extracted; sign-off setup -1.8 ps,06-clock-tree-and-routing.rst
+r13,ischia_tl15,4_cts,-211.5,-12093.6,6.1,,,61586,,9314.5,79.0,d554298+,46839758fdec,first top clock tree on the r13 slice views,06-clock-tree-and-routing.rst
+r13,ischia_tl15,5_global_route,-238.3,-14030.7,7.0,0,,82156,,11148.5,,d554298+,46839758fdec,repair buffered 17744 nets against crosstalk,06-clock-tree-and-routing.rst
+r13,ischia_tl15,final,-172.3,-10988.1,11.5,0,0,82218,8.3,11153.1,,d554298+,46839758fdec,first routed top; extracted,06-clock-tree-and-routing.rst
+r14,ischia_slice,final,-7.2,-59.6,8.5,0,0,32079,11.3,4847.0,,d554298+,b31c3a8b3283,port buffers kept through repair; current RTL,06-clock-tree-and-routing.rst
+r14,ischia_tl15,4_cts,-210.3,-12333.1,6.3,,,63562,,9391.6,79.0,d554298+,dd4624a82996,cures of neighbour noise off; port buffers kept,06-clock-tree-and-routing.rst
+r14,ischia_tl15,5_global_route,-176.7,-9620.2,8.2,0,,65610,,9648.1,,d554298+,dd4624a82996,repair on global routes added 2048 cells,06-clock-tree-and-routing.rst
+r14,ischia_tl15,final,-180.7,-8652.9,11.4,0,0,65731,5.2,9657.0,,d554298+,dd4624a82996,extracted; mirrored slices streamed at their places,06-clock-tree-and-routing.rst
+r15,ischia_slice,4_cts,-2.6,-17.4,6.0,,,31575,,4820.1,,d554298+,b31c3a8b3283,current constraints,06-clock-tree-and-routing.rst
+r15,ischia_slice,5_global_route,-3.4,-44.9,7.7,0,,31774,,4843.2,,d554298+,b31c3a8b3283,repair on global routes,06-clock-tree-and-routing.rst
+r15,ischia_slice,final,-3.1,-22.1,8.6,0,0,31920,11.3,4829.7,,d554298+,b31c3a8b3283,extracted,06-clock-tree-and-routing.rst
+r15,ischia_tl15,4_cts,-194.8,-11448.5,6.0,,,59750,,8675.8,,d554298+,dd4624a82996,on the r15 slice views,06-clock-tree-and-routing.rst
+r15,ischia_tl15,5_global_route,-175.4,-8055.5,6.2,0,,62220,,8994.8,,d554298+,dd4624a82996,repair on global routes,06-clock-tree-and-routing.rst
+r15,ischia_tl15,final,-138.1,-6692.0,8.9,0,0,62483,5.2,9014.7,,d554298+,dd4624a82996,extracted; checked by sign-off for lvs electrical and slack,06-clock-tree-and-routing.rst

@@ -1,0 +1,202 @@
+# ============================================================================
+# cts.tcl : slice clock tree, port budgets and repair
+# ============================================================================
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scenes.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 3_place
+
+# Settings of the router's own, from the make include
+if {[info exists ::env(STAGE_SETUP)] && $::env(STAGE_SETUP) ne ""} {
+  source $::env(STAGE_SETUP)
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Tree wires are priced as M5, where the tree's upper levels run. The
+# platform's figure for clock wires is over twice M5's resistance.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer between every port and its logic. Placement repair
+# has buffered most ports; the rest get one here, ahead of the tree and the
+# repairs that size it.
+set port_buffer BUFx2_ASAP7_75t_L
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer
+    incr buffered
+  }
+}
+puts "port buffers: $buffered added"
+
+# ----------------------------------------------------------------------------
+# Memory clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would give the eight memories a branch of their own,
+# balanced apart from the registers. Their clock pins are taken off the net
+# now and fed from the register tree afterwards, so that a memory is clocked
+# with the registers around it.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend memory_clock_pins $pin
+  $pin disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers keep the insertion delay, and with it the OCV between the
+# ends of a hop, short. The router's own limits on skew and clock slew come
+# in CTS_ARGS from the make include.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+set cts_options {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set cts_options $::env(CTS_ARGS)
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
+
+# Leaf nets: clock nets that reach a register's clock pin
+proc leaf_nets {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        dict set leaves [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  return [dict values $leaves]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Each memory gets a copy of its nearest leaf buffer, fed from the same
+# branch and placed at the memory's clock pin. A memory hung on the leaf
+# itself slowed that leaf's 64 registers by up to 40 ps.
+set leaves [leaf_nets]
+set index 0
+foreach pin $memory_clock_pins {
+  lassign [$pin getAvgXY] found x y
+  set nearest NULL
+  set best 1e12
+  foreach net $leaves {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $driver
+    }
+  }
+
+  set leaf_buffer [$nearest getInst]
+  set branch NULL
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [$iterm getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
+  set net    [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $branch
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "memory clock: %s from %s, branch %s" \
+    [[$pin getInst] getName] [$buffer getName] [$branch getName]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets against the tree
+# ----------------------------------------------------------------------------
+# The constraints count port delays from the mean clock arrival once the
+# tree stands, so they are read again now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+# Hold keeps a margin at FF for the few picoseconds that a slice loses when
+# it is timed flat with the top (ps).
+set setup_margin 10
+set hold_margin  6
+
+# The scan enable is held by case analysis, which keeps its net out of
+# electrical repair. It is freed for that repair alone, so that its fanout
+# gets a buffer tree, and held again before timing repair, which would
+# otherwise chase shift paths at the functional period.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded > $results_dir/4_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded > $results_dir/4_cts_hold.rpt
+report_design_area
+
+save_stage 4_cts
+record_figures 4_cts
+report_scenes 4_cts
