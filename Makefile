@@ -40,7 +40,7 @@ stamp = mkdir -p $(@D) && \
 
 .PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-cts slice-route \
         slice-final slice-gds slice-views top-floorplan top-pdn top-place top-cts top-route top-final \
-        top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci \
+        top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci-function ci \
         model bench clean hops images signoff signoff-slice signoff-top
 
 all: top-gds
@@ -306,9 +306,13 @@ signoff:
 # ----------------------------------------------------------------------------
 ci-flow: slice-place check-floorplan check-floorplan-fails equivalence early
 
-ci: ci-flow
-	signoff run signoff/$(SLICE).toml --only lock,design,bench
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+# Sign-off's function checks of both levels, mutants included. Each run gets
+# its own folder, since a run empties the one it writes.
+ci-function:
+	signoff run signoff/$(SLICE).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-$(SLICE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-$(TOP)
+
+ci: ci-flow ci-function
 
 # ----------------------------------------------------------------------------
 # Protocol models and testbench
@@ -345,6 +349,7 @@ bench: $(BUILD)/bench/bench.f
 # Scan chains
 # ----------------------------------------------------------------------------
 include flow/scan/scan.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP) $(BUILD)/bench
