@@ -59,7 +59,9 @@ run_simulation  = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with the inputs one folder below.
 # $(1) design, $(2) netlist, $(3) working folder, $(4) stages folder,
-# $(5) clocks, $(6) constant inputs as name: value pairs
+# $(5) clocks, $(6) constant inputs as name: value pairs, $(7) outputs that
+# only the netlist has (scan), taken off the reference by gatesyn ref
+# --remove-port and turned into wires in the copy of the netlist
 EQ_TOOL        := eqcheck
 EQ_LIBERTY      = $(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBERTY) $(MACRO_LIBERTY),'$(lib)'))
 SS_LIBERTY      = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -75,8 +77,8 @@ space          := $(subst ,, )
 define run_equivalence
 	rm -rf $(3) && mkdir -p $(3)/inputs
 	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SS_LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) \
-	  -o $(3)/inputs/reference.v $(RTL_FILES) > $(3)/reference.log 2>&1
-	cp $(2) $(3)/inputs/netlist.v
+	  $(foreach port,$(7),--remove-port $(port)) -o $(3)/inputs/reference.v $(RTL_FILES) > $(3)/reference.log 2>&1
+	$(if $(7),python3 scripts/drop_ports.py $(2) $(3)/inputs/netlist.v $(7),cp $(2) $(3)/inputs/netlist.v)
 	cp -r $(4) $(3)/inputs/stages
 	printf '%s\n' \
 	  "input_paths:" \
