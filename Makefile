@@ -277,7 +277,7 @@ doc/images/$(TOP).png: $(TOP_DIR)/3_place.odb scripts/layout_image.tcl
 # Equivalence of the placed slice with its RTL
 # ----------------------------------------------------------------------------
 equivalence: $(SLICE_DIR)/3_place.odb
-	$(call run_equivalence,$(SLICE),$(SLICE_DIR)/3_place.v,$(SLICE_DIR)/equivalence,$(SLICE_DIR)/synth/stages,'core_clk',)
+	$(call run_equivalence,$(SLICE),$(SLICE_DIR)/3_place.v,$(SLICE_DIR)/equivalence,$(SLICE_DIR)/synth/stages,'core_clk',scan_en: 0,scan_out)
 
 # ----------------------------------------------------------------------------
 # Sign-off's early checks on each level
