@@ -79,10 +79,12 @@
       "+test=mshr",
       "+test=refill",
       "+test=one_slice",
+      "+test=ways",
+      "+test=starve",
       "+test=reset",
       "+test=registers",
       "+test=mbist",
-      "+test=extest +xtest_pair"
+      "+test=extest"
     ],
     "timescale": "1ns/1ps"
   },

@@ -69,12 +69,12 @@ package ischia_ref_pkg;
   endfunction
 
   typedef struct {
-    logic [33:0] line;
     int          version;
     longint      from_cycle;
   } image_change_t;
 
-  image_change_t image_changes[$];
+  // Changes of each line in the order made
+  image_change_t image_changes[logic [33:0]][$];
   int            image_version[logic [33:0]];
 
   // Earliest L2 read that may serve a request accepted now, per slice. An
@@ -90,11 +90,10 @@ package ischia_ref_pkg;
 
   function automatic void change_line(input logic [33:0] line, input longint now);
     image_change_t change;
-    change.line       = line;
     change.version    = current_version(line) + 1;
     change.from_cycle = now;
     image_version[line] = change.version;
-    image_changes.push_back(change);
+    image_changes[line].push_back(change);
   endfunction
 
   function automatic void note_invalidate(input int slice, input longint issued);
@@ -115,13 +114,13 @@ package ischia_ref_pkg;
     longint start;
     held  = 0;
     start = 0;
-    foreach (image_changes[i]) begin
-      if (image_changes[i].line == line) begin
-        if (held == version && start <= to_cycle && image_changes[i].from_cycle > from_cycle) begin
+    if (image_changes.exists(line)) begin
+      foreach (image_changes[line][i]) begin
+        if (held == version && start <= to_cycle && image_changes[line][i].from_cycle > from_cycle) begin
           return 1'b1;
         end
-        held  = image_changes[i].version;
-        start = image_changes[i].from_cycle;
+        held  = image_changes[line][i].version;
+        start = image_changes[line][i].from_cycle;
       end
     end
     return held == version && start <= to_cycle;
@@ -143,13 +142,25 @@ package ischia_ref_pkg;
   // ===========================================================================
   // Ring geometry
   // ===========================================================================
+  // Stop at each clockwise position from the L2 stop, as the specification
+  // orders them
   function automatic int stop_at(input int position);
-    for (int stop = 0; stop < NUM_STOPS; stop++) begin
-      if (int'(ring_position(4'(stop))) == position) begin
-        return stop;
-      end
-    end
-    return -1;
+    case (position)
+      0:       return 12;
+      1:       return 7;
+      2:       return 5;
+      3:       return 10;
+      4:       return 3;
+      5:       return 1;
+      6:       return 8;
+      7:       return 0;
+      8:       return 2;
+      9:       return 9;
+      10:      return 4;
+      11:      return 6;
+      12:      return 11;
+      default: return -1;
+    endcase
   endfunction
 
   function automatic int shortest_hops(input int from_stop, input int to_stop);
@@ -161,9 +172,24 @@ package ischia_ref_pkg;
     return NUM_STOPS - hops;
   endfunction
 
+  // Hops from one stop to another travelling in one direction only
+  function automatic int hops_along(input int from_stop, input int to_stop, input bit counter_clockwise);
+    int hops;
+    hops = int'(cw_hops(4'(from_stop), 4'(to_stop)));
+    if (counter_clockwise && hops != 0) begin
+      return NUM_STOPS - hops;
+    end
+    return hops;
+  endfunction
+
   // Uncontended hit latency, 9 + h1 + h2 from the accepted cycle
   function automatic int planned_hit_latency(input int client, input int slice);
     return 9 + shortest_hops(int'(STOP_CLIENT0) + client, slice) + shortest_hops(slice, int'(STOP_CLIENT0) + client);
+  endfunction
+
+  // Uncontended miss, from the accepted cycle to l2_req_valid, 11 + h1 + h3
+  function automatic int planned_miss_latency(input int client, input int slice);
+    return 11 + shortest_hops(int'(STOP_CLIENT0) + client, slice) + shortest_hops(slice, int'(STOP_L2));
   endfunction
 
   // Slice whose ring output reaches a slice's input, and the hops between
@@ -200,16 +226,30 @@ package ischia_ref_pkg;
   // ===========================================================================
   // All zeros, all ones, all zeros, then alternating ones from bit 0 and from
   // bit 1, so every wire rises and falls at speed and every pair of
-  // neighbouring bits is once driven apart.
+  // neighbouring bits is once driven apart. Each link's bits are inverted by
+  // its own signature, so a link captured from the wrong slice or direction
+  // shows. Patterns 5 and 6 are used after the at-speed patterns.
   localparam int XTEST_PATTERNS = 5;
+  localparam int PATTERN_PARTING = 5;
+  localparam int PATTERN_STATIC  = 6;
 
-  function automatic bit xtest_bit(input int pattern, input int bit_index);
+  function automatic bit link_signature(input int slice, input int direction, input int bit_index);
+    logic [31:0] word;
+    word = mix32(32'((slice * 2 + direction) * 256 + bit_index / 32) ^ 32'h1500_0A1F);
+    return word[bit_index % 32];
+  endfunction
+
+  function automatic bit xtest_bit(input int pattern, input int slice, input int direction, input int bit_index);
+    bit base;
     case (pattern)
-      1:       return 1'b1;
-      3:       return bit_index % 2 == 0;
-      4:       return bit_index % 2 == 1;
-      default: return 1'b0;
+      1:       base = 1'b1;
+      3:       base = bit_index % 2 == 0;
+      4:       base = bit_index % 2 == 1;
+      5:       base = bit_index % 3 == 0;
+      6:       base = bit_index % 3 == 1;
+      default: base = 1'b0;
     endcase
+    return base ^ link_signature(slice, direction, bit_index);
   endfunction
 
   // ===========================================================================

@@ -36,12 +36,20 @@ module ischia_tb;
     end
   end
 
+  // tck_delay_ns lengthens one TCK low phase, which moves every later TAP
+  // operation against core_clk.
+  real tck_delay_ns = 0.0;
+
   initial begin
     tck_period_ns = 20.0;
     void'($value$plusargs("tck_ns=%f", tck_period_ns));
     #1.93;
     forever begin
       #(tck_period_ns / 2.0) tck = ~tck;
+      if (!tck && tck_delay_ns > 0.0) begin
+        #(tck_delay_ns);
+        tck_delay_ns = 0.0;
+      end
     end
   end
 
@@ -258,6 +266,7 @@ module ischia_tb;
   bit          l2_quiet;
   logic [33:0] l2_held[$];
   int          l2_line_requests[logic [33:0]];
+  longint      l2_line_cycle[logic [33:0]];
   longint      l2_request_total;
   logic [63:0] l2_random;
 
@@ -479,106 +488,115 @@ module ischia_tb;
     // -------------------------------------------------------------------------
     // L2: link state
     // -------------------------------------------------------------------------
-    if (l2_link_ready !== 1'b1) begin
-      // The request register may lag the link by a cycle; the L2 drops what it takes then.
-      link_low_cycles++;
-      if (l2_req_valid === 1'b1 && link_low_cycles > 2 && !l2_quiet && cycle > 20) begin
-        fail("L2 request presented while l2_link_ready is low");
-      end
-      l2_pending.delete();
-      l2_credits    = 0;
-      link_seen_low = 1'b1;
-      link_was_up   = 1'b0;
-      l2_req_ready  <= 1'b1;
-
-      // Beats sent while the link is down must be dropped.
-      if (l2_junk_fill) begin
-        l2_fill_valid <= 1'b1;
-        l2_fill_tag   <= 8'(l2_draw(256));
-        l2_fill_beat  <= 2'(l2_draw(4));
-        l2_fill_data  <= {4{32'(l2_draw(32'h7FFF_FFFF))}};
-      end else begin
-        l2_fill_valid <= 1'b0;
-      end
-    end else begin
-      if (!link_was_up) begin
-        l2_credits = FILL_DEPTH;
-      end else if (l2_fill_credit === 1'b1) begin
-        l2_credits++;
-        if (l2_credits > FILL_DEPTH) begin
-          fail("l2_fill_credit returned more credits than the fill buffer holds");
-          l2_credits = FILL_DEPTH;
-        end
-      end
-      link_was_up     = 1'b1;
-      link_low_cycles = 0;
-
-      // Miss requests
-      if (l2_req_valid === 1'b1 && l2_req_ready) begin
-        line = l2_req_line;
-        if (!l2_quiet) begin
-          if (l2_req_tag[7:5] != line[2:0]) begin
-            fail($sformatf("L2 request for line %h carries tag %h of another slice", line, l2_req_tag));
-          end
-          foreach (l2_pending[i]) begin
-            if (l2_pending[i].tag == l2_req_tag) begin
-              fail($sformatf("L2 request tag %h reused before its fill", l2_req_tag));
-            end
-            if (l2_pending[i].line == line) begin
-              fail($sformatf("second L2 request for line %h while the first is outstanding", line));
-            end
-          end
-          fill.line     = line;
-          fill.tag      = l2_req_tag;
-          fill.version  = current_version(line);
-          fill.ready_at = cycle + l2_latency_min + l2_draw(l2_latency_max - l2_latency_min + 1);
-          fill.sent     = 4'b0000;
-          l2_pending.push_back(fill);
-          if (l2_line_requests.exists(line)) begin
-            l2_line_requests[line] = l2_line_requests[line] + 1;
-          end else begin
-            l2_line_requests[line] = 1;
-          end
-          l2_request_total++;
-        end
-      end
-
-      case (l2_ready_mode)
-        0:       l2_req_ready <= 1'b1;
-        1:       l2_req_ready <= (l2_draw(2) == 0);
-        default: l2_req_ready <= 1'b0;
-      endcase
-
-      // Fill beats, one a cycle against credits
+    // Until a core reset has reached the L2 stop, its port holds whatever the
+    // registers started with, so the L2 model neither takes nor judges it.
+    if (in_reset && cycle - core_reset_start <= 8) begin
+      l2_req_ready  <= 1'b0;
       l2_fill_valid <= 1'b0;
-      candidates.delete();
-      if (l2_credits > 0 && !l2_hold_all) begin
-        foreach (l2_pending[i]) begin
-          if (l2_pending[i].ready_at <= cycle && !l2_is_held(l2_pending[i].line)) begin
-            candidates.push_back(i);
+    end else begin
+      if (l2_link_ready !== 1'b1) begin
+        // The request register may lag the link by a cycle; the L2 drops what it takes then.
+        link_low_cycles++;
+        if (l2_req_valid === 1'b1 && link_low_cycles > 2 && !l2_quiet && cycle > 20) begin
+          fail("L2 request presented while l2_link_ready is low");
+        end
+        l2_pending.delete();
+        l2_credits    = 0;
+        link_seen_low = 1'b1;
+        link_was_up   = 1'b0;
+        l2_req_ready  <= 1'b1;
+
+        // Beats sent while the link is down must be dropped.
+        if (l2_junk_fill) begin
+          l2_fill_valid <= 1'b1;
+          l2_fill_tag   <= 8'(l2_draw(256));
+          l2_fill_beat  <= 2'(l2_draw(4));
+          l2_fill_data  <= {4{32'(l2_draw(32'h7FFF_FFFF))}};
+        end else begin
+          l2_fill_valid <= 1'b0;
+        end
+      end else begin
+        if (!link_was_up) begin
+          l2_credits = FILL_DEPTH;
+        end else if (l2_fill_credit === 1'b1) begin
+          l2_credits++;
+          if (l2_credits > FILL_DEPTH) begin
+            fail("l2_fill_credit returned more credits than the fill buffer holds");
+            l2_credits = FILL_DEPTH;
           end
         end
-      end
-      if (candidates.size() > 0) begin
-        pick = l2_shuffle ? candidates[l2_draw(candidates.size())] : candidates[0];
-        beat = 0;
-        if (l2_shuffle) begin
-          beat = l2_draw(4);
+        link_was_up     = 1'b1;
+        link_low_cycles = 0;
+
+        // Miss requests
+        if (l2_req_valid === 1'b1 && l2_req_ready) begin
+          line = l2_req_line;
+          if (!l2_quiet) begin
+            if (l2_req_tag[7:5] != line[2:0]) begin
+              fail($sformatf("L2 request for line %h carries tag %h of another slice", line, l2_req_tag));
+            end
+            foreach (l2_pending[i]) begin
+              if (l2_pending[i].tag == l2_req_tag) begin
+                fail($sformatf("L2 request tag %h reused before its fill", l2_req_tag));
+              end
+              if (l2_pending[i].line == line) begin
+                fail($sformatf("second L2 request for line %h while the first is outstanding", line));
+              end
+            end
+            fill.line     = line;
+            fill.tag      = l2_req_tag;
+            fill.version  = current_version(line);
+            fill.ready_at = cycle + l2_latency_min + l2_draw(l2_latency_max - l2_latency_min + 1);
+            fill.sent     = 4'b0000;
+            l2_pending.push_back(fill);
+            if (l2_line_requests.exists(line)) begin
+              l2_line_requests[line] = l2_line_requests[line] + 1;
+            end else begin
+              l2_line_requests[line] = 1;
+            end
+            l2_line_cycle[line] = cycle;
+            l2_request_total++;
+          end
         end
-        while (l2_pending[pick].sent[beat]) begin
-          beat = (beat + 1) % 4;
+
+        case (l2_ready_mode)
+          0:       l2_req_ready <= 1'b1;
+          1:       l2_req_ready <= (l2_draw(2) == 0);
+          default: l2_req_ready <= 1'b0;
+        endcase
+
+        // Fill beats, one a cycle against credits
+        l2_fill_valid <= 1'b0;
+        candidates.delete();
+        if (l2_credits > 0 && !l2_hold_all) begin
+          foreach (l2_pending[i]) begin
+            if (l2_pending[i].ready_at <= cycle && !l2_is_held(l2_pending[i].line)) begin
+              candidates.push_back(i);
+            end
+          end
         end
-        l2_fill_valid <= 1'b1;
-        l2_fill_tag   <= l2_pending[pick].tag;
-        l2_fill_beat  <= 2'(beat);
-        l2_fill_data  <= beat_data(l2_pending[pick].line, beat, l2_pending[pick].version);
-        l2_pending[pick].sent[beat] = 1'b1;
-        l2_credits--;
-        if (l2_pending[pick].sent == 4'b1111) begin
-          l2_pending.delete(pick);
+        if (candidates.size() > 0) begin
+          pick = l2_shuffle ? candidates[l2_draw(candidates.size())] : candidates[0];
+          beat = 0;
+          if (l2_shuffle) begin
+            beat = l2_draw(4);
+          end
+          while (l2_pending[pick].sent[beat]) begin
+            beat = (beat + 1) % 4;
+          end
+          l2_fill_valid <= 1'b1;
+          l2_fill_tag   <= l2_pending[pick].tag;
+          l2_fill_beat  <= 2'(beat);
+          l2_fill_data  <= beat_data(l2_pending[pick].line, beat, l2_pending[pick].version);
+          l2_pending[pick].sent[beat] = 1'b1;
+          l2_credits--;
+          if (l2_pending[pick].sent == 4'b1111) begin
+            l2_pending.delete(pick);
+          end
         end
       end
     end
+
 
     // -------------------------------------------------------------------------
     // Watchdogs
@@ -793,6 +811,22 @@ module ischia_tb;
       void'(issue(i % NUM_CLIENTS, addresses[i]));
     end
     drain(20000, "warm-up");
+  endtask
+
+  // Requests built in a loop are issued from one place.
+  task automatic issue_list(input int clients[$], input logic [39:0] addresses[$], input longint not_before = 0);
+    foreach (addresses[i]) begin
+      void'(issue(clients[i], addresses[i], not_before));
+    end
+  endtask
+
+  task automatic expect_l2_requests(input logic [39:0] addresses[$], input int expected, input string what);
+    foreach (addresses[i]) begin
+      if (l2_requests_of(addresses[i]) != expected) begin
+        fail($sformatf("%s: line %h made %0d L2 requests, expected %0d", what, addresses[i],
+                       l2_requests_of(addresses[i]), expected));
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -1075,6 +1109,7 @@ module ischia_tb;
     int          serial;
     int          latency;
     int          worst;
+    int          pairs[$];
 
     for (int k = 0; k < NUM_CLIENTS; k++) begin
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -1105,6 +1140,51 @@ module ischia_tb;
       end
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // Two miss requests from every client to every slice, accepted three
+    // cycles apart so that neither waits for the other, one pair at a time
+    worst = 0;
+    pairs.delete();
+    for (int k = 0; k < NUM_CLIENTS; k++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        pairs.push_back(NUM_SLICES * k + s);
+      end
+    end
+    foreach (pairs[i]) begin
+      int          k;
+      int          s;
+      int          serials[2];
+      logic [39:0] misses[2];
+      k         = pairs[i] / NUM_SLICES;
+      s         = pairs[i] % NUM_SLICES;
+      misses[0] = make_address(220 + k, 44 + k, s);
+      misses[1] = make_address(224 + k, 48 + k, s);
+      run_cycles(10);
+      serials[0] = issue(k, misses[0], cycle + 2);
+      serials[1] = issue(k, misses[1], cycle + 5);
+      drain(2000, "miss latency");
+      if (serial_accept[serials[1]] - serial_accept[serials[0]] != 3) begin
+        fail($sformatf("misses from client %0d issued three cycles apart were accepted %0d cycles apart",
+                       k, serial_accept[serials[1]] - serial_accept[serials[0]]));
+      end
+      for (int m = 0; m < 2; m++) begin
+        if (l2_requests_of(misses[m]) != 1) begin
+          fail($sformatf("miss from client %0d to slice %0d made %0d L2 requests", k, s, l2_requests_of(misses[m])));
+          continue;
+        end
+        latency = int'(l2_line_cycle[line_of(misses[m])] - serial_accept[serials[m]]);
+        $display("miss request latency client %0d slice %0d, miss %0d: %0d cycles (specified %0d)", k, s, m, latency,
+                 planned_miss_latency(k, s));
+        if (latency > worst) begin
+          worst = latency;
+        end
+        if (latency != planned_miss_latency(k, s)) begin
+          fail($sformatf("miss %0d from client %0d to slice %0d reached l2_req after %0d cycles, specified %0d",
+                         m, k, s, latency, planned_miss_latency(k, s)));
+        end
+      end
+    end
+    $display("FIGURE miss_request_latency_cycles %0d", worst);
   endtask
 
   // ===========================================================================
@@ -1245,6 +1325,49 @@ module ischia_tb;
     end
     drain(40000, "eight lines on one set");
     l2_defaults();
+
+    merge_every_entry();
+  endtask
+
+  // Misses fill every MSHR entry of four slices at a time while the L2
+  // holds the fills, and then other clients ask for the same lines, so each
+  // entry must take one merge.
+  task automatic merge_every_entry();
+    localparam int ENTRIES_USED = (MSHR_DEPTH < 2 * REQ_CREDITS) ? MSHR_DEPTH : 2 * REQ_CREDITS;
+    logic [39:0] lines[$];
+    int          owners[$];
+    int          mergers[$];
+    int          group[$];
+
+    for (int half = 0; half < 2; half++) begin
+      group = '{4 * half, 4 * half + 1, 4 * half + 2, 4 * half + 3};
+      lines.delete();
+      owners.delete();
+      mergers.delete();
+      foreach (group[g]) begin
+        for (int i = 0; i < ENTRIES_USED; i++) begin
+          lines.push_back(make_address(340 + i, 40 + i, group[g]));
+          owners.push_back(i / REQ_CREDITS);
+          mergers.push_back(2 + i / REQ_CREDITS);
+        end
+        cfg_write(group[g], REG_MISS_COUNT, 32'h0);
+        cfg_write(group[g], REG_MERGE_COUNT, 32'h0);
+      end
+      l2_hold_all = 1'b1;
+      issue_list(owners, lines);
+      foreach (lines[i]) begin
+        wait_l2_requests(lines[i], 1, 4000);
+      end
+      issue_list(mergers, lines);
+      run_cycles(150);
+      foreach (group[g]) begin
+        expect_read(group[g], REG_MISS_COUNT, 32'(ENTRIES_USED));
+        expect_read(group[g], REG_MERGE_COUNT, 32'(ENTRIES_USED));
+      end
+      l2_hold_all = 1'b0;
+      drain(8000, "a merge into every MSHR entry");
+      expect_l2_requests(lines, 1, "a merge into every MSHR entry");
+    end
   endtask
 
   // ===========================================================================
@@ -1353,6 +1476,51 @@ module ischia_tb;
     end
     drain(40000, "misses to one set");
     l2_defaults();
+
+    refusal_order();
+  endtask
+
+  // With WAY_MASK leaving one way, a held miss keeps it pending while every
+  // other request a slice can take misses on the same set, each one reaching
+  // the slice after the one before has been refused. Released one at a time,
+  // the misses must then reach the L2 in the order of their first refusal.
+  task automatic refusal_order();
+    logic [39:0] misses[$];
+    int          owners[$];
+    int          waiting;
+
+    l2_latency_min = 4;
+    l2_latency_max = 4;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      cfg_write(s, REG_WAY_MASK, 32'h1);
+      misses.delete();
+      owners.delete();
+      for (int i = 0; i < NUM_CLIENTS * REQ_CREDITS; i++) begin
+        misses.push_back(make_address(1800 + i, 25, s));
+        owners.push_back(i % NUM_CLIENTS);
+        l2_hold(misses[i]);
+      end
+      foreach (misses[i]) begin
+        void'(issue(owners[i], misses[i], cycle + 20 * i));
+      end
+      wait_l2_requests(misses[0], 1, 2000);
+      run_cycles(20 * misses.size());
+      for (int i = 1; i < misses.size(); i++) begin
+        l2_release(misses[i - 1]);
+        wait_l2_requests(misses[i], 1, 2000);
+        waiting = 0;
+        for (int j = i + 1; j < misses.size(); j++) begin
+          waiting += l2_requests_of(misses[j]);
+        end
+        if (waiting != 0) begin
+          fail($sformatf("slice %0d: a miss refused after the %0d oldest reached the L2 before it", s, i));
+        end
+      end
+      l2_release(misses[misses.size() - 1]);
+      drain(8000, "refused misses in order");
+      cfg_write(s, REG_WAY_MASK, 32'hF);
+    end
+    l2_defaults();
   endtask
 
   // ===========================================================================
@@ -1407,6 +1575,124 @@ module ischia_tb;
   endtask
 
   // ===========================================================================
+  // Test: way state across a core reset, victim order and barred ways
+  // ===========================================================================
+  task automatic test_ways();
+    logic [39:0] lines[$];
+    logic [39:0] probes[$];
+    logic [39:0] warm[$];
+    int          clients[$];
+    int          probe_clients[$];
+
+    // Every way of every set of every slice holds a line. After a core reset
+    // each of them must miss and bring the L2's new contents.
+    l2_latency_min = 16;
+    l2_latency_max = 24;
+    for (int set = 0; set < NUM_SETS; set++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int k = 0; k < NUM_CLIENTS; k++) begin
+          lines.push_back(make_address(1400 + k, set, s));
+          clients.push_back(k);
+        end
+      end
+    end
+    issue_list(clients, lines);
+    drain(40000, "every way filled");
+    foreach (lines[i]) begin
+      change_line(line_of(lines[i]), cycle);
+      clients[i] = (clients[i] + 1) % NUM_CLIENTS;
+    end
+    run_cycles(2);
+    core_reset(20);
+    issue_list(clients, lines);
+    drain(40000, "every way after a core reset");
+    expect_l2_requests(lines, 2, "line cached before a core reset");
+
+    // Victim order. After a core reset the pointer is at way 0 and no way is
+    // valid, so four misses to one set take ways 0 to 3 and every further
+    // miss replaces the way that the pointer reaches.
+    l2_defaults();
+    core_reset(20);
+    for (int i = 0; i < 8; i++) begin
+      lines.delete();
+      clients.delete();
+      probes.delete();
+      probe_clients.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        lines.push_back(make_address(1100 + i, 33, s));
+        clients.push_back(0);
+        for (int j = i - 3; j <= i; j++) begin
+          if (i >= 4) begin
+            probes.push_back(make_address(1100 + j, 33, s));
+            probe_clients.push_back(1 + j % 3);
+          end
+        end
+      end
+      issue_list(clients, lines);
+      drain(4000, "victim order");
+      issue_list(probe_clients, probes);
+      drain(4000, "victim order");
+      expect_l2_requests(probes, 1, $sformatf("line still cached after miss %0d to a full set", i));
+    end
+
+    // A hit waiting behind other reads bars its way. WAY_MASK leaves only
+    // that way to a miss that follows the hit, so the miss must wait until
+    // the hit's beats have been read, or its fill would overwrite them. Each
+    // round queues fifteen read jobs, so over sixteen rounds the hit's job
+    // takes every place of the slice's read job queue.
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    l2_shuffle     = 1'b0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int k = 0; k < NUM_CLIENTS; k++) begin
+        for (int i = 0; i < REQ_CREDITS; i++) begin
+          warm.push_back(make_address(1300 + k, 37 + i, s));
+        end
+      end
+    end
+    issue_warm(warm);
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      lines.delete();
+      clients.delete();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        lines.push_back(make_address(1200 + w, 36, s));
+        clients.push_back(w);
+      end
+      issue_list(clients, lines);
+      drain(4000, "barred ways");
+    end
+    for (int round = 0; round < NUM_SLICES * 16; round++) begin
+      int          s;
+      int          w;
+      logic [39:0] cached;
+      s      = round / 16;
+      w      = round % NUM_WAYS;
+      cached = make_address(round % 16 < NUM_WAYS ? 1200 + w : 1210 + round % 16 - NUM_WAYS, 36, s);
+      cfg_write(s, REG_WAY_MASK, 32'(1 << w));
+      lines.delete();
+      clients.delete();
+      for (int k = 1; k < NUM_CLIENTS; k++) begin
+        for (int i = 0; i < REQ_CREDITS; i++) begin
+          lines.push_back(make_address(1300 + k, 37 + i, s));
+          clients.push_back(k);
+        end
+      end
+      lines.push_back(make_address(1300, 37, s));
+      clients.push_back(0);
+      issue_list(clients, lines);
+      lines = '{cached, make_address(1210 + round % 16, 36, s)};
+      clients = '{0, 0};
+      issue_list(clients, lines, cycle + 12);
+      drain(4000, "miss behind a hit to its only way");
+      expect_l2_requests(lines, 1, "hit and a miss for its only way");
+      if (round % 16 == 15) begin
+        cfg_write(s, REG_WAY_MASK, 32'hF);
+      end
+    end
+    l2_defaults();
+  endtask
+
+  // ===========================================================================
   // Test: every client streaming to one slice
   // ===========================================================================
   task automatic test_one_slice();
@@ -1429,6 +1715,126 @@ module ischia_tb;
     measure_window(600, rate);
     $display("FIGURE one_slice_beats_per_cycle %0.3f", rate);
     drain(20000, "streaming hits to one slice");
+  endtask
+
+  // ===========================================================================
+  // Test: stops starved of ring slots
+  // ===========================================================================
+  // One client reads lines of the two slices farthest from it in one
+  // direction, so that its beats fill every slot of that direction from the
+  // nearer of them on to the client. Each stop on that stretch then has to
+  // inject through full slots: slices answer the client, client stops send a
+  // request and the L2 stop sends a miss's credit and fill. Each of them must
+  // get its flit onto the ring through the token while the stream goes on.
+  task automatic starve_stretch(input int client, input bit counter_clockwise, input int tag_base);
+    int          stop;
+    int          hops;
+    int          far_slice;
+    int          near_slice;
+    int          near_hops;
+    int          target;
+    int          last_streamed;
+    int          victims[$];
+    string       names[$];
+    logic [39:0] stream_lines[$];
+    logic [39:0] warm[$];
+    logic [39:0] line;
+    int          owners[$];
+    logic [39:0] addresses[$];
+
+    // Stream sources: the two slices that answer the client in this
+    // direction over the most hops
+    far_slice  = -1;
+    near_slice = -1;
+    for (int distance = 6; distance >= 1; distance--) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (hops_along(s, int'(STOP_CLIENT0) + client, counter_clockwise) == distance) begin
+          if (far_slice < 0) begin
+            far_slice = s;
+          end else if (near_slice < 0) begin
+            near_slice = s;
+          end
+        end
+      end
+    end
+    near_hops = hops_along(near_slice, int'(STOP_CLIENT0) + client, counter_clockwise);
+    for (int i = 0; i < 8; i++) begin
+      stream_lines.push_back(make_address(tag_base + i, 50 + i, i % 2 == 0 ? far_slice : near_slice));
+    end
+
+    // Victims, every stop after the nearer source
+    for (int position = 1; position < near_hops; position++) begin
+      stop = -1;
+      for (int candidate = 0; candidate < NUM_STOPS; candidate++) begin
+        if (hops_along(candidate, int'(STOP_CLIENT0) + client, counter_clockwise) == position) begin
+          stop = candidate;
+        end
+      end
+      if (stop < NUM_SLICES) begin
+        line = make_address(tag_base + 10, 60, stop);
+        warm.push_back(line);
+        owners.push_back(client);
+        addresses.push_back(line);
+        names.push_back($sformatf("slice %0d answering client %0d", stop, client));
+      end else begin
+        // The nearest slice in this direction from the stop
+        target = -1;
+        hops   = NUM_STOPS;
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          if (ring_direction(4'(stop), 4'(s)) == counter_clockwise && hops_along(stop, s, counter_clockwise) < hops) begin
+            target = s;
+            hops   = hops_along(stop, s, counter_clockwise);
+          end
+        end
+        if (stop == int'(STOP_L2)) begin
+          line = make_address(tag_base + 11, 61, target);
+          owners.push_back((client + 1) % NUM_CLIENTS);
+          names.push_back($sformatf("L2 stop filling slice %0d", target));
+        end else begin
+          line = make_address(tag_base + 12, 62, target);
+          warm.push_back(line);
+          owners.push_back(stop - int'(STOP_CLIENT0));
+          names.push_back($sformatf("client %0d requesting from slice %0d", stop - int'(STOP_CLIENT0), target));
+        end
+        addresses.push_back(line);
+      end
+    end
+    foreach (stream_lines[i]) begin
+      warm.push_back(stream_lines[i]);
+    end
+    issue_warm(warm);
+
+    // The stream, with the victims entered once it has filled the ring
+    for (int n = 0; n < 100; n++) begin
+      void'(issue(client, stream_lines[n % 8]));
+    end
+    foreach (addresses[i]) begin
+      victims.push_back(issue(owners[i], addresses[i], cycle + 300));
+    end
+    for (int n = 100; n < 1200; n++) begin
+      last_streamed = issue(client, stream_lines[n % 8]);
+    end
+    drain(40000, "stops starved of ring slots");
+    foreach (victims[i]) begin
+      $display("%s: answered %0d cycles after acceptance, %0d cycles before the stream ended",
+               names[i], serial_done[victims[i]] - serial_accept[victims[i]],
+               serial_accept[last_streamed] - serial_done[victims[i]]);
+      if (serial_done[victims[i]] > serial_accept[last_streamed]) begin
+        fail($sformatf("%s: served only after the stream ended", names[i]));
+      end
+    end
+  endtask
+
+  task automatic test_starve();
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+    starve_stretch(2, DIR_CW, 1600);
+    starve_stretch(1, DIR_CCW, 1620);
+    starve_stretch(0, DIR_CW, 1640);
+    starve_stretch(0, DIR_CCW, 1660);
+    starve_stretch(3, DIR_CW, 1680);
+    starve_stretch(3, DIR_CCW, 1700);
+    l2_defaults();
   endtask
 
   // ===========================================================================
@@ -1769,10 +2175,41 @@ module ischia_tb;
   // ===========================================================================
   // Test: memory BIST from the TAP
   // ===========================================================================
-  task automatic test_mbist();
+  // Run-Test/Idle cycles that put the next Capture-DR a given number of
+  // core cycles after the last Update-DR
+  function automatic int idle_for_core_cycles(input int core_cycles);
+    return int'(real'(core_cycles) * core_period_ns / tck_period_ns + 0.5) - 3;
+  endfunction
+
+  task automatic mbist_start();
     logic [TAP_MAX-1:0] shift_in;
     logic [TAP_MAX-1:0] shift_out;
+    shift_in = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      shift_in[(NUM_SLICES - 1 - s) * MBIST_BITS] = 1'b1;
+    end
+    tap_dr(NUM_SLICES * MBIST_BITS + 1, shift_in, shift_out);
+  endtask
+
+  // Reads every slice's MBIST data register, shifting in zeros so that the
+  // update starts nothing.
+  task automatic mbist_expect(input logic [MBIST_BITS-1:0] expected, input string when);
+    logic [TAP_MAX-1:0]    shift_out;
     logic [MBIST_BITS-1:0] status;
+    tap_dr(NUM_SLICES * MBIST_BITS + 1, '0, shift_out);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      status = shift_out[(NUM_SLICES - 1 - s) * MBIST_BITS +: MBIST_BITS];
+      $display("slice %0d BIST status %s: done %b busy %b fail flags %b", s, when, status[0], status[1], status[9:2]);
+      if (status !== expected) begin
+        fail($sformatf("slice %0d BIST %s: done %b busy %b fail flags %b, expected done %b busy %b fail flags %b",
+                       s, when, status[0], status[1], status[9:2], expected[0], expected[1], expected[9:2]));
+      end
+    end
+  endtask
+
+  task automatic test_mbist();
+    localparam logic [MBIST_BITS-1:0] RUNNING = 10'b00_0000_0010;
+    localparam logic [MBIST_BITS-1:0] PASSED  = 10'b00_0000_0001;
 
     random_traffic(40, 860);
     drain(20000, "traffic before BIST");
@@ -1783,21 +2220,28 @@ module ischia_tb;
     tap_check_idcode("IDCODE after TAP reset");
     set_wrapper_instruction(WIR_MBIST);
     tap_instruction(IR_WDR_SCAN);
-    shift_in = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      shift_in[(NUM_SLICES - 1 - s) * MBIST_BITS] = 1'b1;
-    end
-    tap_dr(NUM_SLICES * MBIST_BITS + 1, shift_in, shift_out);
 
-    tap_idle(200);
-    tap_dr(NUM_SLICES * MBIST_BITS + 1, '0, shift_out);
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      status = shift_out[(NUM_SLICES - 1 - s) * MBIST_BITS +: MBIST_BITS];
-      $display("slice %0d BIST status: done %b busy %b fail flags %b", s, status[0], status[1], status[9:2]);
-      if (status !== 10'b00_0000_0001) begin
-        fail($sformatf("slice %0d BIST ended with done %b busy %b fail flags %b", s, status[0], status[1], status[9:2]));
-      end
-    end
+    // March C- takes ten operations on each of 256 words, so every
+    // controller is still busy 2,400 cycles after the start and done
+    // 2,670 cycles after it.
+    mbist_start();
+    tap_idle(idle_for_core_cycles(2400));
+    mbist_expect(RUNNING, "2,400 cycles after the start");
+    tap_idle(40);
+    mbist_expect(PASSED, "at the end");
+
+    // done stays set, read again one core cycle later in phase
+    tck_delay_ns = core_period_ns;
+    tap_idle(3);
+    mbist_expect(PASSED, "read again");
+
+    // A second run must also be done in time.
+    mbist_start();
+    tap_idle(idle_for_core_cycles(2670));
+    mbist_expect(PASSED, "2,670 cycles after a second start");
+    tck_delay_ns = core_period_ns;
+    tap_idle(5);
+    mbist_expect(PASSED, "after the second run");
 
     tap_logic_reset();
     core_reset(20);
@@ -1813,6 +2257,17 @@ module ischia_tb;
   // Slices in WS_EXTEST hold 636 bits of the serial path and the others one.
   bit in_extest[NUM_SLICES];
 
+  // Upstream slice of each slice input and the hops between, filled once
+  int link_source[NUM_SLICES][2];
+  int link_hops[NUM_SLICES][2];
+
+  task automatic fill_link_tables();
+    for (int i = 0; i < 2 * NUM_SLICES; i++) begin
+      link_source[i / 2][i % 2] = upstream_slice(i / 2, 1'(i % 2));
+      link_hops[i / 2][i % 2]   = upstream_hops(i / 2, 1'(i % 2));
+    end
+  endtask
+
   function automatic int wbr_position(input int slice, input int position);
     int offset;
     offset = 0;
@@ -1822,14 +2277,72 @@ module ischia_tb;
     return offset + position;
   endfunction
 
+  task automatic set_all_wrappers(input logic [2:0] instruction);
+    logic [TAP_MAX-1:0] shift_in;
+    logic [TAP_MAX-1:0] shift_out;
+    logic [2:0]         code;
+    tap_instruction(IR_WIR_SCAN);
+    shift_in = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      code = in_extest[s] ? instruction : WIR_WBYPASS;
+      for (int i = 0; i < WIR_BITS; i++) begin
+        shift_in[(NUM_SLICES - 1 - s) * WIR_BITS + i] = code[i];
+      end
+    end
+    tap_dr(NUM_SLICES * WIR_BITS + 1, shift_in, shift_out);
+  endtask
+
+  function automatic void put_pattern(inout logic [TAP_MAX-1:0] shift_in, input int pattern);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (!in_extest[s]) begin
+        continue;
+      end
+      for (int b = 0; b < LINK_W; b++) begin
+        shift_in[wbr_position(s, WBR_CW_OUT + b)]  = xtest_bit(pattern, s, 0, b);
+        shift_in[wbr_position(s, WBR_CCW_OUT + b)] = xtest_bit(pattern, s, 1, b);
+      end
+    end
+  endfunction
+
+  // Input cells of every slice in WS_EXTEST against what their upstream
+  // slice drove, on every link or only on links without a top stop
+  task automatic check_inputs(input logic [TAP_MAX-1:0] shift_out, input int pattern, input bit zeros,
+                              input bit direct_only, input string what, inout int mismatches, inout int checked);
+    int source;
+    int wbr_cell;
+    bit expected;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (!in_extest[s]) begin
+        continue;
+      end
+      for (int direction = 0; direction < 2; direction++) begin
+        source = link_source[s][direction];
+        if (!in_extest[source] || (direct_only && link_hops[s][direction] != 1)) begin
+          continue;
+        end
+        for (int b = 0; b < LINK_W; b++) begin
+          expected = zeros ? 1'b0 : xtest_bit(pattern, source, direction, b);
+          wbr_cell = (direction == 0 ? WBR_CW_IN : WBR_CCW_IN) + b;
+          checked++;
+          if (shift_out[wbr_position(s, wbr_cell)] !== expected) begin
+            mismatches++;
+            if (mismatches <= 10) begin
+              fail($sformatf("%s: slice %0d %0s input bit %0d from slice %0d (%0d hops) captured %b, expected %b",
+                             what, s, direction == 0 ? "cw" : "ccw", b, source, link_hops[s][direction],
+                             shift_out[wbr_position(s, wbr_cell)], expected));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_extest();
     logic [TAP_MAX-1:0] shift_in;
     logic [TAP_MAX-1:0] shift_out;
-    logic [2:0]         instruction;
     int  sequence_of[$];
     int  length;
     int  mismatches;
-    int  source;
     int  wbr_cell;
     int  checked;
     bit  expected;
@@ -1853,6 +2366,7 @@ module ischia_tb;
     for (int s = 0; s < NUM_SLICES; s++) begin
       length += in_extest[s] ? WBR_BITS : 1;
     end
+    fill_link_tables();
 
     random_traffic(40, 880);
     drain(20000, "traffic before the interconnect test");
@@ -1860,57 +2374,30 @@ module ischia_tb;
     rsp_quiet = 1'b1;
     l2_quiet  = 1'b1;
     tap_logic_reset();
-    tap_instruction(IR_WIR_SCAN);
-    shift_in = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      instruction = in_extest[s] ? WIR_EXTEST : WIR_WBYPASS;
-      for (int i = 0; i < WIR_BITS; i++) begin
-        shift_in[(NUM_SLICES - 1 - s) * WIR_BITS + i] = instruction[i];
-      end
-    end
-    tap_dr(NUM_SLICES * WIR_BITS + 1, shift_in, shift_out);
+    set_all_wrappers(WIR_EXTEST);
     tap_instruction(IR_XTEST);
 
-    // Each scan shifts the previous pattern's captures out as the next goes in.
+    // Each scan shifts the previous pattern's captures out as the next goes
+    // in. The last one leaves a pattern in the output cells for the check
+    // after the TAP reset below.
     mismatches = 0;
     checked    = 0;
     for (int step = 0; step <= sequence_of.size(); step++) begin
       shift_in = '0;
-      if (step < sequence_of.size()) begin
-        for (int s = 0; s < NUM_SLICES; s++) begin
-          if (!in_extest[s]) begin
-            continue;
-          end
-          for (int b = 0; b < LINK_W; b++) begin
-            shift_in[wbr_position(s, WBR_CW_OUT + b)]  = xtest_bit(sequence_of[step], b);
-            shift_in[wbr_position(s, WBR_CCW_OUT + b)] = xtest_bit(sequence_of[step], b);
-          end
-        end
-      end
+      put_pattern(shift_in, step < sequence_of.size() ? sequence_of[step] : PATTERN_PARTING);
       tap_dr(length, shift_in, shift_out);
       if (step == 0) begin
         continue;
       end
+      check_inputs(shift_out, sequence_of[step - 1], 1'b0, 1'b0,
+                   $sformatf("pattern %0d", sequence_of[step - 1]), mismatches, checked);
       for (int s = 0; s < NUM_SLICES; s++) begin
         if (!in_extest[s]) begin
           continue;
         end
         for (int direction = 0; direction < 2; direction++) begin
-          source = upstream_slice(s, direction[0]);
           for (int b = 0; b < LINK_W; b++) begin
-            expected = xtest_bit(sequence_of[step - 1], b);
-            if (in_extest[source]) begin
-              wbr_cell = (direction == 0 ? WBR_CW_IN : WBR_CCW_IN) + b;
-              checked++;
-              if (shift_out[wbr_position(s, wbr_cell)] !== expected) begin
-                mismatches++;
-                if (mismatches <= 10) begin
-                  fail($sformatf("pattern %0d: slice %0d %0s input bit %0d from slice %0d (%0d hops) captured %b",
-                                 sequence_of[step - 1], s, direction == 0 ? "cw" : "ccw", b, source,
-                                 upstream_hops(s, direction[0]), shift_out[wbr_position(s, wbr_cell)]));
-                end
-              end
-            end
+            expected = xtest_bit(sequence_of[step - 1], s, direction, b);
             wbr_cell = (direction == 0 ? WBR_CW_OUT : WBR_CCW_OUT) + b;
             if (shift_out[wbr_position(s, wbr_cell)] !== expected) begin
               mismatches++;
@@ -1923,6 +2410,22 @@ module ischia_tb;
           end
         end
       end
+    end
+
+    // A TAP reset clears the update stages, and only an update loads them
+    // again. On links without a top stop, which WDR_SCAN captures directly,
+    // the first capture must see zeros and the next one the pattern that
+    // the Update-DR between them loaded.
+    if (!pair) begin
+      tap_logic_reset();
+      set_all_wrappers(WIR_EXTEST);
+      tap_instruction(IR_WDR_SCAN);
+      shift_in = '0;
+      put_pattern(shift_in, PATTERN_STATIC);
+      tap_dr(length, shift_in, shift_out);
+      check_inputs(shift_out, 0, 1'b1, 1'b1, "capture after a TAP reset", mismatches, checked);
+      tap_dr(length, '0, shift_out);
+      check_inputs(shift_out, PATTERN_STATIC, 1'b0, 1'b1, "capture after updatewr", mismatches, checked);
     end
     $display("interconnect test: %0d patterns, %0d captured link bits checked, %0d mismatches",
              sequence_of.size(), checked, mismatches);
@@ -1954,6 +2457,7 @@ module ischia_tb;
     completed_total = 0;
     core_reset_left = 0;
     core_release    = 0;
+    core_reset_start = 0;
     l2_junk_fill    = 1'b0;
     cfg_reset_left  = 0;
     link_was_up     = 1'b0;
@@ -2003,6 +2507,8 @@ module ischia_tb;
       "mshr":      test_mshr();
       "refill":    test_refill();
       "one_slice": test_one_slice();
+      "ways":      test_ways();
+      "starve":    test_starve();
       "reset":     test_reset();
       "registers": test_registers();
       "mbist":     test_mbist();
