@@ -14,10 +14,9 @@ or run that covers it. The specification carries every fix. Testbench runs are
 named as the testbench names them, and every run named without a mark passes on
 the RTL as it stands. A run or check marked planned has not been run yet.
 
-The sign-off configuration runs extest with +xtest_pair, which tests the two
-three-hop paths between S6 and S7 through C3 and the L2 stop. The full
-extest run tests all 16 slice inputs and so all 24 inter-partition links. It
-takes about 550,000 core_clk cycles and runs outside sign-off.
+The extest run tests all 16 slice inputs and so all 24 inter-partition links,
+with a pattern that differs by link, in about 737,000 core_clk cycles. The
+sign-off configuration runs it in full.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +69,8 @@ takes about 550,000 core_clk cycles and runs outside sign-off.
      - serious
      - One capture strobe per slice input, delayed one cycle per hop. Top
        stops pass every link bit through their ring registers in XTEST.
-     - extest +xtest_pair (sign-off), extest on all 24 links (outside
-       sign-off), the same from the TAP on the routed netlist (planned). No
+     - extest on all 24 links, the same from the TAP on the routed netlist
+       (planned). No
        run places a fault on a link through a top stop, so that check is
        open.
    * - 6

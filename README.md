@@ -19,8 +19,8 @@ Each figure names its run in `runs/runs.csv` and the commit of its inputs
 | slice, placed setup WNS (func, SS, 1.111 ns) | >= -55 ps | +26.5 ps | r16, 6bb2623 |
 | top, placed setup WNS (func, SS, 1.111 ns) | >= -55 ps | +21.7 ps (register paths +71.9 ps) | scan insertion run, d1108b3 |
 | ring hops, flat at placement | within the hop budget | all 26 meet, worst 190 ps of slack (ideal clocks) | r09 |
-| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | bench `workload`, 6bb2623 |
-| hit latency, uncontended | <= 23 cycles | 21 | bench `latency`, 6bb2623 |
+| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | bench `workload`, f61377b |
+| hit latency, uncontended | <= 23 cycles | 21 | bench `latency`, f61377b |
 | MSHR depth | 8 to 24, placed total nearest 216,000 cells | 8 (310,199 cells at 16, 292,375 at 8) | r09, r10 |
 | placed cells, eight slices and the top | about 216,000 | 292,375 (35% over) | r10 |
 | slice, routed setup / hold (sign-off, all modes) | >= 0 | -1.8 ps (2 of 13,358 endpoints) / +8.2 ps at FF | r13 sign-off |
@@ -33,7 +33,7 @@ Each figure names its run in `runs/runs.csv` and the commit of its inputs
 | scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,713 to 1,714 | r16, scan run |
 | slice DRC / LVS / antennas | clean | 0 / pass / 0 | r13 sign-off |
 | coverage (lines, branches) | >= 90% | 99.3%, 99.4% | r13 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 76.7% / 80%, top 80% / 75% | make ci, 6bb2623; mutant check, 274cd23 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% / 75%, top 96.7% / 95% | make ci, f61377b |
 
 ## What is done and what is open
 
@@ -48,9 +48,9 @@ four-state reset).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Mutants: both levels are under the 85% bar on the draw over all modules.
-- Gate-level simulation: the testbench judges the L2 request port in the first
-  cycles from a random start state, before the reset has acted.
+- Gate-level simulation: the first whole runs failed because the testbench
+  judged the L2 request port before the reset had acted. The testbench now
+  waits for the reset, but gate-level simulation has not been run again.
 - Slice IR drop (0.575% against its 0.4% share) and the slice's last 1.8 ps of
   setup.
 - The top: scan outputs, the DRC and power runs after the stream fix, and its
@@ -83,7 +83,7 @@ chains against their targets, simulates a scan flush through every chain,
 proves the placed slice equal to its RTL, runs the sign-off command's early
 constraint checks on both levels, shows each own check failing on a bad input,
 and runs the sign-off command's lock, design, bench and mutant checks on both
-levels. A clean run took about 25 minutes on 6 threads.
+levels. A clean run took about 28 minutes on 7 threads.
 
 Other targets: `make top-gds`, `make signoff` (both levels, whole runs),
 `make hops`, `make flat-timing`, `make images`, `make bench` (the testbench in
