@@ -32,6 +32,10 @@ r15,ischia_slice,final,-3.1,-22.1,8.6,0,0,31920,11.3,4829.7,,d554298+,b31c3a8b32
 r15,ischia_tl15,4_cts,-194.8,-11448.5,6.0,,,59750,,8675.8,,d554298+,dd4624a82996,on the r15 slice views,06-clock-tree-and-routing.rst
 r15,ischia_tl15,5_global_route,-175.4,-8055.5,6.2,0,,62220,,8994.8,,d554298+,dd4624a82996,repair on global routes,06-clock-tree-and-routing.rst
 r15,ischia_tl15,final,-138.1,-6692.0,8.9,0,0,62483,5.2,9014.7,,d554298+,dd4624a82996,extracted; checked by sign-off for lvs electrical and slack,06-clock-tree-and-routing.rst
-r16,ischia_slice,3_place,26.5,0.0,-8.2,,,30830,9.6,4734.7,55.5,6bb2623,,make ci from a clean clone; scan chains stitched; refused-miss list in the RTL,
-r16,ischia_slice,4_cts,-2.6,-17.4,6.0,,,31575,11.3,4820.1,56.0,6bb2623,,make ci from a clean clone,
-r16,ischia_slice,final,-3.1,-22.1,8.6,0,0,,10.1,,,6bb2623,,make ci from a clean clone,
+r16,ischia_slice,4_cts,-2.6,-17.4,6.0,,,31575,,4820.1,56.0,0a215e7+,b31c3a8b3283,tag memory straps of 0.216 um at 0.864 um on M5,07-tag-memory-grid.rst
+r16,ischia_slice,5_global_route,-2.8,-19.8,7.8,0,,31864,,4844.5,,0a215e7+,b31c3a8b3283,repair on global routes,07-tag-memory-grid.rst
+r16,ischia_slice,final,-2.2,-15.6,8.6,0,0,32009,10.0,4840.1,,0a215e7+,b31c3a8b3283,extracted; whole sign-off run: setup +7.0 ps and drop 0.247%,07-tag-memory-grid.rst
+r16,ischia_tl15,3_place,98.6,0.0,4.3,,,58203,0.6,8723.9,78.7,0a215e7+,f87c89dbcb98,current RTL and constraints on the r16 slice views,07-tag-memory-grid.rst
+r16,ischia_tl15,4_cts,-54.0,-54.0,6.5,,,60370,,8741.9,78.7,0a215e7+,f87c89dbcb98,electrical repair 10% under the slew limit,07-tag-memory-grid.rst
+r16,ischia_tl15,5_global_route,-156.8,-156.8,6.9,0,,63097,,9046.6,,0a215e7+,f87c89dbcb98,repair on global routes,07-tag-memory-grid.rst
+r16,ischia_tl15,final,32.6,0.0,6.2,0,0,63097,3.2,9046.6,,0a215e7+,f87c89dbcb98,extracted,07-tag-memory-grid.rst

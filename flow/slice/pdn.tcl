@@ -35,19 +35,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
-# The halo keeps the grid's vias clear of the macros' pin edges.
-set macro_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    lappend macro_cells [$master getName]
-  }
-}
-set macro_cells [lsort -unique $macro_cells]
+# The halo keeps the grid's vias clear of the macros' pin edges. The data
+# macros take the core's M5 straps. The tag macros get denser and wider M5
+# straps of their own, which replace the core's over them.
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 
-define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells $macro_cells -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid memories -layers {M4 M5}
+define_pdn_grid -name data_memories -voltage_domains CORE -macro -cells fakeram_256x128 -halo $halo
+add_pdn_connect -grid data_memories -layers {M4 M5}
+
+define_pdn_grid -name tag_memories -voltage_domains CORE -macro -cells fakeram7_64x28 -halo $halo
+add_pdn_stripe -grid tag_memories -layer M5 -width $tag_strap_width -spacing 0.072 -pitch $tag_strap_pitch -offset 0.3
+add_pdn_connect -grid tag_memories -layers {M4 M5}
+add_pdn_connect -grid tag_memories -layers {M5 M6}
 
 pdngen
 

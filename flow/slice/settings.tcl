@@ -40,6 +40,12 @@ set control_pin_span    12.0
 # ----------------------------------------------------------------------------
 set grid_pin_layer      M6
 
+# M5 straps over the tag macros. Each tag macro draws about 3 mW through
+# 14.6 um of thin M4 rails, and the core's 2.16 um strap pitch gives those
+# rails too few vias: the drop there read 0.575% against the 0.4% share.
+set tag_strap_width     0.216
+set tag_strap_pitch     0.864
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -83,13 +83,14 @@ report_clock_latency -include_internal_latency
 # ----------------------------------------------------------------------------
 set setup_margin 10
 set hold_margin  6
+set slew_margin  10
 
 # The scan enable is held by case analysis, which keeps its net out of
 # electrical repair. It is freed for that repair alone, so that its fanout
 # gets a buffer tree, and held again before timing repair, which would
 # otherwise chase shift paths at the functional period.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

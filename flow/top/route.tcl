@@ -25,12 +25,16 @@ global_route -congestion_iterations 50 -verbose \
 set setup_margin 5
 set hold_margin  6
 
+# Electrical repair aims 10% under the slew limit. Sign-off's extraction put
+# two scan enable branch nets 0.7% over it when the flow aimed at the limit.
+set slew_margin 10
+
 estimate_parasitics -global_routing
 report_scenes 5_global_route
 
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
