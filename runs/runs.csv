@@ -39,3 +39,6 @@ r16,ischia_tl15,3_place,98.6,0.0,4.3,,,58203,0.6,8723.9,78.7,0a215e7+,f87c89dbcb
 r16,ischia_tl15,4_cts,-54.0,-54.0,6.5,,,60370,,8741.9,78.7,0a215e7+,f87c89dbcb98,electrical repair 10% under the slew limit,07-tag-memory-grid.rst
 r16,ischia_tl15,5_global_route,-156.8,-156.8,6.9,0,,63097,,9046.6,,0a215e7+,f87c89dbcb98,repair on global routes,07-tag-memory-grid.rst
 r16,ischia_tl15,final,32.6,0.0,6.2,0,0,63097,3.2,9046.6,,0a215e7+,f87c89dbcb98,extracted,07-tag-memory-grid.rst
+r17,ischia_slice,3_place,26.5,0.0,-8.2,,,30830,9.6,4734.7,55.5,6bb2623,,make ci from a clean clone; scan chains stitched (8 chains of 820 to 821 flops),
+r17,ischia_slice,4_cts,-2.6,-17.4,6.0,,,31575,11.3,4820.1,56.0,6bb2623,,make ci from a clean clone,
+r17,ischia_slice,final,-3.1,-22.1,8.6,0,0,,10.1,,,6bb2623,,make ci from a clean clone,

@@ -16,22 +16,22 @@ Each figure names its run in `runs/runs.csv` and the commit of its inputs
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice, placed setup WNS (func, SS, 1.111 ns) | >= -55 ps | +26.5 ps | r16, 6bb2623 |
-| top, placed setup WNS (func, SS, 1.111 ns) | >= -55 ps | +21.7 ps (register paths +71.9 ps) | scan insertion run, d1108b3 |
+| slice, placed setup WNS (func, SS, 1.111 ns) | >= -55 ps | +26.5 ps | r17, 6bb2623 |
+| top, placed setup WNS (func, SS, 1.111 ns) | >= -55 ps | +98.6 ps | r16, 0a215e7+ |
 | ring hops, flat at placement | within the hop budget | all 26 meet, worst 190 ps of slack (ideal clocks) | r09 |
 | all-clients hit workload | >= 3.8 beats per cycle | 3.953 | bench `workload`, f61377b |
 | hit latency, uncontended | <= 23 cycles | 21 | bench `latency`, f61377b |
 | MSHR depth | 8 to 24, placed total nearest 216,000 cells | 8 (310,199 cells at 16, 292,375 at 8) | r09, r10 |
 | placed cells, eight slices and the top | about 216,000 | 292,375 (35% over) | r10 |
-| slice, routed setup / hold (sign-off, all modes) | >= 0 | -1.8 ps (2 of 13,358 endpoints) / +8.2 ps at FF | r13 sign-off |
-| top, routed setup (flow) | >= 0 | -138 ps (scan outputs; register paths met) | r15 |
-| SLVT share | <= 32% per level | slice 10.1%, top 5.2% | r16, r15 |
-| slice utilization | 54% | 55.5% placed, 56.3% routed | r16, r13 |
+| slice, routed setup / hold (sign-off, all modes) | >= 0 | +7.0 ps / +8.4 ps at FF | r16 sign-off |
+| top, routed setup (sign-off, SS) | >= 0 | -3.3 ps on scan_in[0] only, since excepted outside shift and not re-timed | r16 |
+| SLVT share | <= 32% per level | slice 10.0%, top 3.2% | r16 |
+| slice utilization | 54% | 55.5% placed, 56.3% routed | r17, r13 |
 | channels between slices | <= 12 um | 10.0 um | r09 |
-| static IR drop, slice share | <= 0.4% | 0.575% VDD, 0.557% VSS | r13 sign-off |
+| static IR drop, slice share | <= 0.4% | 0.245% VDD, 0.247% VSS | r16 sign-off |
 | static IR drop, top share | <= 2.0% | not measured (see open items) | |
-| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,713 to 1,714 | r16, scan run |
-| slice DRC / LVS / antennas | clean | 0 / pass / 0 | r13 sign-off |
+| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,713 to 1,714 | r17, scan run |
+| slice DRC / LVS / antennas | clean | 0 / pass / 0 | r16 sign-off |
 | coverage (lines, branches) | >= 90% | 99.3%, 99.4% | r13 sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% / 75%, top 96.7% / 95% | make ci, f61377b |
 
@@ -51,11 +51,12 @@ Open, each listed in `signoff/pending` with its figure:
 - Gate-level simulation: the first whole runs failed because the testbench
   judged the L2 request port before the reset had acted. The testbench now
   waits for the reset, but gate-level simulation has not been run again.
-- Slice IR drop (0.575% against its 0.4% share) and the slice's last 1.8 ps of
-  setup.
-- The top: scan outputs, the DRC and power runs after the stream fix, and its
-  IR drop. The locked top limits give memory power to macros that sit inside
-  the slices, so the sign-off power and drop checks of the top cannot run.
+- The slice's whole r16 run passes every layout, timing and electrical check;
+  it still lists gate-level simulation (above) and has no recorded figures.
+- The top: a whole run on the r16 route (DRC after the stream fix, clocks,
+  corners, the equivalence checks), and its IR drop. The locked top limits
+  give memory power to macros that sit inside the slices, so the sign-off
+  power and drop checks of the top cannot run.
 - Flat timing on the routed netlists, the routed-netlist simulations of memory
   BIST and the interconnect test, and RTL freeze.
 - The placed total is 35% over the 216,000 cells of the statement of work.
