@@ -120,13 +120,6 @@ if {$mode eq "shift"} {
 set_output_delay {*}$core -max $scan_strobe [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0            [get_ports scan_out[*]]
 
-# Chain 0 starts on a cfg_clk flop. Outside shift mode scan_en is 0, so the
-# path from scan_in[0] to that flop's scan pin carries nothing; in shift mode
-# both clocks are the one 10 ns tester clock and the path is timed.
-if {$mode ne "shift"} {
-  set_false_path -from [get_ports scan_in[0]] -to [get_clocks cfg_clk]
-}
-
 # ----------------------------------------------------------------------------
 # cfg_clk: register ring
 # ----------------------------------------------------------------------------

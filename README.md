@@ -24,7 +24,7 @@ Each figure names its run in `runs/runs.csv` and the commit of its inputs
 | MSHR depth | 8 to 24, placed total nearest 216,000 cells | 8 (310,199 cells at 16, 292,375 at 8) | r09, r10 |
 | placed cells, eight slices and the top | about 216,000 | 292,375 (35% over) | r10 |
 | slice, routed setup / hold (sign-off, all modes) | >= 0 | +7.0 ps / +8.4 ps at FF | r16 sign-off |
-| top, routed setup (sign-off, SS) | >= 0 | -3.3 ps on scan_in[0] only, since excepted outside shift and not re-timed | r16 |
+| top, routed setup (sign-off, SS) | >= 0 | -3.3 ps, on scan_in[0] to the head of chain 0 only | r16 |
 | SLVT share | <= 32% per level | slice 10.0%, top 3.2% | r16 |
 | slice utilization | 54% | 55.5% placed, 56.3% routed | r17, r13 |
 | channels between slices | <= 12 um | 10.0 um | r09 |
