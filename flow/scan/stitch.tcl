@@ -164,8 +164,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set quota($chain) [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
 }
 
-# The largest clock domain is cut into strips. Every other domain opens the
-# chain whose strip lies nearest to it, and a lockup latch follows it.
+# The largest clock domain is cut into strips. Every other domain joins the
+# chain whose strip lies nearest to it, behind that chain's first flop, and a
+# lockup latch follows it.
 set main_clock {}
 dict for {clock units} $units_by_clock {
   if {$main_clock eq "" || [llength $units] > [llength [dict get $units_by_clock $main_clock]]} {
@@ -254,7 +255,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr weight $unit_weight($unit)
     incr position
   }
-  set chain_units($chain) [concat $chain_head($chain) [order_chain $strip]]
+  # A chain opens on a flop of the largest domain, so that its scan input
+  # meets the flops of the domain that the port is timed against; the other
+  # domains' flops follow it, each behind a lockup latch.
+  set ordered [order_chain $strip]
+  set chain_units($chain) [concat [lrange $ordered 0 0] $chain_head($chain) [lrange $ordered 1 end]]
 }
 
 # Chains and ports pair up in the same order across the walk
