@@ -39,11 +39,11 @@ stamp = mkdir -p $(@D) && \
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-cts slice-route \
-        slice-final slice-gds slice-views top-floorplan top-pdn top-place top-cts top-route top-final \
+        slice-final slice-gds slice-views top-views handoff top-floorplan top-pdn top-place top-cts top-route top-final \
         top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci-function ci \
-        model bench clean hops images signoff signoff-slice signoff-top
+        model bench clean hops images signoff signoff-slice signoff-top signoff-checks
 
-all: top-gds
+all: handoff
 
 synth: slice-synth top-synth
 
@@ -221,6 +221,51 @@ $(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/$(SLICE).gds scripts/st
 	$(call stream_gds,$(TOP_DIR)/final.def,$@,$(SLICE_DIR)/views/$(SLICE).lef,$(SLICE_DIR)/$(SLICE).gds) > $(TOP_DIR)/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Top views and hand-off
+# ----------------------------------------------------------------------------
+# The top's views are written like the slice's, one corner a session, each
+# with the slice's view of the same corner. The top's constraints set their
+# port driving cells unconditionally, so the views read a copy without them.
+top-views: $(TOP_DIR)/views/$(TOP).lef $(foreach corner,slow typical fast,$(TOP_DIR)/views/$(TOP)_$(corner).lib)
+
+$(TOP_DIR)/views/view.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP_DIR)/views/inputs.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/views/view.sdc flow/common.tcl flow/top/abstract.tcl \
+                               $(foreach corner,slow typical fast,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib) FORCE
+	@$(call stamp,$(THREADS))
+
+TOP_VIEW_ENV = $(TOP_ENV) SDC_FILE=$(TOP_DIR)/views/view.sdc
+
+$(TOP_DIR)/views/$(TOP).lef $(TOP_DIR)/views/$(TOP)_slow.lib &: $(TOP_DIR)/views/inputs.stamp
+	$(TOP_VIEW_ENV) CORNER=slow $(call run_layout,flow/top/abstract.tcl,$(TOP_DIR)/views/slow.log)
+
+$(TOP_DIR)/views/$(TOP)_typical.lib $(TOP_DIR)/views/$(TOP)_fast.lib: $(TOP_DIR)/views/$(TOP)_%.lib: $(TOP_DIR)/views/inputs.stamp
+	$(TOP_VIEW_ENV) CORNER=$* BLOCK_LIBS=$(SLICE_DIR)/views/$(SLICE)_$*.lib \
+	$(call run_layout,flow/top/abstract.tcl,$(TOP_DIR)/views/$*.log)
+
+# What chip integration receives: each level's GDS, netlist, parasitics,
+# LEF and timing views, the constraints as the flow wrote them for the func
+# mode and the source constraints of all five modes. The slice's files come
+# along because the top's netlist and GDS instantiate the slice.
+HANDOFF_DIR := $(BUILD)/handoff
+VIEW_CORNERS := slow typical fast
+
+handoff: top-views slice-views $(TOP_DIR)/$(TOP).gds
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for level in $(SLICE) $(TOP); do \
+	  dir=$(BUILD)/$$level; \
+	  cp $$dir/$$level.gds $$dir/views/$$level.lef $(HANDOFF_DIR)/; \
+	  for corner in $(VIEW_CORNERS); do cp $$dir/views/$${level}_$$corner.lib $(HANDOFF_DIR)/; done; \
+	  cp $$dir/final.v $(HANDOFF_DIR)/$$level.v; \
+	  cp $$dir/final.spef $(HANDOFF_DIR)/$$level.spef; \
+	  cp $$dir/final.sdc $(HANDOFF_DIR)/$${level}_func.sdc; \
+	done
+	cp $(SLICE_SDC) $(TOP_SDC) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 CELL_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -297,9 +342,18 @@ signoff-slice: slice-views
 signoff-top: top-gds
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 
+# The project's own checks follow on the routed netlists and the sign-off
+# output. Each runs even when another fails (make -k), and any failure fails
+# the whole target.
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) -k signoff-checks
+
+signoff-checks: check-floorplan check-floorplan-top check-chains check-chains-top check-vt check-ir-sum \
+                xcheck-netlist routed-mbist routed-extest routed-link-fault
+	$(MAKE) scan-shift scan-shift-top SCAN_STAGE=final
+	$(MAKE) flat-timing FLAT_STAGE=routed
 
 # ----------------------------------------------------------------------------
 # CI
@@ -350,6 +404,7 @@ bench: $(BUILD)/bench/bench.f
 # ----------------------------------------------------------------------------
 include flow/scan/scan.mk
 include scripts/checks.mk
+include tests/routed/routed.mk
 
 clean:
 	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP) $(BUILD)/bench
