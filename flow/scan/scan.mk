@@ -69,25 +69,31 @@ $(SCAN_SIM_DIR)/cells.v:
 # top's port bits 8k+8 to 8k+15.
 chain_table = awk -v base=$(2) '$$1 == "chain" {print base + $$2, $$6, $$10}' $(1)
 
-$(SCAN_SIM_DIR)/slice.table: $(SLICE_CHAINS)
+# The placed netlists by default, and the routed ones with SCAN_STAGE=final
+SCAN_STAGE   ?= 3_place
+SCAN_RUN_DIR := $(SCAN_SIM_DIR)/$(SCAN_STAGE)
+
+$(SCAN_RUN_DIR)/slice.table: $(SLICE_CHAINS)
 	mkdir -p $(@D)
 	$(call chain_table,$<,0) > $@
 
-$(SCAN_SIM_DIR)/top.table: $(TOP_CHAINS) $(SLICE_CHAINS)
+$(SCAN_RUN_DIR)/top.table: $(TOP_CHAINS) $(SLICE_CHAINS)
 	mkdir -p $(@D)
 	{ $(call chain_table,$(TOP_CHAINS),0); \
 	  for slice in 0 1 2 3 4 5 6 7; do $(call chain_table,$(SLICE_CHAINS),$$((8 * slice + 8))); done; } > $@
 
-$(SCAN_SIM_DIR)/slice.f: $(SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/3_place.odb
-	printf '%s\n' $(SCAN_SIM_DIR)/cells.v $(MACRO_MODELS) $(SLICE_DIR)/3_place.v \
+$(SCAN_RUN_DIR)/slice.f: $(SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/$(SCAN_STAGE).odb
+	mkdir -p $(@D)
+	printf '%s\n' $(SCAN_SIM_DIR)/cells.v $(MACRO_MODELS) $(SLICE_DIR)/$(SCAN_STAGE).v \
 	  tests/scan/scan_flush.sv tests/scan/slice_shift_tb.sv > $@
 
-$(SCAN_SIM_DIR)/top.f: $(SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
-	printf '%s\n' $(SCAN_SIM_DIR)/cells.v $(MACRO_MODELS) $(SLICE_DIR)/3_place.v $(TOP_DIR)/3_place.v \
+$(SCAN_RUN_DIR)/top.f: $(SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/$(SCAN_STAGE).odb $(TOP_DIR)/$(SCAN_STAGE).odb
+	mkdir -p $(@D)
+	printf '%s\n' $(SCAN_SIM_DIR)/cells.v $(MACRO_MODELS) $(SLICE_DIR)/$(SCAN_STAGE).v $(TOP_DIR)/$(SCAN_STAGE).v \
 	  tests/scan/scan_flush.sv tests/scan/top_shift_tb.sv > $@
 
-scan-shift: $(SCAN_SIM_DIR)/slice.f $(SCAN_SIM_DIR)/slice.table
-	$(call run_simulation,$<,slice_shift_tb,1,+chains=$(SCAN_SIM_DIR)/slice.table) 2>&1 | tee $(SCAN_SIM_DIR)/slice.log
+scan-shift: $(SCAN_RUN_DIR)/slice.f $(SCAN_RUN_DIR)/slice.table
+	$(call run_simulation,$<,slice_shift_tb,1,+chains=$(SCAN_RUN_DIR)/slice.table) 2>&1 | tee $(SCAN_RUN_DIR)/slice.log
 
-scan-shift-top: $(SCAN_SIM_DIR)/top.f $(SCAN_SIM_DIR)/top.table
-	$(call run_simulation,$<,top_shift_tb,1,+chains=$(SCAN_SIM_DIR)/top.table) 2>&1 | tee $(SCAN_SIM_DIR)/top.log
+scan-shift-top: $(SCAN_RUN_DIR)/top.f $(SCAN_RUN_DIR)/top.table
+	$(call run_simulation,$<,top_shift_tb,1,+chains=$(SCAN_RUN_DIR)/top.table) 2>&1 | tee $(SCAN_RUN_DIR)/top.log
