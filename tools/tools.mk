@@ -51,7 +51,9 @@ TOP_PLACE_CHECKS := placement power_grid clocked
 # Simulation: poppy
 # ----------------------------------------------------------------------------
 SIM_TOOL       := poppy
-run_simulation  = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4)
+# Files without a timescale take 1ns/1ps, the bench's timescale in the
+# design file: poppy's own default of 1ns/1ns rounds the testbench's clocks.
+run_simulation  = $(SIM_TOOL) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3) $(4)
 
 # ----------------------------------------------------------------------------
 # Equivalence checking: eqcheck, against a reference written by gatesyn
