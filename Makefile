@@ -246,8 +246,8 @@ $(TOP_DIR)/views/$(TOP)_typical.lib $(TOP_DIR)/views/$(TOP)_fast.lib: $(TOP_DIR)
 	$(call run_layout,flow/top/abstract.tcl,$(TOP_DIR)/views/$*.log)
 
 # What chip integration receives: each level's GDS, netlist, parasitics,
-# LEF and timing views, the constraints as the flow wrote them for the func
-# mode and the source constraints of all five modes. The slice's files come
+# LEF and timing views, scan chain definitions, the constraints as the flow
+# wrote them for the func mode and the source constraints of all five modes. The slice's files come
 # along because the top's netlist and GDS instantiate the slice.
 HANDOFF_DIR := $(BUILD)/handoff
 VIEW_CORNERS := slow typical fast
@@ -261,6 +261,7 @@ handoff: top-views slice-views $(TOP_DIR)/$(TOP).gds
 	  cp $$dir/final.v $(HANDOFF_DIR)/$$level.v; \
 	  cp $$dir/final.spef $(HANDOFF_DIR)/$$level.spef; \
 	  cp $$dir/final.sdc $(HANDOFF_DIR)/$${level}_func.sdc; \
+	  cp $$dir/scan/$${level}_chains.txt $(HANDOFF_DIR)/; \
 	done
 	cp $(SLICE_SDC) $(TOP_SDC) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l

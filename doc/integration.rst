@@ -146,12 +146,36 @@ slice k). After scan test all three resets must be applied before functional
 use.
 
 
-Not yet delivered
-=================
+Hand-off views
+==============
 
-The following parts of the hand-off are in progress.
+``make`` builds the hand-off into ``build/handoff`` from a clean checkout,
+with a SHA256SUMS file over its contents. The files are listed below for the
+top; the slice has the same set under ``ischia_slice``, because the top's
+netlist and GDS instantiate it eight times.
 
-- Layouts of the slice and the top, and the views built from them (GDS, LEF,
-  Liberty, netlists, SPEF and SDC).
-- Scan chain insertion and the chain definitions.
-- Sign-off at both levels.
+==============================  ================================================
+File                            Contents
+==============================  ================================================
+ischia_tl15.gds                 layout, with each slice as a cell of its own GDS
+ischia_tl15.lef                 abstract: pins, obstructions and supply pins
+ischia_tl15_slow.lib            timing view at SS (0.63 V, 100 C)
+ischia_tl15_typical.lib         timing view at TT
+ischia_tl15_fast.lib            timing view at FF
+ischia_tl15.v                   routed netlist
+ischia_tl15.spef                extracted parasitics of the top's own nets
+ischia_tl15_func.sdc            constraints as the layout flow wrote them (func)
+ischia_tl15.sdc                 source constraints of all five modes
+ischia_tl15_chains.txt          scan chains in shift order
+==============================  ================================================
+
+Each timing view is written in a session with its corner alone, from
+constraints without port driving cells, so that a driver's delay is not
+folded into the arcs. The memories have no layout in the kit: they are empty
+cells in the GDS and are taken from the kit's own LEF and Liberty. The source
+constraints select their mode by SIGNOFF_MODE and read the sign-off command's
+SDC helper. Flat timing reads the top's SPEF and each slice's SPEF with
+``read_spef -path u_sliceK``.
+
+The views of run r18 come from commit f5a25b0. The block is not signed off:
+the open items are in the README and in ``signoff/pending``.
