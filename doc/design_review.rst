@@ -69,10 +69,10 @@ sign-off configuration runs it in full.
      - serious
      - One capture strobe per slice input, delayed one cycle per hop. Top
        stops pass every link bit through their ring registers in XTEST.
-     - extest on all 24 links, the same from the TAP on the routed netlist
-       (planned). No
-       run places a fault on a link through a top stop, so that check is
-       open.
+     - extest on all 24 links, and the same from the TAP on the routed
+       netlists of r18 (``make routed-extest``). ``make routed-link-fault``
+       holds flit bit 100 of the C0 to S0 link at 1, and the test names it
+       as S0's cw input bit 101 from S1 (2 hops).
    * - 6
      - After a core reset alone, a fill for a request made before it is
        written into the line that reused its tag, and beats in the fill

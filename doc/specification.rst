@@ -859,6 +859,49 @@ the repeaters along the band. The counts are from placement, before scan, the
 clock tree and hold repair.
 
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 90264ca, its last change, which serves refused
+misses in the order of their first refusal. The runs of the first full pass
+to GDS called for no further RTL change: their misses were in the scan
+stitching, the grid and the testbench. A later RTL change needs a reason from
+a report, a review or a failing test.
+
+The table below gives the measured cells and cell area of run r18, the
+rebuild from an empty build folder at commit f5a25b0. Cell counts leave out
+taps, fill and decap cells, and the top's figures leave out the slices.
+
+============================  ===========  ===========
+Item                          Slice        Top
+============================  ===========  ===========
+Synthesized cells             28,353       45,672
+Placed cells, scan stitched   30,830       58,204
+Routed cells                  32,009       63,598
+Placed cell area (um2)        4,734.7      8,724.1
+Routed cell area (um2)        4,840.1      9,056.8
+Macro area (um2)              5,969.0      8 slices
+============================  ===========  ===========
+
+The slice's width is set from its area after scan insertion (4,504.4 um2 of
+cells and 5,969.0 um2 of macros) for 54% utilization at a height of 400 rows,
+which gives 54.3% at the floorplan, 55.5% after placement and 56.0% after the
+clock tree. The die then follows from the floorplan of section Floorplan:
+eight slices with 10.008 um channels, the north band, the south strip and the
+east region.
+
+================================  =======================
+Outline                           r18
+================================  =======================
+Slice width x height              182.088 x 110.160 um
+Slice area                        20,059 um2
+Slice row                         1,526.760 um
+Die width x height                1,582.416 x 142.560 um
+Die area                          225,589 um2
+Die aspect ratio                  11.1
+================================  =======================
+
+
 Protocol models
 ===============
 

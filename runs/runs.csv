@@ -42,3 +42,9 @@ r16,ischia_tl15,final,32.6,0.0,6.2,0,0,63097,3.2,9046.6,,0a215e7+,f87c89dbcb98,e
 r17,ischia_slice,3_place,26.5,0.0,-8.2,,,30830,9.6,4734.7,55.5,6bb2623,,make ci from a clean clone; scan chains stitched (8 chains of 820 to 821 flops),
 r17,ischia_slice,4_cts,-2.6,-17.4,6.0,,,31575,11.3,4820.1,56.0,6bb2623,,make ci from a clean clone,
 r17,ischia_slice,final,-3.1,-22.1,8.6,0,0,,10.1,,,6bb2623,,make ci from a clean clone,
+r18,ischia_slice,3_place,26.5,0.0,-8.2,,,30830,9.6,4734.7,55.5,f5a25b0,,full rebuild into an empty build folder; same figures as r17,
+r18,ischia_slice,4_cts,-2.6,-17.4,6.0,,,31575,11.3,4820.1,56.0,f5a25b0,,full rebuild,
+r18,ischia_slice,final,-2.2,-15.6,8.6,0,0,32009,10.0,4840.1,,f5a25b0,,extracted; whole sign-off run with --record,
+r18,ischia_tl15,3_place,98.6,0.0,4.3,,,58204,0.6,8724.1,78.7,f5a25b0,,chain 0 opens on a core_clk flop,
+r18,ischia_tl15,4_cts,8.0,0.0,6.5,,,60025,0.0,8717.6,78.7,f5a25b0,,full rebuild,
+r18,ischia_tl15,final,1.4,0.0,9.1,0,0,63598,1.3,9056.8,,f5a25b0,,extracted; whole sign-off run with --record,
