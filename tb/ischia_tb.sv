@@ -931,7 +931,8 @@ module ischia_tb;
   // ===========================================================================
   localparam int TAP_MAX = NUM_SLICES * WBR_BITS + 1;
 
-  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+  // tdo is kept in four states, so an unknown bit fails its check.
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);
     @(negedge tck);
     tms = tms_value;
     tdi = tdi_value;
@@ -941,7 +942,7 @@ module ischia_tb;
 
   // A step outside Shift-IR and Shift-DR, where tdo must be 0
   task automatic tap_move(input bit tms_value);
-    bit out_bit;
+    logic out_bit;
     tap_step(tms_value, 1'b0, out_bit);
     if (out_bit !== 1'b0) begin
       fail("tdo not 0 outside the shift states");
@@ -953,13 +954,13 @@ module ischia_tb;
   endtask
 
   task automatic tap_logic_reset();
-    bit unused;
+    logic unused;
     repeat (6) tap_step(1'b1, 1'b0, unused);
     tap_move(1'b0);
   endtask
 
   task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
-    bit out_bit;
+    logic out_bit;
     tap_move(1'b1);
     tap_move(1'b1);
     tap_move(1'b0);
@@ -982,7 +983,7 @@ module ischia_tb;
 
   // Bit i of shift_in enters first, bit i of shift_out leaves first.
   task automatic tap_dr(input int length, input logic [TAP_MAX-1:0] shift_in, output logic [TAP_MAX-1:0] shift_out);
-    bit out_bit;
+    logic out_bit;
     shift_out = '0;
     tap_move(1'b1);
     tap_move(1'b0);
@@ -1012,6 +1013,23 @@ module ischia_tb;
     tap_dr(17, shift_in, shift_out);
     if (shift_out[0] !== 1'b0 || shift_out[16:1] !== 16'hB38D) begin
       fail($sformatf("BYPASS returned %h, expected %h after one zero", shift_out[16:0], 16'hB38D));
+    end
+  endtask
+
+  // WDR_SCAN with every wrapper in WBYPASS. Each WBY captures 0, and the
+  // data shifted in must come out unchanged behind the eight WBY bits and
+  // the input stage.
+  task automatic tap_check_wrapper_bypass(input string what);
+    localparam logic [23:0] DATA = 24'hC5_3A96;
+    logic [TAP_MAX-1:0] shift_in;
+    logic [TAP_MAX-1:0] shift_out;
+    tap_instruction(IR_WDR_SCAN);
+    shift_in       = '0;
+    shift_in[23:0] = DATA;
+    tap_dr(NUM_SLICES + 1 + 24, shift_in, shift_out);
+    if (shift_out[NUM_SLICES:0] !== '0 || shift_out[NUM_SLICES + 1 +: 24] !== DATA) begin
+      fail($sformatf("%s: WDR_SCAN through the eight WBY registers returned %h behind %b, expected %h behind zeros",
+                     what, shift_out[NUM_SLICES + 1 +: 24], shift_out[NUM_SLICES:0], DATA));
     end
   endtask
 
@@ -1327,6 +1345,95 @@ module ischia_tb;
     l2_defaults();
 
     merge_every_entry();
+    multicast_directions();
+  endtask
+
+  // Hops from one stop to another in one direction, from the specified ring order
+  function automatic int hops_toward(input int from_stop, input int to_stop, input bit counter_clockwise);
+    int from_place;
+    int to_place;
+    int clockwise;
+    for (int p = 0; p < NUM_STOPS; p++) begin
+      if (stop_at(p) == from_stop) begin
+        from_place = p;
+      end
+      if (stop_at(p) == to_stop) begin
+        to_place = p;
+      end
+    end
+    clockwise = (to_place - from_place + NUM_STOPS) % NUM_STOPS;
+    return counter_clockwise ? (NUM_STOPS - clockwise) % NUM_STOPS : clockwise;
+  endfunction
+
+  // Every slice fills one line for each group of two or more clients. A
+  // multicast passes its clients one hop a cycle, so two clients' first
+  // beats lie apart by the difference of their hops in the direction taken.
+  // That must be the direction in which the farthest client is nearer,
+  // clockwise on a tie.
+  task automatic multicast_directions();
+    logic [39:0] line;
+    int          serials[NUM_CLIENTS];
+    int          hops;
+    int          far_cw;
+    int          far_ccw;
+    int          first;
+    int          expected;
+    longint      seen;
+    bit          counter_clockwise;
+
+    l2_latency_min = 4;
+    l2_latency_max = 4;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int mask = 1; mask < 16; mask++) begin
+        if ($countones(mask) < 2) begin
+          continue;
+        end
+        line = make_address(360 + mask, 30 + s, s);
+        l2_hold(line);
+        for (int k = 0; k < NUM_CLIENTS; k++) begin
+          if (mask[k]) begin
+            serials[k] = issue(k, line, cycle + 4);
+          end
+        end
+        wait_l2_requests(line, 1, 2000);
+        run_cycles(30);
+        l2_release(line);
+        drain(4000, "multicast fill");
+        if (l2_requests_of(line) != 1) begin
+          fail($sformatf("slice %0d, clients %b on one line made %0d L2 requests", s, mask[3:0], l2_requests_of(line)));
+          continue;
+        end
+
+        far_cw  = 0;
+        far_ccw = 0;
+        for (int k = 0; k < NUM_CLIENTS; k++) begin
+          if (mask[k]) begin
+            hops    = hops_toward(s, int'(STOP_CLIENT0) + k, 1'b0);
+            far_cw  = hops > far_cw ? hops : far_cw;
+            far_ccw = NUM_STOPS - hops > far_ccw ? NUM_STOPS - hops : far_ccw;
+          end
+        end
+        counter_clockwise = far_ccw < far_cw;
+        first = -1;
+        for (int k = 0; k < NUM_CLIENTS; k++) begin
+          if (!mask[k]) begin
+            continue;
+          end
+          if (first < 0) begin
+            first = k;
+            continue;
+          end
+          expected = hops_toward(s, int'(STOP_CLIENT0) + k, counter_clockwise)
+                     - hops_toward(s, int'(STOP_CLIENT0) + first, counter_clockwise);
+          seen     = serial_first[serials[k]] - serial_first[serials[first]];
+          if (seen != longint'(expected)) begin
+            fail($sformatf("slice %0d multicast to clients %b: client %0d's first beat came %0d cycles after client %0d's, expected %0d going %0s",
+                           s, mask[3:0], k, seen, first, expected, counter_clockwise ? "counter-clockwise" : "clockwise"));
+          end
+        end
+      end
+    end
+    l2_defaults();
   endtask
 
   // Misses fill every MSHR entry of four slices at a time while the L2
@@ -2125,6 +2232,27 @@ module ischia_tb;
     expect_read(6, REG_MERGE_COUNT, 32'd1);
     l2_defaults();
 
+    // Each counter is cleared by a write of its own address only
+    cfg_read(6, REG_HIT_COUNT, value);
+    cfg_write(6, REG_CONTROL, 32'h1);
+    cfg_write(6, REG_WAY_MASK, 32'hF);
+    cfg_write(6, REG_INVALIDATE, 32'h0);
+    expect_refused(1'b1, 6, REG_WAY_MASK, 32'h0);
+    expect_refused(1'b1, 6, REG_SLICE_INFO, 32'h0);
+    expect_refused(1'b1, 6, 12'h01C, 32'h0);
+    expect_read(6, REG_HIT_COUNT, value);
+    expect_read(6, REG_MISS_COUNT, 32'd3);
+    expect_read(6, REG_MERGE_COUNT, 32'd1);
+    cfg_write(6, REG_HIT_COUNT, 32'h0);
+    expect_read(6, REG_HIT_COUNT, 32'd0);
+    expect_read(6, REG_MISS_COUNT, 32'd3);
+    expect_read(6, REG_MERGE_COUNT, 32'd1);
+    cfg_write(6, REG_MISS_COUNT, 32'h0);
+    expect_read(6, REG_MISS_COUNT, 32'd0);
+    expect_read(6, REG_MERGE_COUNT, 32'd1);
+    cfg_write(6, REG_MERGE_COUNT, 32'h0);
+    expect_read(6, REG_MERGE_COUNT, 32'd0);
+
     // CONTROL.enable low: every lookup misses and fills are not installed
     x = make_address(903, 4, 6);
     cfg_write(6, REG_CONTROL, 32'h0);
@@ -2170,6 +2298,59 @@ module ischia_tb;
     if (l2_requests_of(y) != 3) begin
       fail("a line stayed valid through invalidate-all");
     end
+
+    reply_direction();
+  endtask
+
+  // A slice's register reply takes the shorter way to the L2 stop, which
+  // from S0 is clockwise. C0 streams hits from S0, one every four cycles,
+  // whose beats leave S0 counter-clockwise, while S0's registers are read.
+  // No hit may lose a cycle to a reply: each keeps the specified latency and
+  // four beats in consecutive cycles.
+  task automatic reply_direction();
+    localparam int HITS = 240;
+    logic [39:0] lines[4];
+    logic [39:0] warm[$];
+    int          serials[$];
+    int          reads;
+    int          late;
+    longint      start;
+
+    foreach (lines[i]) begin
+      lines[i] = make_address(920, 20 + i, 0);
+      warm.push_back(lines[i]);
+    end
+    issue_warm(warm);
+
+    start = cycle + 10;
+    for (int n = 0; n < HITS; n++) begin
+      serials.push_back(issue(0, lines[n % 4], start + 4 * n));
+    end
+    run_cycles(40);
+    reads = 0;
+    while (!is_done(serials[HITS - 30]) && reads < 40) begin
+      expect_read(0, REG_SLICE_INFO, slice_info(0));
+      reads++;
+    end
+    drain(4000, "hits beside register replies");
+
+    late = 0;
+    foreach (serials[n]) begin
+      if (n > 0 && serial_accept[serials[n]] - serial_accept[serials[n - 1]] != 4) begin
+        fail($sformatf("hits from client 0 issued four cycles apart were accepted %0d cycles apart",
+                       serial_accept[serials[n]] - serial_accept[serials[n - 1]]));
+      end
+      if (latency_of(serials[n]) != planned_hit_latency(0, 0)
+          || serial_done[serials[n]] - serial_first[serials[n]] != 3) begin
+        late++;
+        if (late <= 5) begin
+          fail($sformatf("hit %0d of client 0 from slice 0 beside register replies: first beat after %0d cycles (specified %0d), last beat %0d cycles later",
+                         n, latency_of(serials[n]), planned_hit_latency(0, 0),
+                         serial_done[serials[n]] - serial_first[serials[n]]));
+        end
+      end
+    end
+    $display("hits beside register replies: %0d hits, %0d register reads, %0d hits late", HITS, reads, late);
   endtask
 
   // ===========================================================================
@@ -2210,6 +2391,7 @@ module ischia_tb;
   task automatic test_mbist();
     localparam logic [MBIST_BITS-1:0] RUNNING = 10'b00_0000_0010;
     localparam logic [MBIST_BITS-1:0] PASSED  = 10'b00_0000_0001;
+    localparam logic [MBIST_BITS-1:0] FAILED  = 10'b11_1111_1101;
 
     random_traffic(40, 860);
     drain(20000, "traffic before BIST");
@@ -2218,6 +2400,7 @@ module ischia_tb;
     l2_quiet  = 1'b1;
     tap_logic_reset();
     tap_check_idcode("IDCODE after TAP reset");
+    tap_check_wrapper_bypass("after the TAP reset");
     set_wrapper_instruction(WIR_MBIST);
     tap_instruction(IR_WDR_SCAN);
 
@@ -2243,6 +2426,22 @@ module ischia_tb;
     tap_idle(5);
     mbist_expect(PASSED, "after the second run");
 
+    // A coupling fault in every macro that only down(r0,w1) finds: a rise of
+    // one word sets the word below it. Every macro must fail.
+    fakeram_256x128_faults::aggressor = 8'h81;
+    fakeram_256x128_faults::victim    = 8'h80;
+    fakeram_256x128_faults::coupling  = 1'b1;
+    fakeram7_64x28_faults::aggressor  = 6'd33;
+    fakeram7_64x28_faults::victim     = 6'd32;
+    fakeram7_64x28_faults::coupling   = 1'b1;
+    mbist_start();
+    tap_idle(idle_for_core_cycles(2670));
+    mbist_expect(FAILED, "with a coupling fault in every macro");
+    fakeram_256x128_faults::coupling = 1'b0;
+    fakeram7_64x28_faults::coupling  = 1'b0;
+
+    tap_logic_reset();
+    tap_check_wrapper_bypass("after the BIST");
     tap_logic_reset();
     core_reset(20);
     rsp_quiet = 1'b0;
@@ -2424,8 +2623,25 @@ module ischia_tb;
       put_pattern(shift_in, PATTERN_STATIC);
       tap_dr(length, shift_in, shift_out);
       check_inputs(shift_out, 0, 1'b1, 1'b1, "capture after a TAP reset", mismatches, checked);
+
+      // The core is held in reset from here to the end of the test, so the
+      // output cells capture empty ring registers with no token.
+      core_reset_left = 1000000;
+      run_cycles(20);
       tap_dr(length, '0, shift_out);
       check_inputs(shift_out, PATTERN_STATIC, 1'b0, 1'b1, "capture after updatewr", mismatches, checked);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int b = 0; b < 2 * LINK_W; b++) begin
+          checked++;
+          if (shift_out[wbr_position(s, WBR_CW_OUT + b)] !== 1'b0) begin
+            mismatches++;
+            if (mismatches <= 10) begin
+              fail($sformatf("capture in core reset: slice %0d %0s output cell %0d captured %b, expected an empty slot",
+                             s, b < LINK_W ? "cw" : "ccw", b % LINK_W, shift_out[wbr_position(s, WBR_CW_OUT + b)]));
+            end
+          end
+        end
+      end
     end
     $display("interconnect test: %0d patterns, %0d captured link bits checked, %0d mismatches",
              sequence_of.size(), checked, mismatches);

@@ -1,6 +1,17 @@
 // ============================================================================
 // fakeram7_64x28.sv : simulation model of the 64 x 28 tag macro
 // ============================================================================
+// Fault controls that the testbench sets while it runs, off by default
+package fakeram7_64x28_faults;
+
+  // Idempotent coupling fault in every copy: a bit that rises in the
+  // aggressor word sets the same bit of the victim word.
+  bit         coupling  = 1'b0;
+  logic [5:0] aggressor = 6'd0;
+  logic [5:0] victim    = 6'd0;
+
+endpackage
+
 module fakeram7_64x28 (
   input  logic        clk,
   input  logic        ce_in,
@@ -10,15 +21,23 @@ module fakeram7_64x28 (
   output logic [27:0] rd_out
 );
 
+  import fakeram7_64x28_faults::*;
+
   logic [27:0] mem [64];
 
-  // An idle cycle leaves the output unknown, as the macro's view allows.
+  // The macro has one port, so a write cycle reads nothing. Its output is
+  // unknown after a write as after an idle cycle, so that any use of it shows.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        if (coupling && addr_in == aggressor && addr_in != victim) begin
+          mem[victim] <= mem[victim] | (wd_in & ~mem[addr_in]);
+        end
+        rd_out <= 'x;
+      end else begin
+        rd_out <= mem[addr_in];
       end
-      rd_out <= mem[addr_in];
     end else begin
       rd_out <= 'x;
     end
