@@ -100,16 +100,19 @@ The capture, mbist and extest modes read the same as func.
 4. Netlist runs
 ===============
 
-All on the routed netlists of both levels, with the kit's cell models:
+All on the routed netlists of both levels, with the kit's cell models. The
+three BIST and interconnect runs were repeated with the testbench and macro
+models of f899eb8, whose figures the table gives (the older testbench checked
+15,264 link bits):
 
 =========================  ============================================  ======
 Target                     Result                                        Time
 =========================  ============================================  ======
 scan-shift                 8 slice chains, 200 bits each, all passed     short
 scan-shift-top             72 chains of 820 to 1537 flops, all passed    short
-routed-mbist               all 64 macros pass, BENCH PASS                15 s
-routed-extest              15,264 link bits, 0 mismatches                197 s
-routed-link-fault          3 mismatches on the stuck bit, named          209 s
+routed-mbist               all 64 macros pass, BENCH PASS                17 s
+routed-extest              17,808 link bits, 0 mismatches                169 s
+routed-link-fault          3 mismatches on the stuck bit, named          188 s
 xcheck-netlist             13 control outputs known for 400 cycles       7 s
 =========================  ============================================  ======
 

@@ -45,8 +45,8 @@ recorded in `runs/signoff.csv`.
 | control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, RTL and routed netlists | r18 |
 | slice DRC / LVS | clean | 0 / pass | r18 sign-off |
 | top DRC / LVS | clean | 1,280 markers of M4.W.3 (pending) / pass | r18 sign-off |
-| coverage (lines, branches) | >= 90% | slice 98.7%, 98.9%; top 99.0%, 96.4% | r18 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% / 75%, top 96.7% / 95% | r18 sign-off |
+| coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.8% | bench at f899eb8, `--only` runs after r18 |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%, top 93.3% / 95% | bench at f899eb8, `--only` runs after r18 |
 
 ## What is done and what is open
 
@@ -88,12 +88,15 @@ Open:
 
 Known weaknesses, from the runs and from reading the design:
 
-- Surviving mutants of the r18 runs, all above the bars: at the slice 4 of
-  30 and 5 of 20 in control (wrapper capture enable and bypass register,
-  BIST write enable and march order, one response direction constant, the
-  merge counter's register write, the L2 reply stop select), at the top one
-  of each (an eject data bit of slice 3, the refused-miss list's entry 11).
-  Each needs a better test.
+- Surviving mutants with the testbench of f899eb8 (sign-off runs of the
+  function checks alone, after r18), all above the bars: at the slice one
+  response direction constant and the L2 reply stop select; at the top an
+  eject data bit of slice 3, the refused-miss list's entry 11, and slice 6's
+  BIST done flag. The last was caught by the mbist run of the older
+  testbench, and the mbist run repeated by hand with that mutant on shows
+  slice 6 done as usual; the cause was not found. Each needs a better test.
+  The whole r18 runs used the older testbench (slice 86.7% / 75%, top
+  96.7% / 95%).
 - Memory power and drop figures rest on the kit's typical-only memory views
   and are estimates; sign-off gives each tag memory 3.15 mW against the
   plan's 0.6 mW.
