@@ -8,15 +8,15 @@ for 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![Placed top level: the eight slices under the north band](doc/images/ischia_tl15.png)
 
-**Sign-off status.** The slice is signed off: its whole run r18 ended in
-`SIGNOFF PASS`, though its DRC drew no window over the supply vias that
-fail at the top. The top is not. Its whole r18 run passed 25 checks, among
-them setup, hold, LVS and gate-level simulation. It failed DRC (1,280
-markers of one rule at the slice's supply vias over the tag memories) and
-levels (the run overlapped the slice's second whole run, and the check
-passes when run again), and left power and IR open on the locked limits.
-Every open item stands in `signoff/pending` with its reason. The RTL is
-frozen (see RTL freeze below).
+**Sign-off status.** The slice is signed off: its whole run r18, with the
+testbench as it stood before f899eb8, ended in `SIGNOFF PASS`, though its
+DRC drew no window over the supply vias that fail at the top. The top is
+not. Its whole r18 run passed 25 checks, among them setup, hold, LVS and
+gate-level simulation. It failed DRC (1,280 markers of one rule at the
+slice's supply vias over the tag memories) and levels (the run overlapped
+the slice's second whole run, and the check passes when run again), and
+left power and IR open on the locked limits. Every open item stands in
+`signoff/pending` with its reason. The RTL is frozen (see RTL freeze below).
 
 The table gives the statement of work's targets against the measured results.
 Each figure names its run in `runs/runs.csv` and the commit of its inputs.
@@ -43,7 +43,7 @@ recorded in `runs/signoff.csv`.
 | memory BIST of all 64 macros from the TAP, routed netlists | pass | pass | r18 |
 | interconnect test of all 24 links from the TAP, routed netlists | pass, and a placed link fault caught | pass; the stuck bit is named | r18 |
 | control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, RTL and routed netlists | r18 |
-| slice DRC / LVS | clean | 0 / pass | r18 sign-off |
+| slice DRC / LVS | clean | 0 in the 46 of 228 windows drawn / pass | r18 sign-off |
 | top DRC / LVS | clean | 1,280 markers of M4.W.3 (pending) / pass | r18 sign-off |
 | coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.8% | bench at f899eb8, `--only` runs after r18 |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%, top 93.3% / 95% | bench at f899eb8, `--only` runs after r18 |
@@ -57,7 +57,7 @@ model; constraints for the five modes; synthesis, floorplan, grid, placement,
 scan insertion, clock tree, routing, stream-out and the hand-off views of
 both levels; whole sign-off runs of both levels; and the project's own
 checks: floorplan, chains, scan shift, flat timing across the hierarchy,
-SLVT share, IR sum, four-state reset, and the routed-netlist runs of memory
+SLVT share, IR sum (which fails without the top's figure), four-state reset, and the routed-netlist runs of memory
 BIST and the interconnect test with a stuck link bit.
 
 Open:
