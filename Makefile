@@ -41,7 +41,7 @@ stamp = mkdir -p $(@D) && \
 .PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-cts slice-route \
         slice-final slice-gds slice-views top-views handoff top-floorplan top-pdn top-place top-cts top-route top-final \
         top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci-function ci \
-        model bench clean hops images signoff signoff-slice signoff-top signoff-checks
+        model bench clean hops images signoff signoff-slice signoff-top signoff-checks scan-shift-routed flat-timing-routed
 
 all: handoff
 
@@ -352,8 +352,13 @@ signoff:
 	$(MAKE) -k signoff-checks
 
 signoff-checks: check-floorplan check-floorplan-top check-chains check-chains-top check-vt check-ir-sum \
-                xcheck-netlist routed-mbist routed-extest routed-link-fault
+                xcheck-netlist routed-mbist routed-extest routed-link-fault scan-shift-routed flat-timing-routed
+	@echo "own checks on the routed netlists: all passed"
+
+scan-shift-routed:
 	$(MAKE) scan-shift scan-shift-top SCAN_STAGE=final
+
+flat-timing-routed:
 	$(MAKE) flat-timing FLAT_STAGE=routed
 
 # ----------------------------------------------------------------------------
