@@ -10,9 +10,8 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_64x28 = 0.6
+# The memories sit inside the hardened slices; each slice copy counts at the
+# top with its own sign-off run's power, memories included.
 
 [[timing.clock]]
 name = "core_clk"
@@ -97,3 +96,9 @@ min = 3.8
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 23
+
+# Outline at RTL freeze: eight slices at 54% utilization in one row, with
+# channels of at most 12 um, the north ring band and the east region.
+[[goal]]
+figure = "die_area_um2"
+max = 225600
