@@ -395,9 +395,14 @@ bench_field   = python3 -c 'import glob, json, sys; d = json.load(open(sys.argv[
                 files = d["files"] + macros + [f for p in d["bench"]["files"] for f in sorted(glob.glob(p))]; \
                 print({"top": d["bench"]["top"], "files": "\n".join(files), "tests": " ".join(d["bench"]["plusargs"])}[sys.argv[2]])' $(BENCH_DESIGN)
 
+# The functional clock gates instantiate the kit's ICG cell, whose model
+# comes from the kit's cell models (sign-off supplies kit cells itself).
+BENCH_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 $(BUILD)/bench/bench.f: $(BENCH_DESIGN)
 	mkdir -p $(@D)
 	$(bench_field) files > $@
+	printf '%s\n' $(BENCH_CELL_MODELS) >> $@
 
 bench: $(BUILD)/bench/bench.f
 	for test in $$($(bench_field) tests); do \
