@@ -38,6 +38,12 @@ TOP_LAYOUT_ALLOW := STA-9716,STA-3793,STA-9764
 SLICE_CTS_ARGS := -max_skew 30 -max_slew 50
 TOP_CTS_ARGS   := -max_skew 30 -max_slew 50
 
+# Timing repair in the ECO stage moves no cell that it does not change, and
+# never places a crowded die again, so that the router mends only the nets
+# of changed cells. laypnr's repair would otherwise move cells along late
+# paths and may place the rows again from where the cells stand.
+ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again
+
 # Settings of laypnr's own that each level's clock tree stage sources first
 SLICE_STAGE_SETUP := tools/slice_layout.tcl
 TOP_STAGE_SETUP   := tools/top_layout.tcl
