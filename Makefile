@@ -38,14 +38,36 @@ stamp = mkdir -p $(@D) && \
         { sha256sum $(filter-out FORCE,$^); echo "settings $(1)"; } > $@.new && \
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-cts slice-route \
-        slice-final slice-gds slice-views top-views handoff top-floorplan top-pdn top-place top-cts top-route top-final \
+.PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-eco \
+        slice-final slice-gds slice-views top-views handoff top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
         top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci-function ci \
         model bench clean hops images signoff signoff-slice signoff-top signoff-checks scan-shift-routed flat-timing-routed
 
 all: handoff
 
 synth: slice-synth top-synth
+
+# ----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+# With ECO=1, or SLICE_ECO=1 or TOP_ECO=1 for one level, each routed level
+# is repaired in a stage of its own, 5_eco, and its finish stage reads that
+# database in place of 5_route. Margins are in ps. *_ECO_PARASITICS may name
+# a folder of sign-off's parasitics (SS.spef, FF.spef), which fit only when
+# sign-off ran on a finish without the ECO; left empty, the stage extracts
+# its own.
+ECO                  ?= 0
+SLICE_ECO            ?= $(ECO)
+TOP_ECO              ?= $(ECO)
+ECO_SETUP_MARGIN     ?= 3
+ECO_HOLD_MARGIN      ?= 6
+SLICE_ECO_PARASITICS ?=
+TOP_ECO_PARASITICS   ?=
+
+routed_stage = $(if $(filter 1,$(1)),5_eco,5_route)
+eco_spef     = $(if $(1),$(1)/SS.spef $(1)/FF.spef)
+eco_env      = LEVEL=$(1) ECO_PARASITICS=$(2) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+               ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)"
 
 # ----------------------------------------------------------------------------
 # Slice
@@ -56,6 +78,7 @@ slice-pdn:       $(SLICE_DIR)/2_pdn.odb
 slice-place:     $(SLICE_DIR)/3_place.odb
 slice-cts:       $(SLICE_DIR)/4_cts.odb
 slice-route:     $(SLICE_DIR)/5_route.odb
+slice-eco:       $(SLICE_DIR)/5_eco.odb
 slice-final:     $(SLICE_DIR)/final.odb
 slice-gds:       $(SLICE_DIR)/$(SLICE).gds
 slice-views:     $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,slow typical fast,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib) \
@@ -108,12 +131,20 @@ $(SLICE_DIR)/5_route.stamp: $(SLICE_DIR)/4_cts.odb $(SLICE_SDC) flow/common.tcl 
 $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/5_route.stamp
 	$(SLICE_ENV) $(call run_layout,flow/slice/route.tcl,$(SLICE_DIR)/5_route.log)
 
-$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/5_route.odb $(SLICE_SDC) flow/common.tcl flow/scenes.tcl \
+$(SLICE_DIR)/5_eco.stamp: $(SLICE_DIR)/5_route.odb $(call eco_spef,$(SLICE_ECO_PARASITICS)) $(SLICE_SDC) \
+                          flow/common.tcl flow/scenes.tcl flow/slice/settings.tcl flow/eco.tcl FORCE
+	@$(call stamp,$(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPAIR_ARGS))
+
+$(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/5_eco.stamp
+	$(SLICE_ENV) $(call eco_env,slice,$(SLICE_ECO_PARASITICS)) $(call run_layout,flow/eco.tcl,$(SLICE_DIR)/5_eco.log)
+
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/$(call routed_stage,$(SLICE_ECO)).odb $(SLICE_SDC) flow/common.tcl flow/scenes.tcl \
                           flow/slice/settings.tcl flow/slice/finish.tcl FORCE
 	@$(call stamp,$(THREADS))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.stamp
-	$(SLICE_ENV) $(call run_layout,flow/slice/finish.tcl,$(SLICE_DIR)/final.log)
+	$(SLICE_ENV) ROUTED_STAGE=$(call routed_stage,$(SLICE_ECO)) \
+	$(call run_layout,flow/slice/finish.tcl,$(SLICE_DIR)/final.log)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -156,6 +187,7 @@ top-pdn:       $(TOP_DIR)/2_pdn.odb
 top-place:     $(TOP_DIR)/3_place.odb
 top-cts:       $(TOP_DIR)/4_cts.odb
 top-route:     $(TOP_DIR)/5_route.odb
+top-eco:       $(TOP_DIR)/5_eco.odb
 top-final:     $(TOP_DIR)/final.odb
 top-gds:       $(TOP_DIR)/$(TOP).gds
 
@@ -210,11 +242,18 @@ $(TOP_DIR)/5_route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_STAGE_INPUTS) flow/top/rout
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
 	$(TOP_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/5_route.log)
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_route.odb $(TOP_STAGE_INPUTS) flow/top/finish.tcl FORCE
+$(TOP_DIR)/5_eco.stamp: $(TOP_DIR)/5_route.odb $(call eco_spef,$(TOP_ECO_PARASITICS)) $(TOP_STAGE_INPUTS) flow/eco.tcl FORCE
+	@$(call stamp,$(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPAIR_ARGS))
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.stamp
+	$(TOP_ENV) $(call eco_env,top,$(TOP_ECO_PARASITICS)) $(call run_layout,flow/eco.tcl,$(TOP_DIR)/5_eco.log)
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/$(call routed_stage,$(TOP_ECO)).odb $(TOP_STAGE_INPUTS) flow/top/finish.tcl FORCE
 	@$(call stamp,$(THREADS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(TOP_ENV) $(call run_layout,flow/top/finish.tcl,$(TOP_DIR)/final.log)
+	$(TOP_ENV) ROUTED_STAGE=$(call routed_stage,$(TOP_ECO)) \
+	$(call run_layout,flow/top/finish.tcl,$(TOP_DIR)/final.log)
 
 # The slices come in as cells of their own GDS.
 $(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/$(SLICE).gds scripts/stream_gds.py

@@ -6,7 +6,13 @@ source [file join [file dirname [info script]] .. scenes.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_route
+
+# The routed database, or the ECO's where one was run
+set routed_stage 5_route
+if {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne ""} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+load_stage $routed_stage
 
 # ----------------------------------------------------------------------------
 # Routing checks

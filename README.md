@@ -159,6 +159,13 @@ the hierarchy. Each whole sign-off run took 60 to 110 minutes on 6 to 8
 threads in r18. Other targets: `make hops`, `make images`, `make bench` (the
 testbench in the simulator) and `make model`.
 
+A timing ECO repairs the last setup or hold misses of a routed level without
+a rebuild. `make slice-eco` or `make top-eco` writes `5_eco.odb` from
+`5_route.odb`, with the margins `ECO_SETUP_MARGIN` (3 ps) and
+`ECO_HOLD_MARGIN` (6 ps), and `make ECO=1` (or `SLICE_ECO=1`, `TOP_ECO=1`)
+has the finish stage, the GDS and the views take that database. The ECO is
+off by default.
+
 The project needs the sign-off command `signoff` (installed in `/opt/signoff`),
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys,
 Verilator, KLayout, and the team's synthesis, layout, simulation and
