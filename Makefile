@@ -286,12 +286,13 @@ $(TOP_DIR)/views/$(TOP)_typical.lib $(TOP_DIR)/views/$(TOP)_fast.lib: $(TOP_DIR)
 
 # What chip integration receives: each level's GDS, netlist, parasitics,
 # LEF and timing views, scan chain definitions, the constraints as the flow
-# wrote them for the func mode and the source constraints of all five modes. The slice's files come
-# along because the top's netlist and GDS instantiate the slice.
+# wrote them for the func mode, the source constraints of all five modes and the
+# test-mode setup sequence. The slice's files come along because the top's
+# netlist and GDS instantiate the slice.
 HANDOFF_DIR := $(BUILD)/handoff
 VIEW_CORNERS := slow typical fast
 
-handoff: top-views slice-views $(TOP_DIR)/$(TOP).gds
+handoff: top-views slice-views $(TOP_DIR)/$(TOP).gds check-sequence
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for level in $(SLICE) $(TOP); do \
 	  dir=$(BUILD)/$$level; \
@@ -302,7 +303,7 @@ handoff: top-views slice-views $(TOP_DIR)/$(TOP).gds
 	  cp $$dir/final.sdc $(HANDOFF_DIR)/$${level}_func.sdc; \
 	  cp $$dir/scan/$${level}_chains.txt $(HANDOFF_DIR)/; \
 	done
-	cp $(SLICE_SDC) $(TOP_SDC) $(HANDOFF_DIR)/
+	cp $(SLICE_SDC) $(TOP_SDC) $(SEQUENCE) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
 
 # ----------------------------------------------------------------------------
@@ -391,7 +392,8 @@ signoff:
 	$(MAKE) -k signoff-checks
 
 signoff-checks: check-floorplan check-floorplan-top check-chains check-chains-top check-vt check-ir-sum \
-                xcheck-netlist routed-mbist routed-extest routed-link-fault scan-shift-routed flat-timing-routed
+                xcheck-netlist routed-mbist routed-extest routed-link-fault routed-sequence-fails scan-shift-routed \
+                flat-timing-routed
 	@echo "own checks on the routed netlists: all passed"
 
 scan-shift-routed:
@@ -452,6 +454,7 @@ bench: $(BUILD)/bench/bench.f
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+include tests/sequence/sequence.mk
 include flow/scan/scan.mk
 include scripts/checks.mk
 include tests/routed/routed.mk

@@ -132,13 +132,14 @@ or brings its five pins to the tester. The block's IDCODE identifies the block
 only, and the chip reports its own.
 
 Memory BIST and the interconnect test are run from the TAP with test_mode and
-scan_en low. Their steps are given in the Ischia-TL15 Specification, sections
-Memory BIST sequence and Interconnect test sequence. The chip must keep the
-texture units idle, run core_clk at speed with at least 12 cycles per TCK
-period, and end each test with a TAP reset followed by a core reset, during
-which the L2 follows l2_link_ready. The memory BIST takes about 4 us at a
-50 MHz TCK. The interconnect test shifts 5,089 bits for each of its five
-patterns, about 0.5 ms at 50 MHz.
+scan_en low. Their steps, and those of scan and of the return to function,
+are handed off as the Ischia-TL15 Test-Mode Setup Sequence, whose rules are
+given in the Ischia-TL15 Specification, section Test-mode setup sequence. The
+chip must keep the texture units idle, run core_clk at speed with at least 12
+cycles per TCK period, and end each test with a TAP reset followed by a core
+reset, during which the L2 follows l2_link_ready. The memory BIST takes about
+4 us at a 50 MHz TCK. The interconnect test makes six scans of 5,089 bits,
+about 0.6 ms at 50 MHz.
 
 Scan uses test_mode high and scan_en for shift, with 72 chains on
 scan_in[71:0] and scan_out[71:0] (bits 7 to 0 for the top, 8k+15 to 8k+8 for
@@ -151,8 +152,9 @@ Hand-off views
 
 ``make`` builds the hand-off into ``build/handoff`` from a clean checkout,
 with a SHA256SUMS file over its contents. The files are listed below for the
-top; the slice has the same set under ``ischia_slice``, because the top's
-netlist and GDS instantiate it eight times.
+top. The slice has the same set under ``ischia_slice``, because the top's
+netlist and GDS instantiate it eight times, except the test-mode setup
+sequence, which belongs to the top alone.
 
 ==============================  ================================================
 File                            Contents
@@ -167,6 +169,7 @@ ischia_tl15.spef                extracted parasitics of the top's own nets
 ischia_tl15_func.sdc            constraints as the layout flow wrote them (func)
 ischia_tl15.sdc                 source constraints of all five modes
 ischia_tl15_chains.txt          scan chains in shift order
+ischia_tl15_test_setup.seq      test-mode setup sequence
 ==============================  ================================================
 
 Each timing view is written in a session with its corner alone, from

@@ -109,47 +109,8 @@ extest   0        0          1.111 ns  wrapper update to wrapper capture on ever
 
 Memory BIST and the interconnect test are enabled by the TAP's instructions, so
 test_mode stays low in both. The instruction codes and the data register
-layouts used below are given in the Ischia-TL15 Interface, section Test access.
-Both sequences need the clients idle and core_clk running at speed, with the
-TCK rate given in `IEEE 1500 wrapper and interconnect test`_.
-
-Memory BIST sequence
---------------------
-
-Memory BIST tests all 64 macros at once in the following steps.
-
-1. Reset the TAP (trst_n low, or five TCK cycles with TMS high). Every wrapper
-   returns to WBYPASS.
-2. Load the instruction WIR_SCAN and shift WS_MBIST into all eight WIRs.
-   Update-DR loads them.
-3. Load WDR_SCAN and shift the eight MBIST data registers with bit 0 set in
-   each. Update-DR starts all eight controllers in the same core_clk cycle.
-4. Wait 200 TCK cycles (4 us) in Run-Test/Idle.
-5. Pass through Capture-DR and shift the eight registers out, shifting in
-   zeros so that Update-DR starts nothing. Every slice must show done 1,
-   busy 0 and all fail flags 0.
-6. Reset the TAP, then reset the core.
-
-Interconnect test sequence
---------------------------
-
-The interconnect test checks every inter-partition link at speed in the
-following steps.
-
-1. Reset the TAP.
-2. Load WIR_SCAN and shift WS_EXTEST into all eight WIRs. From Update-DR on,
-   the output cells drive every slice's ring outputs.
-3. Load XTEST. The client and L2 stops now pass every link bit straight through
-   their ring registers.
-4. For each pattern, shift the whole boundary path in Shift-DR and go through
-   Update-DR, which starts the at-speed update and the delayed captures. The
-   next Shift-DR shifts the captured input cells out while the next pattern
-   goes in. Each slice input must hold what its upstream slice launched.
-5. Reset the TAP, then reset the core.
-
-The patterns are all zeros, all ones, all zeros, then alternating ones from
-bit 0 and alternating ones from bit 1. Every wire therefore rises and falls at
-speed, and every pair of neighbouring bits is once driven apart.
+layouts are given in the Ischia-TL15 Interface, section Test access, and the
+steps of every test mode in `Test-mode setup sequence`_.
 
 
 Ring
@@ -663,6 +624,76 @@ S7     S6 through C3 and L2  3         S5                      1
 
 The sixteen captures cover all 24 inter-partition links, sixteen of which touch
 a top stop. The two links between C3 and the L2 stop are tested on the way.
+
+
+Test-mode setup sequence
+========================
+
+The steps that put the block into each test mode and back are handed off as
+the Ischia-TL15 Test-Mode Setup Sequence, a text file with one step a line
+(pin levels, clock periods, TAP scans with their expected values,
+Run-Test/Idle counts and polls). It has four parts: scan shift and capture,
+memory BIST, the interconnect test and the return to function. The routed
+netlist simulations play the memory BIST, interconnect test and return to
+function parts from that file, and the scan shift simulations take their pin
+levels and shift clock from its scan part.
+
+Each part starts in functional operation or after power up and ends in
+functional operation. The texture units are idle throughout a test part, and
+the L2 follows l2_link_ready. The pins and clocks of each part are listed
+below.
+
+========  =========  ============  =======================  =====================  =======  ==========================
+Part      test_mode  scan_en       core_clk                 cfg_clk                tck      Resets
+========  =========  ============  =======================  =====================  =======  ==========================
+scan      1          1, capture 0  10 ns, capture 1.111 ns  10 ns, capture 5.0 ns  stopped  all three low
+mbist     0          0             1.111 ns                 5.0 ns                 20 ns    high until the exit
+extest    0          0             1.111 ns                 5.0 ns                 20 ns    high until the exit
+function  0          0             1.111 ns                 5.0 ns                 20 ns    all three, core_rst_n last
+========  =========  ============  =======================  =====================  =======  ==========================
+
+TAP steps follow these rules:
+
+* A TAP reset is five TCK cycles with TMS high and then one with TMS low, so
+  that the TAP waits in Run-Test/Idle. It returns every wrapper to WBYPASS.
+* Every instruction and data register scan starts and ends in Run-Test/Idle
+  and passes through Capture, Shift, Exit1 and Update without Pause. Each
+  instruction scan must read 0101.
+* A wrapper instruction is set by WIR_SCAN in all eight slices in one scan of
+  25 bits. The first bit shifted in ends in S7's WIR bit 0.
+* core_clk must give at least 12 cycles per TCK period while the wrappers are
+  accessed.
+
+Memory BIST loads WS_MBIST into every WIR and starts all eight controllers in
+the same core_clk cycle with one WDR_SCAN scan of 81 bits that sets bit 0 of
+each MBIST data register.
+After at least 200 TCK cycles in Run-Test/Idle a second scan shifts zeros in,
+so that its Update-DR starts nothing, and every slice must read done 1, busy 0
+and all fail flags 0. The first scan must read zeros, because a TAP reset
+clears the status.
+
+The interconnect test loads WS_EXTEST into every WIR and then XTEST. Each
+XTEST scan of 5,089 bits puts a pattern into every output cell and its
+complement into every input cell, and its Update-DR launches the pattern and
+captures it at speed. The next scan shifts the captures out, so every cell
+must read the pattern and a capture that did not happen is seen. A sixth scan
+reads the last pattern's captures. The patterns are all zeros, all ones, all
+zeros, then alternating ones from bit 0 and alternating ones from bit 1 of
+each link (cell 0 of each group of 159). Every wire therefore rises and falls
+at speed, and every pair of neighbouring bits is once driven apart.
+
+Memory BIST and the interconnect test end with a TAP reset, then a core reset
+of at least 16 core_clk cycles, after which l2_link_ready must rise within ten
+core_clk cycles. The TAP reset comes first, so that the wrappers stop driving
+the ring before the core reset recreates the tokens.
+
+Scan holds the TAP in Test-Logic-Reset with trst_n low and tck stopped, and
+holds core_rst_n and cfg_rst_n low. The tester runs core_clk and cfg_clk as
+one 10 ns clock while shifting, for as many cycles as the longest chain in the
+chain definitions. A capture pulses core_clk twice at 1.111 ns with scan_en
+low (launch-off-capture), or cfg_clk twice at 5.0 ns, never both, because no
+path between the two clocks is timed in capture. After scan the return to
+function part applies all three resets.
 
 
 Floorplan

@@ -2354,6 +2354,16 @@ module ischia_tb;
   endtask
 
   // ===========================================================================
+  // Test-mode setup sequence
+  // ===========================================================================
+  // The routed netlist runs take their test steps from the test-mode setup
+  // sequence, which make turns into sequence_* tasks.
+`ifdef TEST_SEQUENCE
+  `include "sequence_player.svh"
+  `include "test_setup.svh"
+`endif
+
+  // ===========================================================================
   // Test: memory BIST from the TAP
   // ===========================================================================
   // Run-Test/Idle cycles that put the next Capture-DR a given number of
@@ -2398,6 +2408,9 @@ module ischia_tb;
 
     rsp_quiet = 1'b1;
     l2_quiet  = 1'b1;
+`ifdef TEST_SEQUENCE
+    sequence_mbist();
+`endif
     tap_logic_reset();
     tap_check_idcode("IDCODE after TAP reset");
     tap_check_wrapper_bypass("after the TAP reset");
@@ -2541,6 +2554,7 @@ module ischia_tb;
     logic [TAP_MAX-1:0] shift_out;
     int  sequence_of[$];
     int  length;
+    int  patterns;
     int  mismatches;
     int  wbr_cell;
     int  checked;
@@ -2572,6 +2586,15 @@ module ischia_tb;
 
     rsp_quiet = 1'b1;
     l2_quiet  = 1'b1;
+    mismatches = 0;
+    checked    = 0;
+`ifdef TEST_SEQUENCE
+    sequence_extest();
+    patterns   = sequence_link_scans;
+    checked    = sequence_link_bits;
+    mismatches = sequence_link_mismatches;
+`else
+    patterns = sequence_of.size();
     tap_logic_reset();
     set_all_wrappers(WIR_EXTEST);
     tap_instruction(IR_XTEST);
@@ -2579,8 +2602,6 @@ module ischia_tb;
     // Each scan shifts the previous pattern's captures out as the next goes
     // in. The last one leaves a pattern in the output cells for the check
     // after the TAP reset below.
-    mismatches = 0;
-    checked    = 0;
     for (int step = 0; step <= sequence_of.size(); step++) begin
       shift_in = '0;
       put_pattern(shift_in, step < sequence_of.size() ? sequence_of[step] : PATTERN_PARTING);
@@ -2610,6 +2631,7 @@ module ischia_tb;
         end
       end
     end
+`endif
 
     // A TAP reset clears the update stages, and only an update loads them
     // again. On links without a top stop, which WDR_SCAN captures directly,
@@ -2644,7 +2666,7 @@ module ischia_tb;
       end
     end
     $display("interconnect test: %0d patterns, %0d captured link bits checked, %0d mismatches",
-             sequence_of.size(), checked, mismatches);
+             patterns, checked, mismatches);
 
     // Leave the test, reset the core and run functional traffic
     tap_logic_reset();
@@ -2707,6 +2729,9 @@ module ischia_tb;
     $display("test %s, seed %0d", test_name, seed);
 
     // Reset every domain, the core last
+`ifdef TEST_SEQUENCE
+    sequence_function();
+`else
     trst_n          = 1'b0;
     core_reset_left = 30;
     cfg_reset_left  = 8;
@@ -2714,6 +2739,7 @@ module ischia_tb;
     trst_n = 1'b1;
     tap_logic_reset();
     core_reset(20);
+`endif
     repeat (4) @(posedge cfg_clk);
 
     case (test_name)

@@ -82,15 +82,17 @@ $(SCAN_RUN_DIR)/top.table: $(TOP_CHAINS) $(SLICE_CHAINS)
 	{ $(call chain_table,$(TOP_CHAINS),0); \
 	  for slice in 0 1 2 3 4 5 6 7; do $(call chain_table,$(SLICE_CHAINS),$$((8 * slice + 8))); done; } > $@
 
-$(SCAN_RUN_DIR)/slice.f: $(SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/$(SCAN_STAGE).odb
+# The shift pins and clock come from the scan part of the test-mode setup
+# sequence.
+$(SCAN_RUN_DIR)/slice.f: $(SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/$(SCAN_STAGE).odb $(SEQUENCE_STEPS)
 	mkdir -p $(@D)
-	printf '%s\n' $(SCAN_SIM_DIR)/cells.v $(MACRO_MODELS) $(SLICE_DIR)/$(SCAN_STAGE).v \
+	printf '%s\n' +incdir+$(SEQUENCE_DIR) $(SCAN_SIM_DIR)/cells.v $(MACRO_MODELS) $(SLICE_DIR)/$(SCAN_STAGE).v \
 	  tests/scan/scan_flush.sv tests/scan/slice_shift_tb.sv > $@
 
-$(SCAN_RUN_DIR)/top.f: $(SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/$(SCAN_STAGE).odb $(TOP_DIR)/$(SCAN_STAGE).odb
+$(SCAN_RUN_DIR)/top.f: $(SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/$(SCAN_STAGE).odb $(TOP_DIR)/$(SCAN_STAGE).odb $(SEQUENCE_STEPS)
 	mkdir -p $(@D)
-	printf '%s\n' $(SCAN_SIM_DIR)/cells.v $(MACRO_MODELS) $(SLICE_DIR)/$(SCAN_STAGE).v $(TOP_DIR)/$(SCAN_STAGE).v \
-	  tests/scan/scan_flush.sv tests/scan/top_shift_tb.sv > $@
+	printf '%s\n' +incdir+$(SEQUENCE_DIR) $(SCAN_SIM_DIR)/cells.v $(MACRO_MODELS) $(SLICE_DIR)/$(SCAN_STAGE).v \
+	  $(TOP_DIR)/$(SCAN_STAGE).v tests/scan/scan_flush.sv tests/scan/top_shift_tb.sv > $@
 
 scan-shift: $(SCAN_RUN_DIR)/slice.f $(SCAN_RUN_DIR)/slice.table
 	$(call run_simulation,$<,slice_shift_tb,1,+chains=$(SCAN_RUN_DIR)/slice.table) 2>&1 | tee $(SCAN_RUN_DIR)/slice.log

@@ -1,7 +1,7 @@
 # ============================================================================
 # routed.mk : memory BIST and interconnect test on the routed netlists
 # ============================================================================
-.PHONY: routed-mbist routed-extest routed-link-fault
+.PHONY: routed-mbist routed-extest routed-link-fault routed-sequence-fails
 
 # ----------------------------------------------------------------------------
 # File list
@@ -9,20 +9,24 @@
 # The top's netlist with the slice's own netlist in all eight instances, the
 # testbench of the bench target without the RTL below the package, and the
 # cell models that the scan shift simulation prepares. ROUTED_STAGE=3_place
-# runs the placed netlists instead.
+# runs the placed netlists instead. The testbench plays its test steps from
+# the tasks that make writes from the test-mode setup sequence.
 ROUTED_STAGE ?= final
 ROUTED_DIR   := $(BUILD)/routed/$(ROUTED_STAGE)
 ROUTED_LIST  := $(ROUTED_DIR)/routed.f
 ROUTED_TOPS  := tests/routed/routed_bench.sv tests/routed/routed_link_fault.sv
 ROUTED_RTL   := $(filter-out rtl/ischia_pkg.sv,$(RTL_FILES))
 
+# $(1) folder of the sequence's testbench steps
+routed_sequence_options = +define+TEST_SEQUENCE +incdir+tests/sequence +incdir+$(1)
+
 $(ROUTED_LIST): $(SCAN_SIM_DIR)/cells.v $(SLICE_DIR)/$(ROUTED_STAGE).odb $(TOP_DIR)/$(ROUTED_STAGE).odb \
-                $(BENCH_DESIGN) $(ROUTED_TOPS) FORCE
+                $(BENCH_DESIGN) $(ROUTED_TOPS) $(SEQUENCE_STEPS) tests/sequence/sequence_player.svh FORCE
 	mkdir -p $(@D)
-	{ printf '%s\n' $(ROUTED_TOPS); \
+	{ printf '%s\n' $(call routed_sequence_options,$(SEQUENCE_DIR)) $(ROUTED_TOPS); \
 	  $(bench_field) files | grep -v -x -F $(foreach file,$(ROUTED_RTL),-e $(file)); \
 	  printf '%s\n' $(SLICE_DIR)/$(ROUTED_STAGE).v $(TOP_DIR)/$(ROUTED_STAGE).v $(SCAN_SIM_DIR)/cells.v; } > $@.new
-	ls $$(cat $@.new) > /dev/null
+	ls $$(grep -v '^+' $@.new) > /dev/null
 	mv $@.new $@
 
 # $(1) top, $(2) test, $(3) log
@@ -33,7 +37,7 @@ routed_run = $(call run_simulation,$(ROUTED_LIST),$(1),$(BENCH_SEED),+test=$(2))
 # ----------------------------------------------------------------------------
 routed-mbist routed-extest: routed-%: $(ROUTED_LIST)
 	start=$$(date +%s); status=0; $(call routed_run,routed_bench,$*,$(ROUTED_DIR)/$*.log) || status=$$?; \
-	grep -h 'BIST status at the end\|^interconnect test:\|^requests\|^BENCH' $(ROUTED_DIR)/$*.log; \
+	grep -h 'BIST status at sequence line\|BIST status at the end\|^interconnect test:\|^requests\|^BENCH' $(ROUTED_DIR)/$*.log; \
 	echo "$* on the $(ROUTED_STAGE) netlists: $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(ROUTED_DIR)/$*.log
 
@@ -53,3 +57,29 @@ routed-link-fault: $(ROUTED_LIST)
 	echo "link fault run on the $(ROUTED_STAGE) netlists: $$(( $$(date +%s) - start )) s"; \
 	test $$status -ne 0 && grep -q -F '$(ROUTED_FAULT_BIT) captured' $(ROUTED_DIR)/link_fault.log || \
 	  { echo "stuck bit on $(ROUTED_FAULT_BIT) not caught"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Memory BIST from a sequence with one wrong step
+# ----------------------------------------------------------------------------
+# The copy in tests/cases waits 100 TCK cycles in Run-Test/Idle instead of
+# 200, so the read finds every controller still busy. This target passes only
+# when the run fails on that read.
+ROUTED_BAD_SEQUENCE := tests/cases/ischia_tl15_test_setup_short_idle.seq
+ROUTED_BAD_DIR      := $(ROUTED_DIR)/sequence_fails
+
+routed-sequence-fails: $(ROUTED_LIST)
+	mkdir -p $(ROUTED_BAD_DIR)
+	diff $(SEQUENCE) $(ROUTED_BAD_SEQUENCE) || true
+	python3 scripts/test_sequence.py $(ROUTED_BAD_SEQUENCE) $(ROUTED_BAD_DIR)
+	{ printf '%s\n' $(call routed_sequence_options,$(ROUTED_BAD_DIR)); grep -v '^+' $(ROUTED_LIST); } > $(ROUTED_BAD_DIR)/routed.f
+	start=$$(date +%s); status=0; \
+	$(call run_simulation,$(ROUTED_BAD_DIR)/routed.f,routed_bench,$(BENCH_SEED),+test=mbist) > $(ROUTED_BAD_DIR)/mbist.log 2>&1 \
+	  || status=$$?; \
+	grep -h -m 1 'BIST status at sequence line [0-9]*: done 0 busy 1' $(ROUTED_BAD_DIR)/mbist.log; \
+	grep -h -m 2 'sequence line [0-9]*: slice' $(ROUTED_BAD_DIR)/mbist.log || true; \
+	grep -h '^BENCH' $(ROUTED_BAD_DIR)/mbist.log; \
+	echo "mbist with the short wait on the $(ROUTED_STAGE) netlists: $$(( $$(date +%s) - start )) s"; \
+	test $$status -ne 0 && grep -q '^BENCH FAIL' $(ROUTED_BAD_DIR)/mbist.log && \
+	grep -q 'BIST status at sequence line [0-9]*: done 0 busy 1' $(ROUTED_BAD_DIR)/mbist.log && \
+	grep -q 'sequence line [0-9]*: slice 7 bit 0 captured 0, expected 1' $(ROUTED_BAD_DIR)/mbist.log || \
+	  { echo "short wait in $(ROUTED_BAD_SEQUENCE) not caught"; exit 1; }

@@ -4,19 +4,21 @@
 `timescale 1ns/1ps
 module slice_shift_tb;
 
-  // Shift runs at 100 MHz with scan_en and test_mode held high
+  // Pins and clock of the shift in the test-mode setup sequence
+  `include "scan_shift.svh"
+
   logic       clk = 1'b0;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  always #5 clk = ~clk;
+  always #(SHIFT_PERIOD_NS / 2.0) clk = ~clk;
 
   ischia_slice dut (
     .core_clk  (clk),
-    .core_rst_n(1'b0),
+    .core_rst_n(SHIFT_CORE_RST_N),
     .slice_id  (3'd0),
-    .test_mode (1'b1),
-    .scan_en   (1'b1),
+    .test_mode (SHIFT_TEST_MODE),
+    .scan_en   (SHIFT_SCAN_EN),
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );

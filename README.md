@@ -137,7 +137,7 @@ specification's section on RTL freeze gives the derivation.
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs, recorded sign-off figures and records of the runs that decided something |
-| `tests/` | cases for the checks, scan shift, four-state reset and routed-netlist benches |
+| `tests/` | the test-mode setup sequence, cases for the checks, scan shift, four-state reset and routed-netlist benches |
 
 ## Building and testing
 
@@ -150,12 +150,14 @@ and runs the sign-off command's lock, design, bench and mutant checks on both
 levels. A clean run took about 28 minutes on 7 threads.
 
 `make` builds both levels to GDS and the hand-off views in `build/handoff`
-(GDS, LEF, Liberty for three corners, netlists, SPEF, SDC and scan chains).
+(GDS, LEF, Liberty for three corners, netlists, SPEF, SDC, scan chains and
+the test-mode setup sequence, `tests/sequence/ischia_tl15_test_setup.seq`).
 `make signoff` runs the whole sign-off of the slice and then of the top, and
 then the project's own checks on the routed netlists: floorplan and chain
 checks, SLVT share, the IR sum, the four-state reset run, scan shift, memory
-BIST, the interconnect test and its stuck link bit, and flat timing across
-the hierarchy. Each whole sign-off run took 60 to 110 minutes on 6 to 8
+BIST and the interconnect test played from the test-mode setup sequence,
+the stuck link bit and a copy of the sequence with one wrong step, and flat
+timing across the hierarchy. Each whole sign-off run took 60 to 110 minutes on 6 to 8
 threads in r18. Other targets: `make hops`, `make images`, `make bench` (the
 testbench in the simulator) and `make model`.
 
