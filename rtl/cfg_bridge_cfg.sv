@@ -4,6 +4,7 @@
 module cfg_bridge_cfg (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        start,
   input  logic        start_write,
@@ -64,14 +65,27 @@ module cfg_bridge_cfg (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Request fields, reset through the enable
+  logic fields_load;
+  logic fields_clk;
+
+  assign fields_load = (start && ready) || !rst_n;
+
+  ischia_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (fields_load),
+    .test_enable (test_mode),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
     if (!rst_n) begin
       request_write <= 1'b0;
       request_slice <= '0;
       request_addr  <= '0;
       request_data  <= '0;
     end
-    else if (start && ready) begin
+    else begin
       request_write <= start_write;
       request_slice <= start_slice;
       request_addr  <= start_addr;
@@ -82,18 +96,35 @@ module cfg_bridge_cfg (
   // ---------------------------------------------------------------------------
   // Reply capture
   // ---------------------------------------------------------------------------
+  logic reply_load;
+  logic reply_clk;
+
+  assign reply_load = (request && acknowledge_sync) || !rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reply_valid <= 1'b0;
+    end
+    else begin
+      reply_valid <= request && acknowledge_sync;
+    end
+  end
+
+  ischia_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (reply_load),
+    .test_enable (test_mode),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    if (!rst_n) begin
       reply_error <= 1'b0;
       reply_data  <= '0;
     end
     else begin
-      reply_valid <= request && acknowledge_sync;
-      if (request && acknowledge_sync) begin
-        reply_error <= acknowledge_error;
-        reply_data  <= acknowledge_data;
-      end
+      reply_error <= acknowledge_error;
+      reply_data  <= acknowledge_data;
     end
   end
 

@@ -6,6 +6,7 @@ module cfg_bridge_core
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic               request,
   input  logic               request_write,
@@ -96,18 +97,35 @@ module cfg_bridge_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [FLIT_W-1:0] access_flit;
+  logic              flit_load;
+  logic              flit_clk;
+
+  always_comb begin
+    access_flit                                  = '0;
+    access_flit[DATA_W + HDR_CLASS_LSB +: 2]     = CLASS_CONFIG;
+    access_flit[DATA_W + CFG_DEST_LSB +: 4]      = {1'b0, request_slice};
+    access_flit[DATA_W + CFG_WRITE_BIT]          = request_write;
+    access_flit[DATA_W + CFG_SEQ_BIT]            = !sequence_q;
+    access_flit[CFG_ADDR_LSB +: CFG_ADDR_W]      = request_addr;
+    access_flit[31:0]                            = request_data;
+  end
+
+  assign flit_load = start || !rst_n;
+
+  ischia_clock_gate u_flit_gate (
+    .clk         (clk),
+    .enable      (flit_load),
+    .test_enable (test_mode),
+    .gated_clk   (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
     if (!rst_n) begin
       inject_flit <= '0;
     end
-    else if (start) begin
-      inject_flit                                  <= '0;
-      inject_flit[DATA_W + HDR_CLASS_LSB +: 2]     <= CLASS_CONFIG;
-      inject_flit[DATA_W + CFG_DEST_LSB +: 4]      <= {1'b0, request_slice};
-      inject_flit[DATA_W + CFG_WRITE_BIT]          <= request_write;
-      inject_flit[DATA_W + CFG_SEQ_BIT]            <= !sequence_q;
-      inject_flit[CFG_ADDR_LSB +: CFG_ADDR_W]      <= request_addr;
-      inject_flit[31:0]                            <= request_data;
+    else begin
+      inject_flit <= access_flit;
     end
   end
 
@@ -118,6 +136,13 @@ module cfg_bridge_core
   // which also completes an access that the reset cut off. The reply fields
   // change only while acknowledge is low, because the other side samples them
   // while it is high.
+  logic reply_take;
+  logic reply_load;
+  logic reply_clk;
+
+  assign reply_take = reply_match && request_live && !orphan_q;
+  assign reply_load = !acknowledge && (!rst_n || reply_take);
+
   always_ff @(posedge clk) begin
     if (acknowledge) begin
       if (!request_live) begin
@@ -125,12 +150,26 @@ module cfg_bridge_core
       end
     end
     else if (!rst_n) begin
-      acknowledge       <= request_live;
+      acknowledge <= request_live;
+    end
+    else if (reply_take) begin
+      acknowledge <= 1'b1;
+    end
+  end
+
+  ischia_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (reply_load),
+    .test_enable (test_mode),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    if (!rst_n) begin
       acknowledge_error <= 1'b1;
       acknowledge_data  <= '0;
     end
-    else if (reply_match && request_live && !orphan_q) begin
-      acknowledge       <= 1'b1;
+    else begin
       acknowledge_error <= eject_flit[DATA_W + CFG_ERROR_BIT];
       acknowledge_data  <= eject_flit[31:0];
     end

@@ -5,6 +5,7 @@ module cfg_node (
   input  logic        clk,
   input  logic        cfg_rst_n,
   output logic        node_rst_n,
+  input  logic        test_mode,
 
   input  logic        cfg_in_valid,
   input  logic        cfg_in_reply,
@@ -124,11 +125,23 @@ module cfg_node (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic scratch_load;
+  logic scratch_clk;
+
+  assign scratch_load = (answer && !answer_error && cfg_in_write && register == SCRATCH) || !node_rst_n;
+
+  ischia_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (scratch_load),
+    .test_enable (test_mode),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
     if (!node_rst_n) begin
       scratch_q <= '0;
     end
-    else if (answer && !answer_error && cfg_in_write && register == SCRATCH) begin
+    else begin
       scratch_q <= cfg_in_data;
     end
   end
@@ -181,25 +194,48 @@ module cfg_node (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Access and reply registers, reset through their enables
+  logic access_load;
+  logic access_clk;
+  logic reply_load;
+  logic reply_clk;
+
+  assign access_load = accept || !node_rst_n;
+  assign reply_load  = (access_state_q == ACCESS_SENT && bridge_reply_valid) || !node_rst_n;
+
+  ischia_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (test_mode),
+    .gated_clk   (access_clk)
+  );
+
+  ischia_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (reply_load),
+    .test_enable (test_mode),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (!node_rst_n) begin
       access_write_q <= 1'b0;
       access_addr_q  <= '0;
       access_data_q  <= '0;
     end
-    else if (accept) begin
+    else begin
       access_write_q <= cfg_in_write;
       access_addr_q  <= cfg_in_addr[15:0];
       access_data_q  <= cfg_in_write ? cfg_in_data : 32'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reply_clk) begin
     if (!node_rst_n) begin
       reply_error_q <= 1'b0;
       reply_data_q  <= '0;
     end
-    else if (access_state_q == ACCESS_SENT && bridge_reply_valid) begin
+    else begin
       reply_error_q <= bridge_reply_error;
       reply_data_q  <= (access_write_q || bridge_reply_error) ? 32'd0 : bridge_reply_data;
     end

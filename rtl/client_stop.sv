@@ -10,6 +10,7 @@ module client_stop
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 passthrough,
+  input  logic                 test_mode,
 
   input  logic                 req_valid,
   output logic                 req_ready,
@@ -131,11 +132,21 @@ module client_stop
 
   // The port register loads whenever it is empty, so req_valid stays out of
   // the enable of its 48 bits. Its contents count only with port_valid_q.
-  always_ff @(posedge clk) begin
-    if (!port_valid_q) begin
-      port_addr_q <= req_addr;
-      port_id_q   <= req_id;
-    end
+  logic port_load;
+  logic port_clk;
+
+  assign port_load = !port_valid_q;
+
+  ischia_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (test_mode),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_addr_q <= req_addr;
+    port_id_q   <= req_id;
   end
 
   // ---------------------------------------------------------------------------
@@ -251,12 +262,31 @@ module client_stop
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_cw) begin
-      buffer_q[write_ptr_q] <= cw_entry;
-    end
-    if (push_ccw) begin
-      buffer_q[advance(write_ptr_q, 2'(push_cw))] <= ccw_entry;
+  // One gate per entry. The clockwise beat goes to the write pointer and the
+  // counter-clockwise beat to the next entry when both are pushed.
+  logic [POINTER_W-1:0] ccw_write_ptr;
+
+  assign ccw_write_ptr = advance(write_ptr_q, 2'(push_cw));
+
+  for (genvar e = 0; e < EJECT_DEPTH; e++) begin : g_buffer
+    logic               take_cw;
+    logic               entry_load;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry_d;
+
+    assign take_cw    = push_cw && write_ptr_q == POINTER_W'(e);
+    assign entry_load = take_cw || (push_ccw && ccw_write_ptr == POINTER_W'(e));
+    assign entry_d    = take_cw ? cw_entry : ccw_entry;
+
+    ischia_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_q[e] <= entry_d;
     end
   end
 
@@ -282,22 +312,40 @@ module client_stop
 
   assign out_tag = out_entry[ENTRY_W-1 -: CTAG_W];
 
+  logic rsp_load;
+  logic rsp_clk;
+
+  assign rsp_load = out_valid || !rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+    end
+    else begin
+      rsp_valid <= out_valid;
+    end
+  end
+
+  // Reset is part of the enable, so the fields clear with rsp_valid
+  ischia_clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (rsp_load),
+    .test_enable (test_mode),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    if (!rst_n) begin
       rsp_id    <= '0;
       rsp_beat  <= '0;
       rsp_data  <= '0;
       rsp_tag_q <= '0;
     end
     else begin
-      rsp_valid <= out_valid;
-      if (out_valid) begin
-        rsp_id    <= tag_id_q[out_tag];
-        rsp_beat  <= out_entry[DATA_W +: 2];
-        rsp_data  <= out_entry[DATA_W-1:0];
-        rsp_tag_q <= out_tag;
-      end
+      rsp_id    <= tag_id_q[out_tag];
+      rsp_beat  <= out_entry[DATA_W +: 2];
+      rsp_data  <= out_entry[DATA_W-1:0];
+      rsp_tag_q <= out_tag;
     end
   end
 

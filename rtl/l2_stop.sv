@@ -7,6 +7,7 @@ module l2_stop
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 passthrough,
+  input  logic                 test_mode,
 
   output logic                 l2_req_valid,
   input  logic                 l2_req_ready,
@@ -177,16 +178,36 @@ module l2_stop
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (miss_arrive[0]) begin
-      miss_queue_q[miss_write_q] <= miss_entry[0];
-    end
-    if (miss_arrive[1]) begin
-      miss_queue_q[miss_write_q + MISS_PTR_W'(miss_arrive[0])] <= miss_entry[1];
+  // One gate per entry. A clockwise miss goes to the write pointer and a
+  // counter-clockwise miss to the next entry when both arrive.
+  logic [MISS_PTR_W-1:0] miss_ccw_write;
+
+  assign miss_ccw_write = miss_write_q + MISS_PTR_W'(miss_arrive[0]);
+
+  for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_miss
+    logic              take_cw;
+    logic              entry_load;
+    logic              entry_clk;
+    logic [MISS_W-1:0] entry_d;
+
+    assign take_cw    = miss_arrive[0] && miss_write_q == MISS_PTR_W'(e);
+    assign entry_load = take_cw || (miss_arrive[1] && miss_ccw_write == MISS_PTR_W'(e));
+    assign entry_d    = take_cw ? miss_entry[0] : miss_entry[1];
+
+    ischia_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      miss_queue_q[e] <= entry_d;
     end
   end
 
-  // Request port register
+  // Request port register. It keeps its enable multiplexer, because the
+  // enable follows l2_req_ready, which arrives 610 ps into the cycle.
   logic [MISS_W-1:0] miss_head;
 
   assign miss_head = miss_queue_q[miss_read_q];
@@ -262,15 +283,29 @@ module l2_stop
     end
   end
 
+  // The fill port register keeps its enable multiplexer, because
+  // l2_fill_valid arrives 610 ps into the cycle, too late for a clock gate.
   always_ff @(posedge clk) begin
     if (l2_fill_valid) begin
       fill_entry_q <= {l2_fill_tag, l2_fill_beat, l2_fill_data};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_valid_q) begin
-      fill_buffer_q[fill_write_q] <= fill_entry_q;
+  for (genvar e = 0; e < FILL_DEPTH; e++) begin : g_fill
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = fill_valid_q && fill_write_q == FILL_PTR_W'(e);
+
+    ischia_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fill_buffer_q[e] <= fill_entry_q;
     end
   end
 
