@@ -98,7 +98,7 @@ xcheck: xcheck-rtl $(if $(XCHECK_NETLISTS),xcheck-netlist)
 
 xcheck-rtl:
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(RTL_FILES) $(XCHECK_MACROS) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	printf '%s\n' $(RTL_FILES) $(XCHECK_MACROS) $(BENCH_CELL_MODELS) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
 	$(call xcheck_run,$(XCHECK_DIR)/rtl.f,$(XCHECK_DIR)/rtl.log)
 
 xcheck-netlist: XCHECK_NETLISTS := $(or $(XCHECK_NETLISTS),$(call level_netlist,$(SLICE_SIGNOFF),$(SLICE_DIR)) \
