@@ -39,11 +39,12 @@ stamp = mkdir -p $(@D) && \
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-eco \
-        slice-final slice-gds slice-views top-views handoff top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
+        slice-final slice-gds slice-views top-views mode-sdc handoff handoff-sequence \
+        top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
         top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci-function ci \
         model bench clean hops images signoff signoff-slice signoff-top signoff-checks scan-shift-routed flat-timing-routed
 
-all: handoff
+all: slice-views top-views top-gds
 
 synth: slice-synth top-synth
 
@@ -284,27 +285,81 @@ $(TOP_DIR)/views/$(TOP)_typical.lib $(TOP_DIR)/views/$(TOP)_fast.lib: $(TOP_DIR)
 	$(TOP_VIEW_ENV) CORNER=$* BLOCK_LIBS=$(SLICE_DIR)/views/$(SLICE)_$*.lib \
 	$(call run_layout,flow/top/abstract.tcl,$(TOP_DIR)/views/$*.log)
 
-# What chip integration receives: each level's GDS, netlist, parasitics,
-# LEF and timing views, scan chain definitions, the constraints as the flow
-# wrote them for the func mode, the source constraints of all five modes and the
-# test-mode setup sequence. The slice's files come along because the top's
-# netlist and GDS instantiate the slice.
-HANDOFF_DIR := $(BUILD)/handoff
-VIEW_CORNERS := slow typical fast
+# ----------------------------------------------------------------------------
+# Constraints resolved by mode
+# ----------------------------------------------------------------------------
+# The source constraints read the sign-off command's helper, which chip
+# integration does not have. Each mode is read on the routed layout in a
+# session of its own and written back with every value and reference pin
+# resolved, so that the file reads alone.
+SDC_MODES       := func shift capture mbist extest
+SLICE_MODE_SDCS := $(foreach mode,$(SDC_MODES),$(SLICE_DIR)/sdc/$(SLICE)_$(mode).sdc)
+TOP_MODE_SDCS   := $(foreach mode,$(SDC_MODES),$(TOP_DIR)/sdc/$(TOP)_$(mode).sdc)
 
-handoff: top-views slice-views $(TOP_DIR)/$(TOP).gds check-sequence
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for level in $(SLICE) $(TOP); do \
-	  dir=$(BUILD)/$$level; \
-	  cp $$dir/$$level.gds $$dir/views/$$level.lef $(HANDOFF_DIR)/; \
-	  for corner in $(VIEW_CORNERS); do cp $$dir/views/$${level}_$$corner.lib $(HANDOFF_DIR)/; done; \
-	  cp $$dir/final.v $(HANDOFF_DIR)/$$level.v; \
-	  cp $$dir/final.spef $(HANDOFF_DIR)/$$level.spef; \
-	  cp $$dir/final.sdc $(HANDOFF_DIR)/$${level}_func.sdc; \
-	  cp $$dir/scan/$${level}_chains.txt $(HANDOFF_DIR)/; \
-	done
-	cp $(SLICE_SDC) $(TOP_SDC) $(SEQUENCE) $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
+mode-sdc: $(SLICE_MODE_SDCS) $(TOP_MODE_SDCS)
+
+$(SLICE_DIR)/sdc/inputs.stamp: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_SDC) flow/common.tcl \
+                               flow/scenes.tcl scripts/write_mode_sdc.tcl FORCE
+	@$(call stamp,)
+
+$(SLICE_MODE_SDCS): $(SLICE_DIR)/sdc/$(SLICE)_%.sdc: $(SLICE_DIR)/sdc/inputs.stamp
+	$(SLICE_ENV) SIGNOFF_MODE=$* MODE_SDC=$@ $(call run_layout,scripts/write_mode_sdc.tcl,$(@D)/$*.log) > /dev/null
+
+$(TOP_DIR)/sdc/inputs.stamp: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(SLICE_DIR)/views/$(SLICE).lef \
+                             $(SLICE_DIR)/views/$(SLICE)_slow.lib $(SLICE_DIR)/views/$(SLICE)_fast.lib flow/common.tcl \
+                             flow/scenes.tcl scripts/write_mode_sdc.tcl FORCE
+	@$(call stamp,)
+
+$(TOP_MODE_SDCS): $(TOP_DIR)/sdc/$(TOP)_%.sdc: $(TOP_DIR)/sdc/inputs.stamp
+	$(TOP_ENV) SIGNOFF_MODE=$* MODE_SDC=$@ $(call run_layout,scripts/write_mode_sdc.tcl,$(@D)/$*.log) > /dev/null
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# What chip integration receives for each level: GDS, LEF, timing views at
+# three corners, the routed netlist, the sign-off run's parasitics of every
+# extraction corner, scan chains and the resolved constraints of every mode.
+# The sign-off configurations and the test-mode setup sequence come once.
+# The slice's files come along because the top's netlist and GDS instantiate
+# the slice. Every copy is listed with the step that made it, and the
+# manifest is refused when a layout, view or source constraint file differs
+# from what the level's last sign-off run read.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_SOURCES := $(BUILD)/handoff_sources.tsv
+HANDOFF_RUN     ?=
+TEST_SEQUENCE   ?= $(SEQUENCE)
+VIEW_CORNERS    := slow typical fast
+
+handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && printf '%s\t%s\t%s\n' $(2) $(1) '$(3)' >> $(HANDOFF_SOURCES)
+
+# $(1) level, $(2) its build folder, $(3) its sign-off run, $(4) prefix of its make targets
+define handoff_level
+	$(call handoff_copy,$(2)/$(1).gds,$(1).gds,make $(4)-gds $(2)/gds.log)
+	$(call handoff_copy,$(2)/views/$(1).lef,$(1).lef,make $(4)-views $(2)/views/slow.log)
+	$(foreach corner,$(VIEW_CORNERS),$(call handoff_copy,$(2)/views/$(1)_$(corner).lib,$(1)_$(corner).lib,make $(4)-views $(2)/views/$(corner).log) && ) true
+	$(call handoff_copy,$(2)/final.v,$(1).v,make $(4)-final $(2)/final.log)
+	$(if $(wildcard $(3)/parasitics/*.spef),,$(error no parasitics in $(3)/parasitics: run the sign-off of $(1) first))
+	$(foreach spef,$(wildcard $(3)/parasitics/*.spef),$(call handoff_copy,$(spef),$(1)_$(notdir $(spef)),signoff run signoff/$(1).toml $(3)/report.json) && ) true
+	$(call handoff_copy,$(2)/scan/$(1)_chains.txt,$(1)_chains.txt,make $(4)-place $(2)/3_place.log)
+	$(foreach mode,$(SDC_MODES),$(call handoff_copy,$(2)/sdc/$(1)_$(mode).sdc,$(1)_$(mode).sdc,make mode-sdc $(2)/sdc/$(mode).log) && ) true
+endef
+
+handoff-sequence:
+	@test -n "$(TEST_SEQUENCE)" || { echo "handoff: name the test-mode setup sequence with TEST_SEQUENCE=FILE"; exit 1; }
+	@test -f "$(TEST_SEQUENCE)" || { echo "handoff: TEST_SEQUENCE $(TEST_SEQUENCE) does not exist"; exit 1; }
+
+handoff: handoff-sequence check-sequence slice-views top-views $(TOP_DIR)/$(TOP).gds mode-sdc \
+         $(SLICE_DIR)/scan/$(SLICE)_chains.txt $(TOP_DIR)/scan/$(TOP)_chains.txt
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_SOURCES) && mkdir -p $(HANDOFF_DIR)/signoff
+	$(call handoff_level,$(SLICE),$(SLICE_DIR),$(SLICE_SIGNOFF),slice)
+	$(call handoff_level,$(TOP),$(TOP_DIR),$(TOP_SIGNOFF),top)
+	$(foreach config,$(wildcard signoff/*.toml),$(call handoff_copy,$(config),$(config),committed) && ) true
+	$(call handoff_copy,$(TEST_SEQUENCE),$(notdir $(TEST_SEQUENCE)),supplied as TEST_SEQUENCE)
+	$(MAKE) --no-print-directory check-mode-sdc
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --sources $(HANDOFF_SOURCES) --run '$(HANDOFF_RUN)' \
+	  --signoff $(SLICE_SIGNOFF)/report.json --signoff $(TOP_SIGNOFF)/report.json
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF_DIR)/MANIFEST
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -150,13 +150,6 @@ use.
 Hand-off views
 ==============
 
-``make`` builds the hand-off into ``build/handoff`` from a clean checkout,
-with a SHA256SUMS file over its contents. The files are listed below for the
-top. The slice has the same set under ``ischia_slice``, because the top's
-netlist and GDS instantiate it eight times, except the test-mode setup
-sequence, which belongs to the top alone.
-
-==============================  ================================================
 File                            Contents
 ==============================  ================================================
 ischia_tl15.gds                 layout, with each slice as a cell of its own GDS
@@ -171,14 +164,74 @@ ischia_tl15.sdc                 source constraints of all five modes
 ischia_tl15_chains.txt          scan chains in shift order
 ischia_tl15_test_setup.seq      test-mode setup sequence
 ==============================  ================================================
+=======
+``make handoff`` packs the hand-off into ``build/handoff``
+from the build that the last sign-off run of each level read. The files are
+listed below for the top. The slice has the same files under
+``ischia_slice``, its sign-off configuration included, because the top's
+netlist and GDS instantiate it eight times. The test-mode setup sequence,
+MANIFEST and SHA256SUMS come once.
+
+=================================  ==============================================  ==========================
+File                               Contents                                        Made by
+=================================  ==============================================  ==========================
+ischia_tl15.gds                    layout, each slice a cell of its own GDS        ``make top-gds``
+ischia_tl15.lef                    abstract: pins, obstructions and supply pins    ``make top-views``
+ischia_tl15_slow.lib               timing view at SS (0.63 V, 100 C)               ``make top-views``
+ischia_tl15_typical.lib            timing view at TT                               ``make top-views``
+ischia_tl15_fast.lib               timing view at FF                               ``make top-views``
+ischia_tl15.v                      routed netlist, with tap, fill and decap cells  ``make top-final``
+ischia_tl15_SS.spef                parasitics of the top's own nets, SS            ``make signoff-top``
+ischia_tl15_TT.spef                parasitics of the top's own nets, TT            ``make signoff-top``
+ischia_tl15_FF.spef                parasitics of the top's own nets, FF            ``make signoff-top``
+ischia_tl15_chains.txt             scan chains in shift order                      ``make top-place``
+ischia_tl15_func.sdc               resolved constraints, functional mode           ``make mode-sdc``
+ischia_tl15_shift.sdc              resolved constraints, scan shift                ``make mode-sdc``
+ischia_tl15_capture.sdc            resolved constraints, at-speed capture          ``make mode-sdc``
+ischia_tl15_mbist.sdc              resolved constraints, memory BIST               ``make mode-sdc``
+ischia_tl15_extest.sdc             resolved constraints, interconnect test         ``make mode-sdc``
+signoff/ischia_tl15.toml           sign-off configuration                          committed
+signoff/ischia_tl15.limits.toml    targets that the configuration includes         committed
+ischia_tl15_test_setup.seq         test-mode setup sequence                        committed                 
+MANIFEST                           every file with its commit and run              ``make handoff``
+SHA256SUMS                         checksums of every other file                   ``make handoff``
+=================================  ==============================================  ==========================
+
+The hand-off stops when a build file or source constraint file that a
+level's last sign-off run read has changed since, when that run left no
+parasitics, when the test-mode setup sequence is missing or refused by its check, or when a resolved SDC does not
+read alone. The SPEF files are copied from the sign-off run's parasitics
+folder. The kit has one set of extraction rules, so the three corners' files
+hold the same values. Flat timing reads the top's SPEF and each slice's SPEF
+with ``read_spef -path u_sliceK``.
 
 Each timing view is written in a session with its corner alone, from
 constraints without port driving cells, so that a driver's delay is not
-folded into the arcs. The memories have no layout in the kit: they are empty
-cells in the GDS and are taken from the kit's own LEF and Liberty. The source
-constraints select their mode by SIGNOFF_MODE and read the sign-off command's
-SDC helper. Flat timing reads the top's SPEF and each slice's SPEF with
-``read_spef -path u_sliceK``.
+folded into the arcs. The memories have no layout in the kit. They are empty
+cells in the GDS and are taken from the kit's own LEF and Liberty.
 
-The views of run r18 come from commit f5a25b0. The block is not signed off:
+The source constraints in ``constraints/`` select their mode by SIGNOFF_MODE
+and read the sign-off command's SDC helper, which is not part of the hand-off.
+``make mode-sdc`` therefore reads each level's routed database and extracted
+parasitics in the router, once per mode, with the clock tree marked as built,
+and writes the constraints back with write_sdc. Clocks are propagated, and
+every port delay refers to the register that the helper placed nearest the
+mean clock arrival (``-reference_pin``). Times are in ps and loads in fF, the
+units of the kit's Liberty. The mbist and extest files equal the func file,
+because those modes hold the same pins and budgets. The capture file differs
+only in test_mode held at 1, and the shift file in the 100 MHz clocks and the
+budgets that scale with them.
+
+``make check-mode-sdc`` reads each resolved file alone in a fresh OpenSTA
+session, with the hand-off netlist, the kit's SS libraries and, at the top,
+the slice's slow view. It fails on any warning from read_sdc and on a report
+without a timed path. The session refuses Tcl's source command, so a file
+that still reads the helper fails as it would at integration
+(``make check-mode-sdc-fails`` shows this on a case in ``tests/cases``).
+
+The MANIFEST names the commit of the tree that packed the hand-off
+(``git rev-parse HEAD``, marked ``-dirty`` when the tree had changes), the
+run name given by ``HANDOFF_RUN``, and each level's sign-off run with its
+verdict. Every file is listed with that commit and run, the make step and
+log that made it, and the time of its source. The block is not signed off:
 the open items are in the README and in ``signoff/pending``.

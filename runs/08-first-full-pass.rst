@@ -82,20 +82,34 @@ run had passed (``--only levels``, in a folder of its own), it passed.
 
 ``make flat-timing FLAT_STAGE=routed`` timed the top's and each slice's
 sign-off netlist and extracted parasitics together, one session per mode and
-corner. Every mode meets at both corners, and every one of the 24 hops has at
-least 166.7 ps of setup slack at SS and 38.3 ps of hold slack at FF::
+corner. It was run again on the same databases after the summary gained a
+line per mode and corner, with the clock period and test pin values that
+each session read, and the endpoints of every hop. Every mode meets at both
+corners, and every one of the 24 hops has at least 166.7 ps of setup slack at
+SS and 38.3 ps of hold slack at FF::
 
-    mode     corner clocks       setup WNS    setup TNS   hold WNS     hold TNS
-    func     SS     propagated         9.9          0.0       22.5          0.0
-    func     FF     propagated       212.1          0.0        7.7          0.0
-    shift    SS     propagated       484.5          0.0       22.5          0.0
-    shift    FF     propagated       723.7          0.0        7.7          0.0
+    mode     corner core_clk scan_en test_mode  setup WNS   hold WNS  worst setup endpoint / worst hold endpoint
+    func     SS      1111.0       0         0        9.9       22.5  u_l2_stop.credit_due_q[6][0]$_DFFE_PP_/D / u_slice2/u_wrapper.cw_in_cell_q[109]$_DFFE_PP_/SI
+    func     FF      1111.0       0         0      212.1        7.7  scan_out[15] / u_cfg_node.scratch_q[16]$_DFFE_PP_/D
+    shift    SS     10000.0       1         1      484.5       22.5  u_core_reset.u_sync.stage_q[0]$_DFF_P_/D / u_slice2/u_wrapper.cw_in_cell_q[109]$_DFFE_PP_/SI
+    shift    FF     10000.0       1         1      723.7        7.7  u_core_reset.u_sync.stage_q[0]$_DFF_P_/D / u_cfg_node.scratch_q[16]$_DFFE_PP_/D
+    capture  SS      1111.0       0         1        9.9       22.5  u_l2_stop.credit_due_q[6][0]$_DFFE_PP_/D / u_slice2/u_wrapper.cw_in_cell_q[109]$_DFFE_PP_/SI
+    capture  FF      1111.0       0         1      212.1        7.7  scan_out[15] / u_cfg_node.scratch_q[16]$_DFFE_PP_/D
+    mbist    SS      1111.0       0         0        9.9       22.5  u_l2_stop.credit_due_q[6][0]$_DFFE_PP_/D / u_slice2/u_wrapper.cw_in_cell_q[109]$_DFFE_PP_/SI
+    mbist    FF      1111.0       0         0      212.1        7.7  scan_out[15] / u_cfg_node.scratch_q[16]$_DFFE_PP_/D
+    extest   SS      1111.0       0         0        9.9       22.5  u_l2_stop.credit_due_q[6][0]$_DFFE_PP_/D / u_slice2/u_wrapper.cw_in_cell_q[109]$_DFFE_PP_/SI
+    extest   FF      1111.0       0         0      212.1        7.7  scan_out[15] / u_cfg_node.scratch_q[16]$_DFFE_PP_/D
 
-    dir  from       to            setup (mode corner)      hold (mode corner)
-    ccw  u_slice7   u_l2_stop     166.7 (func SS)          38.3 (func FF)
-    cw   u_slice2   u_client1     253.3 (func SS)          39.9 (func FF)
+    dir  from       to            setup (mode corner)        hold (mode corner)
+    ccw  u_slice7   u_l2_stop     166.7 (func SS)            38.3 (func FF)
+    cw   u_slice2   u_client1     253.3 (func SS)            39.9 (func FF)
 
-The capture, mbist and extest modes read the same as func.
+All TNS figures are 0.0. The mbist and extest sessions give exactly the
+func figures because their constraints are the same: the written SDC of
+each mode equals func's byte for byte at both levels. Capture differs from
+func only in test_mode held at 1, which forces the top's clock gates on and
+moves none of the worst paths. The hop table of all 24 hops is in
+``build/checks/flat_timing/summary.rpt``.
 
 4. Netlist runs
 ===============

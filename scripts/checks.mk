@@ -1,8 +1,8 @@
 # ============================================================================
 # checks.mk : own checks of what sign-off does not measure
 # ============================================================================
-.PHONY: flat-timing flat-timing-fails check-vt check-vt-fails check-ir-sum check-ir-sum-fails \
-        xcheck xcheck-rtl xcheck-netlist xcheck-fails
+.PHONY: flat-timing flat-timing-fails check-mode-sdc check-mode-sdc-fails handoff-manifest-fails \
+        check-vt check-vt-fails check-ir-sum check-ir-sum-fails xcheck xcheck-rtl xcheck-netlist xcheck-fails
 
 # Each level's last sign-off run, and the folder of these checks' output
 SLICE_SIGNOFF ?= $(BUILD)/signoff/$(SLICE)
@@ -54,6 +54,47 @@ flat-timing-fails:
 	  SLICE_SIGNOFF=tests/cases SLICE_DIR=tests/cases > $(CHECKS_DIR)/fails/flat_session.log 2>&1 || status=$$?; \
 	tail -n 3 $(CHECKS_DIR)/fails/flat_session.log; \
 	test $$status -ne 0 && grep -q 'no sign-off output of ischia_slice' $(CHECKS_DIR)/fails/flat_session.log
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints read alone
+# ----------------------------------------------------------------------------
+# Each resolved SDC in the hand-off is read in a fresh timer session with the
+# hand-off's netlist, the kit's SS libraries and, at the top, the slice's slow
+# view. It must read without a warning and give a timed path.
+MODE_SDC_DIR := $(CHECKS_DIR)/mode_sdc
+read_mode_sdc = DESIGN=$(1) NETLIST=$(2) MODE_SDC=$(3) BLOCK_LIBS="$(4)" \
+                sta -no_init -no_splash -exit scripts/read_mode_sdc.tcl > $(5) 2>&1; \
+                grep -E '^(PASS|FAIL):' $(5) || tail -n 3 $(5); grep -q '^PASS:' $(5)
+
+check-mode-sdc:
+	mkdir -p $(MODE_SDC_DIR)
+	status=0; \
+	for mode in $(SDC_MODES); do \
+	  $(call read_mode_sdc,$(SLICE),$(HANDOFF_DIR)/$(SLICE).v,$(HANDOFF_DIR)/$(SLICE)_$$mode.sdc,,$(MODE_SDC_DIR)/$(SLICE)_$$mode.log) || status=1; \
+	  $(call read_mode_sdc,$(TOP),$(HANDOFF_DIR)/$(TOP).v,$(HANDOFF_DIR)/$(TOP)_$$mode.sdc,$(HANDOFF_DIR)/$(SLICE)_slow.lib,$(MODE_SDC_DIR)/$(TOP)_$$mode.log) || status=1; \
+	done; \
+	exit $$status
+
+# Constraints that still source the sign-off helper must be refused.
+check-mode-sdc-fails:
+	mkdir -p $(CHECKS_DIR)/fails
+	! { $(call read_mode_sdc,sdc_helper_case,tests/cases/sdc_helper_case.v,tests/cases/sdc_sources_helper.sdc,,$(CHECKS_DIR)/fails/mode_sdc.log); }
+	grep -q 'sources /opt/signoff/sdc.tcl, which chip integration does not have' $(CHECKS_DIR)/fails/mode_sdc.log
+
+# The manifest must be refused for a hand-off file that no step made and for
+# constraints that differ from what the sign-off run read.
+MANIFEST_CASE := $(CHECKS_DIR)/fails/handoff
+
+handoff-manifest-fails:
+	rm -rf $(MANIFEST_CASE) && mkdir -p $(MANIFEST_CASE)
+	cp tests/cases/sdc_helper_case.v tests/cases/sdc_sources_helper.sdc $(MANIFEST_CASE)/
+	printf 'sdc_helper_case.v\ttests/cases/sdc_helper_case.v\tcommitted\n' > $(MANIFEST_CASE).tsv
+	status=0; python3 scripts/handoff_manifest.py --folder $(MANIFEST_CASE) --sources $(MANIFEST_CASE).tsv \
+	  --signoff tests/cases/signoff_report_stale.json > $(MANIFEST_CASE).log 2>&1 || status=$$?; \
+	cat $(MANIFEST_CASE).log; \
+	test $$status -eq 1 && \
+	grep -q 'sdc_sources_helper.sdc is in the hand-off but no step is recorded' $(MANIFEST_CASE).log && \
+	grep -q 'constraints/ischia_slice.sdc differs from what the sign-off run' $(MANIFEST_CASE).log
 
 # ----------------------------------------------------------------------------
 # Vt mix
@@ -119,4 +160,4 @@ xcheck-fails:
 	test $$status -ne 0 && grep -q 'client2_req_ready unknown' $(CHECKS_DIR)/fails/xcheck.log && \
 	! grep -q 'client0_req_ready unknown' $(CHECKS_DIR)/fails/xcheck.log
 
-ci-flow: xcheck-rtl flat-timing-fails check-vt-fails check-ir-sum-fails xcheck-fails
+ci-flow: xcheck-rtl flat-timing-fails check-mode-sdc-fails handoff-manifest-fails check-vt-fails check-ir-sum-fails xcheck-fails

@@ -166,6 +166,17 @@ emit $report "clocks [expr {$routed ? "propagated" : "ideal"}]"
 emit $report "level ischia_slice $slice_stage $slice_netlist $slice_parasitics"
 emit $report "level ischia_tl15 $top_stage $top_netlist $top_parasitics"
 
+# The mode as this session read it: core_clk period and the test pins' values
+proc port_case {port} {
+  with_output_to_variable text {report_constant [get_ports $port]}
+  if {[regexp {case=(\S+)} $text -> value]} {
+    return $value
+  }
+  return X
+}
+emit $report [format "constraints core_clk %.1f scan_en %s test_mode %s" \
+  [get_property [get_clocks core_clk] period] [port_case scan_en] [port_case test_mode]]
+
 # Slack in ps, the session's time unit, with the worst endpoint
 foreach {side name} {max setup min hold} {
   set worst [worst_slack -$side]

@@ -22,7 +22,8 @@ proc fault {text} {
 # Read each report
 # ----------------------------------------------------------------------------
 # Every line must parse, and every section must be there: mode, corner,
-# clocks, both levels, setup and hold slack, the 24 hops and the end mark.
+# clocks, both levels, the constraints as read, setup and hold slack, the 24
+# hops and the end mark.
 set scenarios {}
 set stages {}
 foreach file $report_files {
@@ -37,6 +38,7 @@ foreach file $report_files {
   set mode ""
   set corner ""
   set clocks ""
+  set constraints {}
   set levels {}
   set slack {}
   set hops {}
@@ -47,6 +49,10 @@ foreach file $report_files {
     if {[regexp {^mode (\S+)$} $line -> mode]} continue
     if {[regexp {^corner (\S+)$} $line -> corner]} continue
     if {[regexp {^clocks (ideal|propagated)$} $line -> clocks]} continue
+    if {[regexp {^constraints core_clk ([0-9.]+) scan_en (\S+) test_mode (\S+)$} $line -> period scan_enable test_enable]} {
+      set constraints [list $period $scan_enable $test_enable]
+      continue
+    }
     if {[regexp {^level (\S+) (routed|placed) (\S+) (\S+)$} $line -> design stage netlist parasitics]} {
       dict set levels $design [list $stage $netlist $parasitics]
       continue
@@ -72,7 +78,7 @@ foreach file $report_files {
     fault "$file line $number: not understood: $line"
   }
 
-  foreach {name value} [list mode $mode corner $corner clocks $clocks] {
+  foreach {name value} [list mode $mode corner $corner clocks $clocks constraints $constraints] {
     if {$value eq ""} {
       fault "$file: no $name line"
     }
@@ -100,7 +106,7 @@ foreach file $report_files {
     fault "$file: cut short, no end line"
   }
   if {$mode ne "" && $corner ne ""} {
-    dict set scenarios "$mode $corner" [list $file $clocks $levels $slack $hops]
+    dict set scenarios "$mode $corner" [list $file $clocks $levels $slack $hops $constraints]
   }
 }
 
@@ -136,50 +142,67 @@ if {$placed} {
   emit "A level is read from its placement, so these figures are estimates and not sign-off timing."
 }
 emit ""
-emit [format "%-8s %-6s %-11s %10s %12s %10s %12s" mode corner clocks "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-dict for {key scenario} $scenarios {
-  lassign $key mode corner
-  lassign $scenario file clocks levels slack hops
-  set row [format "%-8s %-6s %-11s" $mode $corner $clocks]
-  foreach side {setup hold} {
-    if {![dict exists $slack $side]} {
-      append row [format " %10s %12s" - -]
-      continue
+# One line per mode and corner, in a fixed order, each from its own session
+emit [format "%-8s %-6s %-11s %8s %7s %9s %10s %10s %10s %10s  %s" mode corner clocks core_clk scan_en test_mode \
+  "setup WNS" "setup TNS" "hold WNS" "hold TNS" "worst setup endpoint / worst hold endpoint"]
+foreach mode $modes {
+  foreach corner $corners {
+    if {![dict exists $scenarios "$mode $corner"]} continue
+    lassign [dict get $scenarios "$mode $corner"] file clocks levels slack hops constraints
+    set row [format "%-8s %-6s %-11s" $mode $corner $clocks]
+    if {[llength $constraints] == 3} {
+      append row [format " %8.1f %7s %9s" {*}$constraints]
+    } else {
+      append row [format " %8s %7s %9s" - - -]
     }
-    lassign [dict get $slack $side] wns tns endpoint
-    append row [format " %10.1f %12.1f" $wns $tns]
-    if {$wns < 0} {
-      fault "$side WNS $wns ps in mode $mode at $corner, at $endpoint"
+    set endpoints {}
+    foreach side {setup hold} {
+      if {![dict exists $slack $side]} {
+        append row [format " %10s %10s" - -]
+        lappend endpoints -
+        continue
+      }
+      lassign [dict get $slack $side] wns tns endpoint
+      append row [format " %10.1f %10.1f" $wns $tns]
+      lappend endpoints $endpoint
+      if {$wns < 0} {
+        fault "$side WNS $wns ps in mode $mode at $corner, at $endpoint"
+      }
     }
+    emit "$row  [join $endpoints { / }]"
   }
-  emit $row
 }
 
 # ----------------------------------------------------------------------------
 # Worst path of each hop over all modes and corners
 # ----------------------------------------------------------------------------
+# Ties go to the first mode and corner in the table's order.
 set worst {}
-dict for {key scenario} $scenarios {
-  set hops [lindex $scenario 4]
-  dict for {hop found} $hops {
-    if {[llength $found] == 0} continue
-    lassign $found setup setup_end hold hold_end
-    foreach side {setup hold} value [list $setup $hold] endpoint [list $setup_end $hold_end] {
-      if {![dict exists $worst $hop $side] || $value < [lindex [dict get $worst $hop $side] 0]} {
-        dict set worst $hop $side [list $value $key $endpoint]
+foreach mode $modes {
+  foreach corner $corners {
+    set key "$mode $corner"
+    if {![dict exists $scenarios $key]} continue
+    dict for {hop found} [lindex [dict get $scenarios $key] 4] {
+      if {[llength $found] == 0} continue
+      lassign $found setup setup_end hold hold_end
+      foreach side {setup hold} value [list $setup $hold] endpoint [list $setup_end $hold_end] {
+        if {![dict exists $worst $hop $side] || $value < [lindex [dict get $worst $hop $side] 0]} {
+          dict set worst $hop $side [list $value $key $endpoint]
+        }
       }
     }
   }
 }
 
 emit ""
-emit [format "%-4s %-10s %-10s %8s %-14s %8s %-14s %s" dir from to setup "(mode corner)" hold "(mode corner)" "worst setup endpoint"]
+emit [format "%-4s %-10s %-10s %8s %-16s %8s %-16s %s" dir from to setup "(mode corner)" hold "(mode corner)" \
+  "worst setup endpoint / worst hold endpoint"]
 dict for {hop sides} $worst {
   lassign $hop direction from to
   lassign [dict get $sides setup] setup setup_key setup_end
-  lassign [dict get $sides hold] hold hold_key
-  emit [format "%-4s %-10s %-10s %8.1f %-14s %8.1f %-14s %s" $direction $from $to \
-    $setup "($setup_key)" $hold "($hold_key)" $setup_end]
+  lassign [dict get $sides hold] hold hold_key hold_end
+  emit [format "%-4s %-10s %-10s %8.1f %-16s %8.1f %-16s %s / %s" $direction $from $to \
+    $setup "($setup_key)" $hold "($hold_key)" $setup_end $hold_end]
   foreach side {setup hold} value [list $setup $hold] key [list $setup_key $hold_key] {
     if {$value < 0} {
       fault "$side slack $value ps on the $direction hop $from to $to ($key)"

@@ -149,9 +149,12 @@ constraint checks on both levels, shows each own check failing on a bad input,
 and runs the sign-off command's lock, design, bench and mutant checks on both
 levels. A clean run took about 28 minutes on 7 threads.
 
-`make` builds both levels to GDS and the hand-off views in `build/handoff`
-(GDS, LEF, Liberty for three corners, netlists, SPEF, SDC, scan chains and
-the test-mode setup sequence, `tests/sequence/ischia_tl15_test_setup.seq`).
+`make` builds both levels to GDS and their views. After sign-off,
+`make handoff` packs the hand-off into `build/handoff` (GDS, LEF, Liberty for
+three corners, netlists, SPEF per extraction corner, resolved SDC per mode,
+scan chains, sign-off configurations and the test-mode setup sequence,
+`tests/sequence/ischia_tl15_test_setup.seq`) with a manifest and checksums,
+as listed in the integration notes.
 `make signoff` runs the whole sign-off of the slice and then of the top, and
 then the project's own checks on the routed netlists: floorplan and chain
 checks, SLVT share, the IR sum, the four-state reset run, scan shift, memory
