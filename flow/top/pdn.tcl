@@ -19,10 +19,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # Rails and M5 and M6 straps feed the band and the east region. M7 straps run
-# over the whole die and join the slices' M6 pins. The M8 and M9 meshes put
-# one strap of each rail under every row and column of its bumps.
-set half_pitch [expr {$bump_pitch / 2}]
-set mesh_gap   [expr {$half_pitch - $mesh_width}]
+# over the whole die and join the slices' M6 pins. The M8 and M9 meshes carry
+# five straps of each rail per bump pitch, one under every row and column of
+# that rail's bumps, so that no point of a slice lies more than a few um of
+# M7 from a mesh strap.
+# The first strap of each mesh is VDD, on the line of the VDD bumps nearest
+# the core's south-west corner; VSS straps lie half a strap pitch further.
+set mesh_pitch [expr {$bump_pitch / $mesh_straps}]
+set mesh_gap   [expr {$mesh_pitch / 2 - $mesh_width}]
+set core_box   [[ord::get_db_block] getCoreArea]
+set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
+set core_x     [expr {double([$core_box xMin]) / $dbu}]
+set core_y     [expr {double([$core_box yMin]) / $dbu}]
+proc mesh_offset {bump core pitch} {
+  set offset [expr {fmod($bump - $core, $pitch)}]
+  if {$offset < $pitch / 4} {
+    set offset [expr {$offset + $pitch}]
+  }
+  return [format %.3f $offset]
+}
+set m8_offset  [mesh_offset $vdd_bump_y $core_y $mesh_pitch]
+set m9_offset  [mesh_offset $vdd_bump_x $core_x $mesh_pitch]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -31,8 +48,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8  -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $bump_pitch -offset $half_pitch
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $bump_pitch -offset $half_pitch
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $m8_offset \
+  -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $m9_offset \
+  -starts_with POWER
 
 # Vias between M6 and M7 and between M8 and M9 get a wider cut pitch than the
 # generator's default, which breaks the via spacing rules there.

@@ -31,9 +31,17 @@ set pin_layer_horizontal M4
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# Each rail has its own 50 um lattice of bumps, the two offset by 25 um, and
-# the M9 and M8 straps lie under them.
+# Each rail has its own 50 um lattice of bumps, VDD offset from VSS by 25 um
+# in both directions. One VDD bump sits at (51.08, 8.8), so that both rails
+# have three rows on the die's 142.56 um. The M8 and M9 meshes carry five
+# straps of each rail per bump pitch, one of them under every row and column
+# of that rail's bumps. The sign-off configuration's bump list is generated
+# from these figures.
 set bump_pitch          50.0
+set bump_pad            16.0
+set vdd_bump_x          51.08
+set vdd_bump_y          8.8
+set mesh_straps         5
 set mesh_width          1.6
 
 # ----------------------------------------------------------------------------
