@@ -34,8 +34,8 @@ module ischia_slice
   input  logic               xtest_capture_cw,
   input  logic               xtest_capture_ccw,
 
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               scan_en,
   input  logic [7:0]         scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -45,8 +45,8 @@ module ischia_slice
   // ---------------------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------------------
-  // Chains are stitched after placement, and no functional clock gate is
-  // instantiated here, so the test pins have no load until then.
+  // Chains are stitched after placement, so the scan pins have no load
+  // until then.
   assign scan_out = '0;
 
   // ---------------------------------------------------------------------------
@@ -116,6 +116,7 @@ module ischia_slice
 
   slice_wrapper u_wrapper (
     .clk               (core_clk),
+    .test_mode         (test_mode),
     .wrstn             (wrstn),
     .wrck              (wrck),
     .selectwir         (selectwir),
@@ -183,6 +184,7 @@ module ischia_slice
   slice_core u_core (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .slice_id          (slice_id),
     .eject_enable      (!extest_active),
     .cw_eject_valid    (cw_eject_valid),

@@ -6,6 +6,7 @@ module slice_config_regs
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic [2:0]          slice_id,
 
   input  logic                cw_valid,
@@ -61,13 +62,20 @@ module slice_config_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cw_valid || ccw_valid) begin
-      access_write_q    <= arriving_flit[DATA_W + CFG_WRITE_BIT];
-      access_sequence_q <= arriving_flit[DATA_W + CFG_SEQ_BIT];
-      access_address_q  <= arriving_flit[CFG_ADDR_LSB +: CFG_ADDR_W];
-      access_data_q     <= arriving_flit[3:0];
-    end
+  logic access_clk;
+
+  ischia_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (cw_valid || ccw_valid),
+    .test_enable (test_mode),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write_q    <= arriving_flit[DATA_W + CFG_WRITE_BIT];
+    access_sequence_q <= arriving_flit[DATA_W + CFG_SEQ_BIT];
+    access_address_q  <= arriving_flit[CFG_ADDR_LSB +: CFG_ADDR_W];
+    access_data_q     <= arriving_flit[3:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -157,6 +165,8 @@ module slice_config_regs
   // ---------------------------------------------------------------------------
   // Event counters
   // ---------------------------------------------------------------------------
+  // A gate here would need the reset in its enable, and the reset arrives
+  // at half the period, so the counters keep their hold multiplexers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_count_q   <= '0;
@@ -209,14 +219,21 @@ module slice_config_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (respond) begin
-      reply_write_q    <= access_write_q;
-      reply_sequence_q <= access_sequence_q;
-      reply_error_q    <= error;
-      reply_address_q  <= access_address_q;
-      reply_data_q     <= access_write_q ? 32'd0 : read_data;
-    end
+  logic reply_clk;
+
+  ischia_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (respond),
+    .test_enable (test_mode),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    reply_write_q    <= access_write_q;
+    reply_sequence_q <= access_sequence_q;
+    reply_error_q    <= error;
+    reply_address_q  <= access_address_q;
+    reply_data_q     <= access_write_q ? 32'd0 : read_data;
   end
 
   assign reply_valid = reply_valid_q;

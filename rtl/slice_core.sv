@@ -6,6 +6,7 @@ module slice_core
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic [2:0]                    slice_id,
   input  logic                          eject_enable,
 
@@ -89,6 +90,7 @@ module slice_core
   slice_request_queue u_request_queue (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .requeue_valid   (requeue_valid),
     .requeue_request (result_request),
     .cw_valid        (request_in[0]),
@@ -147,6 +149,7 @@ module slice_core
   slice_tag_pipeline u_tag_pipeline (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .head_valid     (head_valid),
     .head_request   (head_request),
     .head_take      (head_take),
@@ -198,6 +201,7 @@ module slice_core
   slice_mshr u_mshr (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .lookup_tag      (lookup_tag),
     .lookup_set      (lookup_set),
     .lookup_match    (lookup_match),
@@ -248,6 +252,7 @@ module slice_core
   slice_l2_interface u_l2_interface (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .slice_id       (slice_id),
     .allocate       (allocate_valid),
     .allocate_index (result_index),
@@ -305,6 +310,7 @@ module slice_core
   slice_response_injector u_response_injector (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .slice_id      (slice_id),
     .hit_valid     (hit_valid),
     .hit_set       (result_set),
@@ -346,6 +352,7 @@ module slice_core
   slice_config_regs u_config_regs (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .slice_id       (slice_id),
     .cw_valid       (config_in[0]),
     .cw_flit        (eject_flit[0]),

@@ -9,6 +9,7 @@ module slice_l2_interface
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic [2:0]            slice_id,
 
   input  logic                  allocate,
@@ -111,12 +112,19 @@ module slice_l2_interface
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      next_index_q <= line_index;
-      next_tag_q   <= line_tag;
-      next_set_q   <= line_set;
-    end
+  logic next_clk;
+
+  ischia_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_index_q <= line_index;
+    next_tag_q   <= line_tag;
+    next_set_q   <= line_set;
   end
 
   always_comb begin

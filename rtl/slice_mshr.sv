@@ -9,6 +9,7 @@ module slice_mshr
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
 
   input  logic [TAG_W-1:0]              lookup_tag,
   input  logic [SET_W-1:0]              lookup_set,
@@ -67,11 +68,11 @@ module slice_mshr
   logic [ENTRIES-1:0]     valid_q;
   logic [ENTRIES-1:0]     closed_q;
   logic [ENTRIES-1:0]     stale_q;
-  logic [TAG_W-1:0]       tag_q    [ENTRIES];
-  logic [SET_W-1:0]       set_q    [ENTRIES];
-  logic [1:0]             way_q    [ENTRIES];
-  logic [NUM_CLIENTS-1:0] mask_q   [ENTRIES];
-  logic [TAGS_W-1:0]      tags_q   [ENTRIES];
+  logic [TAG_W-1:0]       entry_tag  [ENTRIES];
+  logic [SET_W-1:0]       entry_set  [ENTRIES];
+  logic [1:0]             entry_way  [ENTRIES];
+  logic [NUM_CLIENTS-1:0] entry_mask [ENTRIES];
+  logic [TAGS_W-1:0]      entry_tags [ENTRIES];
   logic [ENTRIES-1:0][1:0] beats_q;
 
   assign free_entries = ~valid_q;
@@ -88,10 +89,10 @@ module slice_mshr
     lookup_index = '0;
     lookup_mask  = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      match[e] = valid_q[e] && tag_q[e] == lookup_tag && set_q[e] == lookup_set;
+      match[e] = valid_q[e] && entry_tag[e] == lookup_tag && entry_set[e] == lookup_set;
       if (match[e]) begin
         lookup_index = lookup_index | ENTRY_W'(e);
-        lookup_mask  = lookup_mask | mask_q[e];
+        lookup_mask  = lookup_mask | entry_mask[e];
       end
     end
   end
@@ -106,12 +107,12 @@ module slice_mshr
   logic                   last_beat;
 
   assign merge_bit = NUM_CLIENTS'(1) << merge_client;
-  assign line_tag  = tag_q[line_index];
-  assign line_set  = set_q[line_index];
+  assign line_tag  = entry_tag[line_index];
+  assign line_set  = entry_set[line_index];
 
   assign fill_live = fill_valid && valid_q[fill_index] && !closed_q[fill_index];
-  assign fill_set  = set_q[fill_index];
-  assign fill_way  = way_q[fill_index];
+  assign fill_set  = entry_set[fill_index];
+  assign fill_way  = entry_way[fill_index];
   assign last_beat = fill_live && beats_q[fill_index] == 2'd3;
 
   // ---------------------------------------------------------------------------
@@ -137,8 +138,8 @@ module slice_mshr
   end
 
   assign done_stale = stale_q[done_index] || invalidate_all;
-  assign done_mask  = mask_q[done_index];
-  assign done_tags  = tags_q[done_index];
+  assign done_mask  = entry_mask[done_index];
+  assign done_tags  = entry_tags[done_index];
 
   // ---------------------------------------------------------------------------
   // Entry state
@@ -181,24 +182,81 @@ module slice_mshr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      tag_q[allocate_index]  <= allocate_tag;
-      set_q[allocate_index]  <= allocate_set;
-      way_q[allocate_index]  <= allocate_way;
-      mask_q[allocate_index] <= NUM_CLIENTS'(1) << allocate_client;
-      tags_q[allocate_index] <= TAGS_W'(allocate_ctag) << (allocate_client * CTAG_W);
+  // ---------------------------------------------------------------------------
+  // Entry contents
+  // ---------------------------------------------------------------------------
+  // The line fields load at allocation only, and the client fields at
+  // allocation or merge, so each entry has one gate for each group.
+  logic [NUM_CLIENTS-1:0] allocate_mask;
+  logic [TAGS_W-1:0]      allocate_tags;
+
+  assign allocate_mask = NUM_CLIENTS'(1) << allocate_client;
+  assign allocate_tags = TAGS_W'(allocate_ctag) << (allocate_client * CTAG_W);
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                   allocate_here;
+    logic                   merge_here;
+    logic                   client_load;
+    logic                   line_clk;
+    logic                   client_clk;
+    logic [TAG_W-1:0]       tag_q;
+    logic [SET_W-1:0]       set_q;
+    logic [1:0]             way_q;
+    logic [NUM_CLIENTS-1:0] mask_q;
+    logic [TAGS_W-1:0]      tags_q;
+    logic [NUM_CLIENTS-1:0] mask_d;
+    logic [TAGS_W-1:0]      tags_d;
+
+    assign allocate_here = allocate && allocate_index == ENTRY_W'(e);
+    assign merge_here    = merge && merge_index == ENTRY_W'(e);
+    assign client_load   = allocate_here || merge_here;
+
+    ischia_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (allocate_here),
+      .test_enable (test_mode),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      tag_q <= allocate_tag;
+      set_q <= allocate_set;
+      way_q <= allocate_way;
     end
-    if (merge) begin
-      mask_q[merge_index] <= mask_q[merge_index] | merge_bit;
-      // A constant field select per client keeps a variable-offset shift out
-      // of the netlist, which netlist simulators do not all evaluate alike.
-      for (int k = 0; k < NUM_CLIENTS; k++) begin
-        if (merge_client == 2'(k)) begin
-          tags_q[merge_index][k * CTAG_W +: CTAG_W] <= merge_ctag;
+
+    // A constant field select per client keeps a variable-offset shift out
+    // of the netlist, which netlist simulators do not all evaluate alike.
+    always_comb begin
+      mask_d = allocate_mask;
+      tags_d = allocate_tags;
+      if (merge_here) begin
+        mask_d = mask_q | merge_bit;
+        tags_d = tags_q;
+        for (int k = 0; k < NUM_CLIENTS; k++) begin
+          if (merge_client == 2'(k)) begin
+            tags_d[k * CTAG_W +: CTAG_W] = merge_ctag;
+          end
         end
       end
     end
+
+    ischia_clock_gate u_client_gate (
+      .clk         (clk),
+      .enable      (client_load),
+      .test_enable (test_mode),
+      .gated_clk   (client_clk)
+    );
+
+    always_ff @(posedge client_clk) begin
+      mask_q <= mask_d;
+      tags_q <= tags_d;
+    end
+
+    assign entry_tag[e]  = tag_q;
+    assign entry_set[e]  = set_q;
+    assign entry_way[e]  = way_q;
+    assign entry_mask[e] = mask_q;
+    assign entry_tags[e] = tags_q;
   end
 
 endmodule

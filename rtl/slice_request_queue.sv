@@ -9,6 +9,7 @@ module slice_request_queue
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   input  logic                 cw_valid,
   input  logic [REQUEST_W-1:0] cw_request,
@@ -38,7 +39,7 @@ module slice_request_queue
   // ---------------------------------------------------------------------------
   // Request credits bound the requests held anywhere in the slice to DEPTH,
   // and a refused miss left the queue before it returns, so it never overflows.
-  logic [REQUEST_W-1:0] entry_q [DEPTH];
+  logic [REQUEST_W-1:0] entry_request [DEPTH];
   logic [PTR_W-1:0]     head_q;
   logic [PTR_W-1:0]     tail_q;
   logic [PTR_W:0]       count_q;
@@ -65,7 +66,7 @@ module slice_request_queue
   always_comb begin
     if (stored_q) begin
       head_valid   = 1'b1;
-      head_request = entry_q[head_q];
+      head_request = entry_request[head_q];
     end
     else begin
       head_valid   = requeue_valid || cw_valid || ccw_valid;
@@ -97,16 +98,48 @@ module slice_request_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cw_valid) begin
-      entry_q[tail_q] <= cw_request;
+  // The slot decode follows the adders, too late for a clock gate's enable.
+  // The gate therefore opens for the three entries from the tail whenever
+  // anything arrives, and the entry holds its value when no write is its own.
+  logic any_arrival;
+
+  assign any_arrival = cw_valid || ccw_valid || requeue_valid;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic                 near_tail;
+    logic                 cw_here;
+    logic                 ccw_here;
+    logic                 requeue_here;
+    logic                 entry_load;
+    logic                 entry_clk;
+    logic [REQUEST_W-1:0] entry_q;
+
+    assign near_tail    = tail_q == PTR_W'(e) || advance(tail_q, 2'd1) == PTR_W'(e) || advance(tail_q, 2'd2) == PTR_W'(e);
+    assign cw_here      = cw_valid && tail_q == PTR_W'(e);
+    assign ccw_here     = ccw_valid && ccw_slot == PTR_W'(e);
+    assign requeue_here = requeue_valid && requeue_slot == PTR_W'(e);
+    assign entry_load   = any_arrival && near_tail;
+
+    ischia_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (cw_here) begin
+        entry_q <= cw_request;
+      end
+      else if (ccw_here) begin
+        entry_q <= ccw_request;
+      end
+      else if (requeue_here) begin
+        entry_q <= requeue_request;
+      end
     end
-    if (ccw_valid) begin
-      entry_q[ccw_slot] <= ccw_request;
-    end
-    if (requeue_valid) begin
-      entry_q[requeue_slot] <= requeue_request;
-    end
+
+    assign entry_request[e] = entry_q;
   end
 
 endmodule

@@ -10,6 +10,7 @@ module slice_response_injector
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic [2:0]                    slice_id,
 
   input  logic                          hit_valid,
@@ -94,13 +95,13 @@ module slice_response_injector
   // Job queue
   // ---------------------------------------------------------------------------
   logic [JOBS-1:0]        slot_valid_q;
-  logic                   job_readback_q  [JOBS];
-  logic [ENTRY_W-1:0]     job_index_q     [JOBS];
-  logic [SET_W-1:0]       job_set_q       [JOBS];
-  logic [1:0]             job_way_q       [JOBS];
-  logic [NUM_CLIENTS-1:0] job_mask_q      [JOBS];
-  logic [TAGS_W-1:0]      job_tags_q      [JOBS];
-  logic                   job_direction_q [JOBS];
+  logic                   job_readback  [JOBS];
+  logic [ENTRY_W-1:0]     job_index     [JOBS];
+  logic [SET_W-1:0]       job_set       [JOBS];
+  logic [1:0]             job_way       [JOBS];
+  logic [NUM_CLIENTS-1:0] job_mask      [JOBS];
+  logic [TAGS_W-1:0]      job_tags      [JOBS];
+  logic                   job_direction [JOBS];
 
   logic [PTR_W-1:0]       head_q;
   logic [PTR_W-1:0]       tail_q;
@@ -140,13 +141,13 @@ module slice_response_injector
     end
     else begin
       head_valid     = 1'b1;
-      head_readback  = job_readback_q[head_q];
-      head_index     = job_index_q[head_q];
-      head_set       = job_set_q[head_q];
-      head_way       = job_way_q[head_q];
-      head_mask      = job_mask_q[head_q];
-      head_tags      = job_tags_q[head_q];
-      head_direction = job_direction_q[head_q];
+      head_readback  = job_readback[head_q];
+      head_index     = job_index[head_q];
+      head_set       = job_set[head_q];
+      head_way       = job_way[head_q];
+      head_mask      = job_mask[head_q];
+      head_tags      = job_tags[head_q];
+      head_direction = job_direction[head_q];
     end
   end
 
@@ -203,25 +204,59 @@ module slice_response_injector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hit_valid) begin
-      job_readback_q[tail_q]  <= 1'b0;
-      job_index_q[tail_q]     <= '0;
-      job_set_q[tail_q]       <= hit_set;
-      job_way_q[tail_q]       <= hit_way;
-      job_mask_q[tail_q]      <= hit_mask;
-      job_tags_q[tail_q]      <= hit_tags;
-      job_direction_q[tail_q] <= direction_q[hit_mask];
+  // A hit and a fill in one cycle take two different slots.
+  for (genvar j = 0; j < JOBS; j++) begin : g_job
+    logic                   hit_here;
+    logic                   fill_here;
+    logic                   job_load;
+    logic                   job_clk;
+    logic                   job_readback_q;
+    logic [ENTRY_W-1:0]     job_index_q;
+    logic [SET_W-1:0]       job_set_q;
+    logic [1:0]             job_way_q;
+    logic [NUM_CLIENTS-1:0] job_mask_q;
+    logic [TAGS_W-1:0]      job_tags_q;
+    logic                   job_direction_q;
+
+    assign hit_here  = hit_valid && tail_q == PTR_W'(j);
+    assign fill_here = fill_valid && fill_slot == PTR_W'(j);
+    assign job_load  = hit_here || fill_here;
+
+    ischia_clock_gate u_job_gate (
+      .clk         (clk),
+      .enable      (job_load),
+      .test_enable (test_mode),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      if (fill_here) begin
+        job_readback_q  <= 1'b1;
+        job_index_q     <= fill_index;
+        job_set_q       <= fill_set;
+        job_way_q       <= fill_way;
+        job_mask_q      <= fill_mask;
+        job_tags_q      <= fill_tags;
+        job_direction_q <= direction_q[fill_mask];
+      end
+      else begin
+        job_readback_q  <= 1'b0;
+        job_index_q     <= '0;
+        job_set_q       <= hit_set;
+        job_way_q       <= hit_way;
+        job_mask_q      <= hit_mask;
+        job_tags_q      <= hit_tags;
+        job_direction_q <= direction_q[hit_mask];
+      end
     end
-    if (fill_valid) begin
-      job_readback_q[fill_slot]  <= 1'b1;
-      job_index_q[fill_slot]     <= fill_index;
-      job_set_q[fill_slot]       <= fill_set;
-      job_way_q[fill_slot]       <= fill_way;
-      job_mask_q[fill_slot]      <= fill_mask;
-      job_tags_q[fill_slot]      <= fill_tags;
-      job_direction_q[fill_slot] <= direction_q[fill_mask];
-    end
+
+    assign job_readback[j]  = job_readback_q;
+    assign job_index[j]     = job_index_q;
+    assign job_set[j]       = job_set_q;
+    assign job_way[j]       = job_way_q;
+    assign job_mask[j]      = job_mask_q;
+    assign job_tags[j]      = job_tags_q;
+    assign job_direction[j] = job_direction_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -232,8 +267,8 @@ module slice_response_injector
   always_comb begin
     barred_ways = '0;
     for (int j = 0; j < JOBS; j++) begin
-      if (slot_valid_q[j] && job_set_q[j] == barred_set) begin
-        barred_ways = barred_ways | (NUM_WAYS'(1) << job_way_q[j]);
+      if (slot_valid_q[j] && job_set[j] == barred_set) begin
+        barred_ways = barred_ways | (NUM_WAYS'(1) << job_way[j]);
       end
     end
   end
@@ -254,6 +289,8 @@ module slice_response_injector
     end
   end
 
+  // The read issue settles late, so this register keeps its hold
+  // multiplexer.
   always_ff @(posedge clk) begin
     if (read_valid) begin
       beat_direction_q <= head_direction;
@@ -276,8 +313,8 @@ module slice_response_injector
   assign ccw_flit  = out_flit[1];
 
   for (genvar d = 0; d < 2; d++) begin : g_direction
-    logic [DATA_W-1:0]    beat_data_q   [ROOM];
-    logic [RSP_HDR_W-1:0] beat_hdr_q    [ROOM];
+    logic [DATA_W-1:0]    beat_data     [ROOM];
+    logic [RSP_HDR_W-1:0] beat_hdr      [ROOM];
     logic [BEAT_PTR_W-1:0] beat_head_q;
     logic [BEAT_PTR_W-1:0] beat_tail_q;
     logic [ROOM_W-1:0]    beat_count_q;
@@ -292,7 +329,7 @@ module slice_response_injector
     assign push        = arriving && !(taken[d] && !stored);
 
     assign out_valid[d] = stored || arriving;
-    assign out_flit[d]  = stored ? {CLASS_RESPONSE, beat_hdr_q[beat_head_q], beat_data_q[beat_head_q]}
+    assign out_flit[d]  = stored ? {CLASS_RESPONSE, beat_hdr[beat_head_q], beat_data[beat_head_q]}
                                  : {CLASS_RESPONSE, beat_header_q, read_data};
 
     always_ff @(posedge clk) begin
@@ -312,11 +349,28 @@ module slice_response_injector
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        beat_data_q[beat_tail_q] <= read_data;
-        beat_hdr_q[beat_tail_q]  <= beat_header_q;
+    for (genvar e = 0; e < ROOM; e++) begin : g_entry
+      logic                 entry_load;
+      logic                 entry_clk;
+      logic [DATA_W-1:0]    beat_data_q;
+      logic [RSP_HDR_W-1:0] beat_hdr_q;
+
+      assign entry_load = push && beat_tail_q == BEAT_PTR_W'(e);
+
+      ischia_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        beat_data_q <= read_data;
+        beat_hdr_q  <= beat_header_q;
       end
+
+      assign beat_data[e] = beat_data_q;
+      assign beat_hdr[e]  = beat_hdr_q;
     end
 
     // room left for reservations

@@ -10,6 +10,7 @@ module slice_tag_pipeline
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
 
   input  logic                          head_valid,
   input  logic [REQUEST_W-1:0]          head_request,
@@ -137,10 +138,17 @@ module slice_tag_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      lookup_request_q <= head_request;
-    end
+  logic lookup_clk;
+
+  ischia_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_mode),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_request_q <= head_request;
   end
 
   assign {lookup_tag, lookup_set, lookup_client, lookup_ctag} = lookup_request_q;
@@ -449,24 +457,29 @@ module slice_tag_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_valid_q) begin
-      result_action_q  <= action;
-      result_request_q <= lookup_request_q;
-      result_way_q     <= action_way;
-      result_index_q   <= action_index;
-    end
+  logic result_clk;
+
+  ischia_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (lookup_valid_q),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_action_q  <= action;
+    result_request_q <= lookup_request_q;
+    result_way_q     <= action_way;
+    result_index_q   <= action_index;
   end
 
   // A miss held back for the oldest refused miss is listed as needing what
   // it was denied, so it keeps that resource once it is the oldest.
-  always_ff @(posedge clk) begin
-    if (lookup_valid_q) begin
-      result_refused_q     <= refused;
-      result_needs_entry_q <= lacks_entry || blocked_entry;
-      result_needs_way_q   <= lacks_way || blocked_way;
-      result_position_q    <= (list_shift & listed_above) | (~list_shift & lookup_listed);
-    end
+  always_ff @(posedge result_clk) begin
+    result_refused_q     <= refused;
+    result_needs_entry_q <= lacks_entry || blocked_entry;
+    result_needs_way_q   <= lacks_way || blocked_way;
+    result_position_q    <= (list_shift & listed_above) | (~list_shift & lookup_listed);
   end
 
   always_ff @(posedge clk) begin
@@ -493,6 +506,8 @@ module slice_tag_pipeline
     end
   end
 
+  // The list shift ripples from the leaving entry upward, too late for a
+  // clock gate's enable, so these entries keep their hold multiplexer.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LIST_DEPTH - 1; i++) begin
       if (list_shift[i]) begin

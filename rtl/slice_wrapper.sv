@@ -6,6 +6,7 @@ module slice_wrapper
 (
   input  logic              clk,
   input  logic              wrstn,
+  input  logic              test_mode,
   input  logic              wrck,
   input  logic              selectwir,
   input  logic              shiftwr,
@@ -126,11 +127,21 @@ module slice_wrapper
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The mode registers and their pin copies below share one gate.
+  logic mode_clk;
+
+  ischia_clock_gate u_mode_gate (
+    .clk         (clk),
+    .enable      (!wrstn || wir_update_en_q),
+    .test_enable (test_mode),
+    .gated_clk   (mode_clk)
+  );
+
+  always_ff @(posedge mode_clk) begin
     if (!wrstn) begin
       mode_extest_q <= 1'b0;
       mode_mbist_q  <= 1'b0;
-    end else if (wir_update_en_q) begin
+    end else begin
       mode_extest_q <= (wir_shift_q == WIR_WS_EXTEST);
       mode_mbist_q  <= (wir_shift_q == WIR_WS_MBIST);
     end
@@ -145,11 +156,11 @@ module slice_wrapper
   logic [PIN_GROUPS-1:0] cw_pin_extest_q;
   logic [PIN_GROUPS-1:0] ccw_pin_extest_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mode_clk) begin
     if (!wrstn) begin
       cw_pin_extest_q  <= '0;
       ccw_pin_extest_q <= '0;
-    end else if (wir_update_en_q) begin
+    end else begin
       cw_pin_extest_q  <= {PIN_GROUPS{wir_shift_q == WIR_WS_EXTEST}};
       ccw_pin_extest_q <= {PIN_GROUPS{wir_shift_q == WIR_WS_EXTEST}};
     end
@@ -185,37 +196,70 @@ module slice_wrapper
   logic [LINK_W-1:0] cw_out_update_q;
   logic [LINK_W-1:0] ccw_out_update_q;
 
-  always_ff @(posedge clk) begin
+  logic cw_in_cell_clk;
+  logic ccw_in_cell_clk;
+  logic out_cell_clk;
+  logic out_update_clk;
+
+  ischia_clock_gate u_cw_in_cell_gate (
+    .clk         (clk),
+    .enable      (cw_capture_en_q || wbr_shift_en_q),
+    .test_enable (test_mode),
+    .gated_clk   (cw_in_cell_clk)
+  );
+
+  ischia_clock_gate u_ccw_in_cell_gate (
+    .clk         (clk),
+    .enable      (ccw_capture_en_q || wbr_shift_en_q),
+    .test_enable (test_mode),
+    .gated_clk   (ccw_in_cell_clk)
+  );
+
+  ischia_clock_gate u_out_cell_gate (
+    .clk         (clk),
+    .enable      (wbr_capture_en_q || wbr_shift_en_q),
+    .test_enable (test_mode),
+    .gated_clk   (out_cell_clk)
+  );
+
+  ischia_clock_gate u_out_update_gate (
+    .clk         (clk),
+    .enable      (!wrstn || wbr_update_en_q),
+    .test_enable (test_mode),
+    .gated_clk   (out_update_clk)
+  );
+
+  always_ff @(posedge cw_in_cell_clk) begin
     if (cw_capture_en_q) begin
       cw_in_cell_q <= cw_in_pins;
-    end else if (wbr_shift_en_q) begin
+    end else begin
       cw_in_cell_q <= {ccw_in_cell_q[0], cw_in_cell_q[LINK_W-1:1]};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ccw_in_cell_clk) begin
     if (ccw_capture_en_q) begin
       ccw_in_cell_q <= ccw_in_pins;
-    end else if (wbr_shift_en_q) begin
+    end else begin
       ccw_in_cell_q <= {cw_out_cell_q[0], ccw_in_cell_q[LINK_W-1:1]};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_cell_clk) begin
     if (wbr_capture_en_q) begin
       cw_out_cell_q  <= cw_out_func;
       ccw_out_cell_q <= ccw_out_func;
-    end else if (wbr_shift_en_q) begin
+    end else begin
       cw_out_cell_q  <= {ccw_out_cell_q[0], cw_out_cell_q[LINK_W-1:1]};
       ccw_out_cell_q <= {wsi, ccw_out_cell_q[LINK_W-1:1]};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_update_clk) begin
     if (!wrstn) begin
       cw_out_update_q  <= '0;
       ccw_out_update_q <= '0;
-    end else if (wbr_update_en_q) begin
+    end else begin
       cw_out_update_q  <= cw_out_cell_q;
       ccw_out_update_q <= ccw_out_cell_q;
     end
@@ -233,10 +277,19 @@ module slice_wrapper
   logic [MBIST_DR_W-1:0] mbist_dr_q;
   logic                  mbist_start_q;
 
-  always_ff @(posedge clk) begin
+  logic mbist_dr_clk;
+
+  ischia_clock_gate u_mbist_dr_gate (
+    .clk         (clk),
+    .enable      (mbist_capture_en_q || mbist_shift_en_q),
+    .test_enable (test_mode),
+    .gated_clk   (mbist_dr_clk)
+  );
+
+  always_ff @(posedge mbist_dr_clk) begin
     if (mbist_capture_en_q) begin
       mbist_dr_q <= {mbist_fail, mbist_busy, mbist_done};
-    end else if (mbist_shift_en_q) begin
+    end else begin
       mbist_dr_q <= {wsi, mbist_dr_q[MBIST_DR_W-1:1]};
     end
   end

@@ -93,8 +93,3 @@ reason = "scan flops are swapped in and the chains stitched by placement during 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latches, transparent in the low phase of the launching clock"
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the slice has no functional clock gate to override; the port stays so that the slice keeps the plan's test interface"
