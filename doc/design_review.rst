@@ -12,7 +12,9 @@ it, recomputing its budgets and looking for its own hazards. The fifteen
 findings are listed below, serious ones first, each with its fix and the test
 or run that covers it. The specification carries every fix. Testbench runs are
 named as the testbench names them, and every run named without a mark passes on
-the RTL as it stands. A run or check marked planned has not been run yet.
+the RTL as it stands. Sign-off, netlist and flat timing results are those of run
+r18 in the runs table unless another run is named. Model results are those of
+``make model`` and ``make model-variants``.
 
 The extest run tests all 16 slice inputs and so all 24 inter-partition links,
 with a pattern that differs by link, in about 737,000 core_clk cycles. The
@@ -35,14 +37,14 @@ sign-off configuration runs it in full.
      - Every flit other than a response travels against a credit: request
        credits per client at each slice, two L2 queue places per slice and
        one configuration access. Fills are always taken.
-     - one_slice, message model (planned)
+     - one_slice (0.995 beats per cycle in r18), message model (passes)
    * - 2
      - A miss at the head of an in-order request queue that finds the MSHR
        file full waits for a fill, and every hit behind it waits too.
      - serious
      - The miss returns to the tail of the request queue, so the hits go on.
      - mshr (MSHR file full while hits to the other slices run at 3.0 beats
-       per cycle or more), pipeline model (planned)
+       per cycle or more), pipeline model (passes)
    * - 3
      - A victim way either keeps its old line until the fill, is chosen again
        by a second miss, or hits before its fill, because the tag entry has
@@ -52,7 +54,8 @@ sign-off configuration runs it in full.
        and written pending at the miss, becomes valid after the fourth beat,
        and a tag write is forwarded to the next lookup of its set.
      - merge (misses, fills and hits on one set in consecutive cycles, then
-       random traffic over eight lines of one set), pipeline model (planned)
+       random traffic over eight lines of one set), pipeline model (passes,
+       and fails without tag write forwarding)
    * - 4
      - A client that reads one line twice in a row is held at its stop until
        the first response ends, which breaks the 23-cycle limit and gives a
@@ -90,7 +93,9 @@ sign-off configuration runs it in full.
      - serious
      - Way state in reset flip-flops. The macros hold only tags.
      - reset (requests in the first cycle after a core reset), four-state
-       reset simulation (planned), gate-level runs from all ones (planned)
+       reset simulation (``make xcheck``, 13 of 13 control outputs known
+       within 400 cycles on the RTL and the routed netlists), gate-level runs
+       from all ones (sign-off gate-level check, passed at both levels)
    * - 8
      - A core reset during a register read leaves the configuration side
        waiting for ever, and a configuration reset lets a late reply answer
@@ -107,8 +112,11 @@ sign-off configuration runs it in full.
      - Each rail on its own 50 um lattice, the two offset by 25 um, each bump
        feeding the straps under its pad. The 2.4% is split as 0.4% in a
        slice and 2.0% at the top.
-     - sign-off IR drop at both levels (planned), the sum at 1.25 times the
-       power of the workload run's window (planned)
+     - sign-off IR drop of the slice (0.245% on VDD and 0.247% on VSS
+       against 0.4%), sign-off IR drop of the top (final run: to be filled
+       from the closing runs), the sum at 1.25 times the power of the
+       workload run's window (``make check-ir-sum``, final run: to be filled
+       from the closing runs)
    * - 10
      - After the interconnect test the top stops hold patterns with valid set
        and no token or several, so a stray response can reach every client.
@@ -124,7 +132,8 @@ sign-off configuration runs it in full.
      - Their enables come from the TAP instructions, and the mbist and extest
        modes are closed with test_mode low.
      - mbist, extest (both from the TAP with test_mode low), sign-off timing in
-       the mbist and extest modes (planned)
+       the mbist and extest modes (setup and hold met in every mode and
+       corner at both levels)
    * - 12
      - The 636 wrapper shift stages per slice were clocked by the test clock
        and left off the scan chains, feeding unknown values into scanned
@@ -133,8 +142,9 @@ sign-off configuration runs it in full.
      - The wrapper port is sampled in core_clk, so every wrapper and BIST
        register is a scanned core_clk flip-flop. Only the TAP's own
        registers stay off the chains.
-     - scan shift simulation through every chain, with the chain lengths
-       recorded (planned)
+     - scan shift simulation through every chain on the routed netlists
+       (``make scan-shift-routed``, all 72 chains pass), with the chain
+       lengths recorded (slice 820 to 821 flops, top 1,536 to 1,537)
    * - 13
      - The hit latency count left out the client stop's inject cycle.
      - minor
@@ -159,8 +169,10 @@ sign-off configuration runs it in full.
        and OCV, and 50 ps margin.
      - flat timing of every hop at placement, where all 26 hops meet with a
        worst slack of 190 ps on ideal clocks (runs r07 and r09), sign-off
-       timing of the ring ports and of every hop with the clock tree
-       (planned)
+       timing of the slice's ring ports (setup +7.0 ps, worst path from
+       ring_ccw_in_flit[148]), and flat timing of the routed netlists with
+       the clock tree (``make flat-timing-routed``, all 24 hops meet with at
+       least 166.7 ps of setup slack at SS and 38.3 ps of hold slack at FF)
 
 Second review
 =============
@@ -189,7 +201,8 @@ RTL as it stands.
        read-back of it has left the data macro, also after invalidate-all.
      - fixed (barred ways)
      - refill (the read-back held behind a full response injector, with a
-       miss to the same set at ten delays), merge, pipeline model (planned)
+       miss to the same set at ten delays), merge, pipeline model (passes).
+       Both models fail without barred ways.
    * - 2
      - A request made after invalidate-all merges into an older miss whose
        fill is still on its way, and receives the line as it was before.
@@ -198,7 +211,8 @@ RTL as it stands.
        until the entry is freed and then misses again.
      - fixed (stale entries never merge)
      - merge (a request after the invalidation's reply gets the new contents
-       and makes a new L2 request), pipeline model (planned)
+       and makes a new L2 request), pipeline model (passes, and fails when a
+       stale entry may merge)
    * - 3
      - Slices that each synchronize wrck can resolve one edge in different
        cycles, so neighbours shift one cycle apart and a bit is lost on the
@@ -210,8 +224,10 @@ RTL as it stands.
      - mbist and extest show the serial path working, but a zero-delay
        simulation cannot show the failure. Equal arrival at the slices rests
        on the pipelines' last stages being timed as core_clk paths, so the
-       per-slice skew is covered by sign-off timing with the clock tree and
-       the single crossing by the clock-domain crossing check (both planned).
+       per-slice skew is covered by sign-off timing with the clock tree
+       (met in every mode and corner at both levels) and the single crossing
+       by the clock-domain crossing check (passed at the slice in r18 and at
+       the top in r16, a run of selected checks).
    * - 4
      - After a register ring reset alone, a reply still waiting on a busy ring
        matches the reset sequence bit and is taken as the answer to the next

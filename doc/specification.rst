@@ -943,7 +943,9 @@ RTL afterwards, and every counterexample is a case in ``tests/cases/``.
 
 The message model (``ring_messages.m``) is a cycle-synchronous ring of three
 slots per direction with two clients of two tags each, one slice with a request
-queue of one per client, one way, one MSHR entry, two lines and the token. The
+queue of one per client, one way, one MSHR entry, two lines and the token. As
+in the ring stop, a reservation ends when the reserved slot comes back empty to
+its owner, whether or not the owner injects into it. The
 pipeline model (``slice_pipeline.m``) follows the slice cycle by cycle: request
 queue, tag read, way state, MSHR match, merge and allocation, requeue, hit
 queue, single-port data macro with fill priority, response injector room,
@@ -954,22 +956,24 @@ its own line), data (every beat reaches its client with the line it asked for,
 and no request made after an invalidation gets the old line), order and
 deadlock, and that credits are conserved.
 
-The table below gives the last runs, on two threads.
+The table below gives the last runs, on two threads. Run times vary with the
+load of the machine.
 
-====================  ===========  ======  ===============================================
-Run                   States       Time    Result
-====================  ===========  ======  ===============================================
-ring_messages         644,341      65 s    pass, including "every request is answered"
-slice_pipeline        6,601,194    135 s   pass, with a progress check after traffic stops
-pipeline, two ways    13,655       1 s     pass
-no request credit     789          0 s     fails: request at a full request queue
-no barred ways        454,033      19 s    fails: a client gets another line's data
-stale entry merges    40,425       1 s     fails: a request after invalidate-all gets old data
-no reservation        144,262      2 s     fails: a refused miss is overtaken without bound
-single reservation    2,312,922    36 s    fails: a refused miss is overtaken without bound
-no forwarding         73           0 s     fails: two misses share one pending way
-credits below depth   13,655       0 s     fails: an MSHR entry is never live
-====================  ===========  ======  ===============================================
+=======================  ===========  ======  ===============================================
+Run                      States       Time    Result
+=======================  ===========  ======  ===============================================
+ring_messages            243,789      61 s    pass, including "every request is answered"
+slice_pipeline           6,601,194    171 s   pass, with a progress check after traffic stops
+pipeline, two ways       13,655       0 s     pass
+no request credit        789          0 s     fails: request at a full request queue
+no barred ways, ring     1,388,483    192 s   fails: a client gets another line's data
+no barred ways, slice    15,548       0 s     fails: a client gets another line's data
+stale entry merges       3,253        0 s     fails: a request after invalidate-all gets old data
+no reservation           848,218      18 s    fails: a refused miss is overtaken without bound
+single reservation       369,607      9 s     fails: a refused miss is overtaken without bound
+no forwarding            168          0 s     fails: two misses share one pending way
+credits below depth      13,655       0 s     fails: an MSHR entry is never live
+=======================  ===========  ======  ===============================================
 
 The broken variants show that each check bites. The single reservation of the
 first refused miss was the design's own rule until the model showed a miss
@@ -988,6 +992,11 @@ sets, CONTROL.enable and WAY_MASK, the fill buffer, and the per-beat flit
 encoding. The message model runs with an inject FIFO of one, a starvation
 limit of one and one L2 credit. Deadlock in the pipeline model is checked by
 progress within 12 cycles after traffic stops, because Murphi's own liveness
-check did not finish at that size. The message model's token is released only
-when its owner injects, while the ring stop also releases it when the reserved
-slot comes back empty with nothing to send, which the model does not cover.
+check did not finish at that size. The main run of the message model has no
+traffic of other slices. With one slice and one request credit per client, its
+own beats cannot hold a response back long enough for a fill to land, so the
+run without barred ways adds responses of other slices to client 1, which
+enter the clockwise ring ahead of the slice (``OTHER_TRAFFIC``). With that
+traffic and barred ways, about 1.76 million states broke no assertion or
+invariant, but the liveness check did not finish within seven minutes, so that
+size is not a run of ``make model``.

@@ -17,7 +17,7 @@ MODELS := ring_messages slice_pipeline
 # failing run must print or "pass" for a further size that must pass.
 MODEL_VARIANTS := \
   ring_no_credit:ring_messages:USE_REQ_CREDITS=false:full.request.queue \
-  ring_no_bar:ring_messages:BAR_READ_WAY=false:another.line \
+  ring_no_bar:ring_messages:BAR_READ_WAY=false,OTHER_TRAFFIC=true:another.line \
   pipe_two_ways:slice_pipeline:WAYS=2,MSHR_DEPTH=2,LINES=4,REQ_CREDITS=1:pass \
   pipe_fixed_credit:slice_pipeline:WAYS=2,MSHR_DEPTH=3,LINES=4,REQ_CREDITS=1:every.MSHR.entry.live \
   pipe_no_bar:slice_pipeline:BAR_READ_WAY=false:another.line \

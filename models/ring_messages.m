@@ -21,6 +21,11 @@ const
   USE_REQ_CREDITS : true;
   BAR_READ_WAY    : true;
 
+  -- Responses of the slices left out, sent to client 1 past this slice. Off
+  -- in the main run to keep its size. The run without barred ways needs
+  -- them to hold a beat back long enough for a fill to land.
+  OTHER_TRAFFIC   : false;
+
 type
   slot_t   : 0..SLOTS-1;
   client_t : 0..CLIENTS-1;
@@ -31,7 +36,7 @@ type
   qcount_t : 0..QUEUE_DEPTH;
   dir_t    : enum {CW, CCW};
   stop_t   : enum {STOP_C0, STOP_C1, STOP_SLICE, STOP_L2};
-  kind_t   : enum {REQUEST, RESPONSE, MISS, FILL, CREDIT};
+  kind_t   : enum {REQUEST, RESPONSE, MISS, FILL, CREDIT, OTHER};
 
   flit_t : record
     valid  : boolean;
@@ -265,7 +270,7 @@ end;
 -- ----------------------------------------------------------------------------
 -- One stop on one slot
 -- ----------------------------------------------------------------------------
-procedure stop_act(s: stop_t; d: dir_t; take: array [client_t] of boolean);
+procedure stop_act(s: stop_t; d: dir_t; take: array [client_t] of boolean; other: boolean);
 var
   p: slot_t;
 begin
@@ -293,8 +298,18 @@ begin
     case STOP_C1:
       if ring[d][p].kind = RESPONSE & ring[d][p].mask[1] & take[1] then
         client_take(1, ring[d][p]);
+      elsif ring[d][p].kind = OTHER & take[1] then
+        clear_flit(ring[d][p]);
       endif;
     end;
+  endif;
+
+  -- An own reservation ends whenever its slot comes back empty, whether or
+  -- not the owner still has a flit for it. An owner that injected into
+  -- another slot meanwhile would otherwise hold the slot for nothing.
+  if token[d].pos = p & token[d].reserved & token[d].owner = s & !ring[d][p].valid then
+    token[d].reserved := false;
+    undefine token[d].owner;
   endif;
 
   -- inject
@@ -303,10 +318,6 @@ begin
       ring[d][p] := fifo[s][d];
       clear_flit(fifo[s][d]);
       starve[s][d] := 0;
-      if token[d].pos = p & token[d].reserved then
-        token[d].reserved := false;
-        undefine token[d].owner;
-      endif;
     else
       if starve[s][d] < STARVE_LIMIT then
         starve[s][d] := starve[s][d] + 1;
@@ -318,6 +329,12 @@ begin
         token[d].owner := s;
       endif;
     endif;
+  endif;
+
+  -- other slices' traffic
+  if other & s = STOP_C0 & d = CW & !ring[d][p].valid & !reserved_for_other(d, p, s) then
+    ring[d][p].valid := true;
+    ring[d][p].kind := OTHER;
   endif;
 end;
 
@@ -369,21 +386,21 @@ end;
 -- Ring
 -- ----------------------------------------------------------------------------
 -- Every slot moves one hop per cycle, and stops act in ring order.
-procedure ring_cycle(take: array [client_t] of boolean);
+procedure ring_cycle(take: array [client_t] of boolean; other: boolean);
 var
   moved : array [slot_t] of flit_t;
 begin
   -- clockwise
-  stop_act(STOP_C0, CW, take);
-  stop_act(STOP_SLICE, CW, take);
-  stop_act(STOP_C1, CW, take);
-  stop_act(STOP_L2, CW, take);
+  stop_act(STOP_C0, CW, take, other);
+  stop_act(STOP_SLICE, CW, take, other);
+  stop_act(STOP_C1, CW, take, other);
+  stop_act(STOP_L2, CW, take, other);
 
   -- counter-clockwise
-  stop_act(STOP_C0, CCW, take);
-  stop_act(STOP_L2, CCW, take);
-  stop_act(STOP_C1, CCW, take);
-  stop_act(STOP_SLICE, CCW, take);
+  stop_act(STOP_C0, CCW, take, other);
+  stop_act(STOP_L2, CCW, take, other);
+  stop_act(STOP_C1, CCW, take, other);
+  stop_act(STOP_SLICE, CCW, take, other);
 
   -- shift
   for d: dir_t do
@@ -607,7 +624,8 @@ var
 begin
   p := stop_pos(client_stop(k));
   return exists d: dir_t do
-    ring[d][p].valid & ring[d][p].kind = RESPONSE & ring[d][p].mask[k]
+    ring[d][p].valid &
+    ((ring[d][p].kind = RESPONSE & ring[d][p].mask[k]) | (ring[d][p].kind = OTHER & k = 1))
   end;
 end;
 
@@ -625,20 +643,21 @@ begin
   return n;
 end;
 
-ruleset full0: boolean; full1: boolean; fill: boolean; r0: 0..LINES; r1: 0..LINES do
+ruleset full0: boolean; full1: boolean; fill: boolean; r0: 0..LINES; r1: 0..LINES; other: boolean do
   rule "core cycle"
     (!full0 | response_waits(0)) &
     (!full1 | response_waits(1)) &
     (!fill | (l2_memory.busy & !fifo[STOP_L2][CCW].valid)) &
     (r0 = NO_REQUEST | can_request(0)) &
-    (r1 = NO_REQUEST | can_request(1))
+    (r1 = NO_REQUEST | can_request(1)) &
+    (!other | OTHER_TRAFFIC)
   ==>
   var
     take: array [client_t] of boolean;
   begin
     take[0] := !full0;
     take[1] := !full1;
-    ring_cycle(take);
+    ring_cycle(take, other);
 
     -- clients
     if r0 != NO_REQUEST then client_request(0, r0); endif;
@@ -732,6 +751,14 @@ cover "response passes a client that is full"
 
 cover "token reserved"
   exists d: dir_t do token[d].reserved end;
+
+cover "reserved slot returns empty to an owner with nothing to send"
+  exists d: dir_t do
+    token[d].reserved &
+    token[d].pos = stop_pos(token[d].owner) &
+    !ring[d][token[d].pos].valid &
+    !fifo[token[d].owner][d].valid
+  end;
 
 cover "request waits behind a pending way"
   qcount > 0 & way.pending & queue[0].line != way.tag;

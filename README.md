@@ -100,9 +100,6 @@ Known weaknesses, from the runs and from reading the design:
 - Memory power and drop figures rest on the kit's typical-only memory views
   and are estimates; sign-off gives each tag memory 3.15 mW against the
   plan's 0.6 mW.
-- The ring model releases a token reservation only on injection; the RTL also
-  releases it when the reserved slot returns empty, which the model does not
-  cover.
 
 ## RTL freeze
 
