@@ -269,6 +269,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 set port_order [lsort -index 0 -real $port_order]
 
+# The clock net ahead of the clock gates that drive a net, if any
+proc ungated_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [ungated_clock_net [[[$iterm getInst] findITerm CLK] getNet]]
+    }
+  }
+  return $net
+}
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
@@ -333,10 +343,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # The end lockup sits at the pin, because its bit leaves on the falling
   # edge and has only the rest of the cycle to reach the port.
+  # It takes the clock ahead of any clock gate: its bit leaves toward the
+  # port, whose budget counts from the ungated tree, and in shift mode every
+  # gate is open anyway.
   set last_inst [$block findInst $previous]
   if {$end_lockup} {
     set latch [new_cell $lockup_master "scan_lockup_${index}_end" [pin_center $out_term]]
-    [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
+    [$latch findITerm CLK] connect [ungated_clock_net [[$last_inst findITerm CLK] getNet]]
     [$latch findITerm D] connect $net
     [$latch findITerm Q] connect $out_net
     lappend lockups [$latch getName]
