@@ -39,7 +39,7 @@ stamp = mkdir -p $(@D) && \
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-eco \
-        slice-final slice-gds slice-views top-views mode-sdc handoff handoff-sequence \
+        slice-final slice-gds slice-views top-views mode-sdc handoff handoff-sequence bump-sources check-bump-sources \
         top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
         top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci-function ci \
         model bench clean hops images signoff signoff-slice signoff-top signoff-checks scan-shift-routed flat-timing-routed
@@ -435,8 +435,21 @@ early: $(SLICE_DIR)/3_place.odb $(TOP_DIR)/synth/$(TOP).v slice-views
 signoff-slice: slice-views
 	signoff run signoff/$(SLICE).toml -j $(THREADS)
 
-signoff-top: top-gds
+signoff-top: top-gds check-bump-sources
 	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+# The top's bump list follows the die: the configuration must hold what the
+# generator writes for this floorplan. After a change of outline, run
+# `make bump-sources` and commit the configuration.
+bump-sources: $(TOP_DIR)/1_floorplan.odb
+	python3 scripts/bump_sources.py signoff/$(TOP).toml $(TOP_DIR)/1_floorplan.log
+
+check-bump-sources: $(TOP_DIR)/1_floorplan.odb
+	mkdir -p $(CHECKS_DIR)
+	cp signoff/$(TOP).toml $(CHECKS_DIR)/bumps.toml
+	python3 scripts/bump_sources.py $(CHECKS_DIR)/bumps.toml $(TOP_DIR)/1_floorplan.log
+	cmp -s signoff/$(TOP).toml $(CHECKS_DIR)/bumps.toml || \
+	  { echo "signoff/$(TOP).toml does not hold the bumps of this floorplan: run make bump-sources"; exit 1; }
 
 # The project's own checks follow on the routed netlists and the sign-off
 # output. Each runs even when another fails (make -k), and any failure fails
