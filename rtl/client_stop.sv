@@ -74,6 +74,7 @@ module client_stop
   ) u_ring_stop (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .stop_id          (STOP_ID),
     .client_index     (2'(CLIENT)),
     .passthrough      (passthrough),

@@ -76,6 +76,7 @@ module ischia_slice
   ) u_ring_stop (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .stop_id          ({1'b0, slice_id}),
     .client_index     (2'd0),
     .passthrough      (1'b0),

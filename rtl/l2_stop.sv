@@ -73,6 +73,7 @@ module l2_stop
   ) u_ring_stop (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .stop_id          (STOP_L2),
     .client_index     (2'd0),
     .passthrough      (passthrough),

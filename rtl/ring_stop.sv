@@ -11,6 +11,7 @@ module ring_stop
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic [3:0]           stop_id,
   input  logic [1:0]           client_index,
   input  logic                 passthrough,
@@ -325,15 +326,32 @@ module ring_stop
       end
     end
 
+    // Each entry loads through a clock gate, opened by a push at its slot or
+    // by the reset.
     for (genvar e = 0; e < 2; e++) begin : g_entry
-      always_ff @(posedge clk) begin
+      logic                           entry_load;
+      logic                           entry_clk;
+      logic [HDR_W+INJECT_DATA_W-1:0] entry_data_q;
+
+      assign entry_load = !rst_n || (push && write_pointer_q == 1'(e));
+
+      ischia_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
         if (!rst_n) begin
-          entry_q[e] <= '0;
+          entry_data_q <= '0;
         end
-        else if (push && write_pointer_q == 1'(e)) begin
-          entry_q[e] <= {inject_flit[d][FLIT_W-1 -: HDR_W], inject_flit[d][INJECT_DATA_W-1:0]};
+        else begin
+          entry_data_q <= {inject_flit[d][FLIT_W-1 -: HDR_W], inject_flit[d][INJECT_DATA_W-1:0]};
         end
       end
+
+      assign entry_q[e] = entry_data_q;
     end
 
     // -------------------------------------------------------------------------

@@ -156,6 +156,29 @@ foreach pin $memory_clock_pins {
     [[$pin getInst] getName] [$buffer getName] [$branch getName]]
   incr index
 }
+
+# Each chain's end lockup latch launches on the falling edge toward its port,
+# with 40% of the period held back for the top. Its leaf is one of the tree's
+# latest, so it moves one level up the branch, about one buffer earlier,
+# which still lies within the clock check's window around the mean arrival.
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_*_end [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_driver [net_driver [$clock_pin getNet]]
+  if {$leaf_driver eq "NULL" || ![string match clkbuf_* [[$leaf_driver getInst] getName]]} {
+    continue
+  }
+  foreach iterm [[$leaf_driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [$iterm getNet]
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $branch
+  puts [format "end lockup clock: %s from %s" [$inst getName] [$branch getName]]
+}
 global_connect
 detailed_placement
 
