@@ -549,7 +549,57 @@ Scan
 Every flip-flop on core_clk and cfg_clk is on a scan chain, the wrapper and
 BIST registers included. Only the TAP's own registers on tck are left off the
 chains, and they are tested through the TAP. Functional clock gates sit behind
-a wrapper around the ASAP7 ICG cell, whose test enable is test_mode or scan_en.
+a wrapper around the ASAP7 ICG cell (ischia_clock_gate), whose test enable is
+test_mode. test_mode is high in the shift and capture modes, so every gate is
+open while the chains shift and in an at-speed capture; it is low in the
+func, mbist and extest modes, where memory BIST and the interconnect test run
+with the gates working.
+
+Clock gates
+-----------
+
+A register bank that loads under one shared enable sits behind a gate when
+the enable comes from registers through a few gates, early enough for the
+gate, which the tree clocks one or two buffer levels ahead of its bank. A
+bank with a synchronous reset has the reset in its enable, so that it still
+clears in the first cycle of reset. Banks of fewer than eight flops keep
+their hold multiplexers.
+
+=======================  ===================================  =====  ===================================================
+Unit                     Bank (gates)                         Flops  Enable
+=======================  ===================================  =====  ===================================================
+ring_stop (every stop)   inject FIFO entries (4)              608    push at the entry's slot, or reset
+slice_request_queue      entries (16)                         592    any arrival within three entries of the tail
+slice_tag_pipeline       lookup request, decision stage (2)   100    issue; lookup valid
+slice_mshr               line and client fields (16)          424    allocate or merge at the entry
+slice_l2_interface       next miss (1)                        34     load
+slice_response_injector  jobs (16), beat buffers (10)         2,028  hit or fill into the slot; push at the tail
+slice_config_regs        access, reply (2)                    65     access arrival; reply
+slice_wrapper            mode, cells, updates, BIST data (6)  986    wrapper capture, shift and update enables, or wrstn
+client_stop (x4)         port, eject entries, response (8)    938    port free; push at the entry; reply valid
+l2_stop                  miss queue (16), fill buffer (8)     1,776  arrival at the write slot
+cfg_node                 scratch, access, reply (3)           114    write decode, accept, reply, or reset
+cfg_bridge_cfg           request fields, reply (2)            81     start, acknowledge, or reset
+cfg_bridge_core          flit, acknowledge (2)                185    start, reply take, or reset
+=======================  ===================================  =====  ===================================================
+
+Flop counts are for one instance, the slice's before the ring stop's inject
+entries (608 more) were gated. Banks of eight or more enabled flops that keep
+their multiplexers, and why:
+
+- The ring stop's eject registers and the ring link registers: their enable
+  is decoded from the incoming link, which arrives at 728 ps of the 1,111 ps
+  hop, and the link registers lie on the hop path.
+- The slice's hit, miss and merge counters, the response injector's direction
+  and beat header registers, the MSHR's done fields, the BIST sequencer and
+  status, and the refused-miss list: reset or a late decode sits in the enable
+  (slack at the gate from synthesis 3 to 244 ps, against the 150 to 250 ps by
+  which the gate's clock leads its bank).
+- The client stops' tag registers: their enable follows the issue decision on
+  the top's worst path.
+- The L2 stop's fill and request port registers: their enables follow the L2
+  inputs, which arrive at 610 ps.
+- The configuration node's output registers load every cycle.
 
 Each slice has eight chains and the top eight more (scan_in and scan_out bits
 7 to 0 for the top, 8k+15 to 8k+8 for slice k). Chains are ordered by placement
