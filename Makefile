@@ -401,18 +401,28 @@ $(TOP_DIR)/hops.rpt: $(TOP_DIR)/hops.stamp
 # ----------------------------------------------------------------------------
 # A placement density map of each level over its macros and pins, 400 pixels
 # tall for the slice and 300 for the top strip.
-layout_image = LEF_FILES="$(CELL_LEFS) $(3)" DEF_FILE=$(2) IMAGE_FILE=$(1) IMAGE_HEIGHT=$(4) \
+layout_image = LEF_FILES="$(CELL_LEFS) $(3)" DEF_FILE=$(2) IMAGE_FILE=$(1) IMAGE_HEIGHT=$(4) IMAGE_MODE=$(5) \
                QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_image.tcl > /dev/null
 
-images: doc/images/$(SLICE).png doc/images/$(TOP).png
+# The routed pictures head the README; the placement density maps go with
+# the run records.
+images: doc/images/$(SLICE).png doc/images/$(TOP).png runs/images/$(SLICE)_density.png runs/images/$(TOP)_density.png
 
-doc/images/$(SLICE).png: $(SLICE_DIR)/3_place.odb scripts/layout_image.tcl
+doc/images/$(SLICE).png: $(SLICE_DIR)/final.odb scripts/layout_image.tcl
 	mkdir -p $(@D)
-	$(call layout_image,$@,$(SLICE_DIR)/3_place.def,,400)
+	$(call layout_image,$@,$(SLICE_DIR)/final.def,,400,routed)
 
-doc/images/$(TOP).png: $(TOP_DIR)/3_place.odb scripts/layout_image.tcl
+doc/images/$(TOP).png: $(TOP_DIR)/final.odb scripts/layout_image.tcl
 	mkdir -p $(@D)
-	$(call layout_image,$@,$(TOP_DIR)/3_place.def,$(SLICE_DIR)/views/$(SLICE).lef,300)
+	$(call layout_image,$@,$(TOP_DIR)/final.def,$(SLICE_DIR)/views/$(SLICE).lef,300,routed)
+
+runs/images/$(SLICE)_density.png: $(SLICE_DIR)/3_place.odb scripts/layout_image.tcl
+	mkdir -p $(@D)
+	$(call layout_image,$@,$(SLICE_DIR)/3_place.def,,400,density)
+
+runs/images/$(TOP)_density.png: $(TOP_DIR)/3_place.odb scripts/layout_image.tcl
+	mkdir -p $(@D)
+	$(call layout_image,$@,$(TOP_DIR)/3_place.def,$(SLICE_DIR)/views/$(SLICE).lef,300,density)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed slice with its RTL

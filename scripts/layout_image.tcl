@@ -1,6 +1,8 @@
 # ============================================================================
-# layout_image.tcl : picture of a placed level from its DEF
+# layout_image.tcl : picture of a level from its DEF
 # ============================================================================
+# IMAGE_MODE routed draws cells, macros, pins and signal routing; density
+# draws the placement density map over the cells.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -13,9 +15,18 @@ set height_um [expr {double([$die dy]) / $dbu}]
 
 # The picture is IMAGE_HEIGHT pixels tall, whatever the outline's shape.
 set resolution [expr {$height_um / $::env(IMAGE_HEIGHT)}]
-# Cells, macros and pins without the power grid, which would hide them
-save_image -resolution $resolution \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {{Heat Maps/Placement Density} true} \
-  $::env(IMAGE_FILE)
+
+# The power grid is left out in both, since it would hide the rest.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+switch $::env(IMAGE_MODE) {
+  routed {
+  }
+  density {
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+      -display_option {{Heat Maps/Placement Density} true}
+  }
+  default {
+    error "layout_image: IMAGE_MODE must be routed or density"
+  }
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
