@@ -161,3 +161,19 @@ xcheck-fails:
 	! grep -q 'client0_req_ready unknown' $(CHECKS_DIR)/fails/xcheck.log
 
 ci-flow: xcheck-rtl flat-timing-fails check-mode-sdc-fails handoff-manifest-fails check-vt-fails check-ir-sum-fails xcheck-fails
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+# Cells of each routed level by design unit, for the specification. Anonymous
+# and layout-added cells go to the unit of the named cells they drive.
+.PHONY: cells-by-unit
+
+UNIT_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
+
+cells-by-unit:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/cells_by_unit.py $(SLICE_DIR)/final.v --lef $(CELL_LEFS) --liberty $(UNIT_LIBERTY) \
+	  --output $(CHECKS_DIR)/cells_by_unit_$(SLICE).rst
+	python3 scripts/cells_by_unit.py $(TOP_DIR)/final.v --lef $(CELL_LEFS) $(SLICE_DIR)/views/$(SLICE).lef \
+	  --liberty $(UNIT_LIBERTY) --output $(CHECKS_DIR)/cells_by_unit_$(TOP).rst
