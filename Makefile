@@ -434,8 +434,8 @@ equivalence: $(SLICE_DIR)/3_place.odb
 # Sign-off's early checks on each level
 # ----------------------------------------------------------------------------
 early: $(SLICE_DIR)/3_place.odb $(TOP_DIR)/synth/$(TOP).v slice-views
-	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/3_place.def
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/3_place.def --out $(BUILD)/signoff/early-$(SLICE)
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD)/signoff/early-$(TOP)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off of each level
@@ -443,10 +443,10 @@ early: $(SLICE_DIR)/3_place.odb $(TOP_DIR)/synth/$(TOP).v slice-views
 # One run at a time: a level's run takes most of the machine's memory. The
 # top's run reads the slice's last one for its levels check.
 signoff-slice: slice-views
-	signoff run signoff/$(SLICE).toml -j $(THREADS)
+	signoff run signoff/$(SLICE).toml --record -j $(THREADS)
 
 signoff-top: top-gds check-bump-sources
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml --record -j $(THREADS)
 
 # The top's bump list follows the die: the configuration must hold what the
 # generator writes for this floorplan. After a change of outline, run
