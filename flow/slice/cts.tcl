@@ -110,10 +110,35 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each memory gets a copy of its nearest leaf buffer, fed from the same
-# branch and placed at the memory's clock pin. A memory hung on the leaf
-# itself slowed that leaf's 64 registers by up to 40 ps.
-set leaves [leaf_nets]
+# A clock net lies behind a clock gate if a gate drives it or a net that
+# feeds its buffers.
+proc behind_gate {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [behind_gate [$iterm getNet]]
+    }
+  }
+  return 0
+}
+
+# Each memory gets a copy of its nearest ungated leaf buffer, fed from the
+# same branch and placed at the memory's clock pin. A memory hung on the leaf
+# itself slowed that leaf's 64 registers by up to 40 ps, and one on a gated
+# leaf would be clocked only while that gate is open.
+set leaves {}
+foreach net [leaf_nets] {
+  if {![behind_gate $net]} {
+    lappend leaves $net
+  }
+}
 set index 0
 foreach pin $memory_clock_pins {
   lassign [$pin getAvgXY] found x y
