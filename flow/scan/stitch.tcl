@@ -68,6 +68,21 @@ foreach inst [$block getInsts] {
   lappend flops $name
 }
 
+# A flop behind a clock gate belongs to that gate's domain; the others to
+# none. The flops of one domain run together on a chain, so that a shift
+# path crosses between gated and ungated branches of the tree only where a
+# run starts or ends, and hold repair needs no buffer elsewhere.
+array unset flop_domain
+foreach name $flops {
+  set flop_domain($name) ""
+  set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set flop_domain($name) [$clock_net getName]
+    }
+  }
+}
+
 array unset follower
 set attached {}
 foreach name $flops {
@@ -212,13 +227,33 @@ dict for {clock units} $units_by_clock {
 # the strip gives its lower half across the walk to the outward pass and its
 # upper half to the return, so both passes reach equally far and the chain
 # turns within one bin.
+# The flops of one gated domain within a strip stand in the walk as one item
+# at their centre, and are swept among themselves where that item falls.
 proc order_chain {units} {
-  global flop_place walk_axis cross_axis walk_sign walk_bin
-  set bins [dict create]
+  global flop_place walk_axis cross_axis walk_sign walk_bin flop_domain
+  set groups [dict create]
+  set items  {}
   foreach unit $units {
-    set walk [expr {$walk_sign * [lindex $flop_place($unit) $walk_axis]}]
-    dict lappend bins [expr {int(floor($walk / double($walk_bin)))}] \
-      [list [lindex $flop_place($unit) $cross_axis] $unit]
+    if {$flop_domain($unit) eq ""} {
+      lappend items [list [lindex $flop_place($unit) $walk_axis] [lindex $flop_place($unit) $cross_axis] [list $unit]]
+    } else {
+      dict lappend groups $flop_domain($unit) $unit
+    }
+  }
+  dict for {domain members} $groups {
+    set walk  0.0
+    set cross 0.0
+    foreach unit $members {
+      set walk  [expr {$walk + [lindex $flop_place($unit) $walk_axis] / double([llength $members])}]
+      set cross [expr {$cross + [lindex $flop_place($unit) $cross_axis] / double([llength $members])}]
+    }
+    lappend items [list $walk $cross [sweep $members]]
+  }
+  set bins [dict create]
+  foreach item $items {
+    lassign $item walk cross members
+    set walk [expr {$walk_sign * $walk}]
+    dict lappend bins [expr {int(floor($walk / double($walk_bin)))}] [list $cross $members]
   }
   set outward {}
   set inward  {}
@@ -233,11 +268,11 @@ proc order_chain {units} {
       set upper [lreverse $upper]
     }
     foreach entry $lower {
-      lappend outward [lindex $entry 1]
+      lappend outward {*}[lindex $entry 1]
     }
     set pass {}
     foreach entry $upper {
-      lappend pass [lindex $entry 1]
+      lappend pass {*}[lindex $entry 1]
     }
     set inward [concat $pass $inward]
   }
