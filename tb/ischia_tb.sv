@@ -40,6 +40,17 @@ module ischia_tb;
   // operation against core_clk.
   real tck_delay_ns = 0.0;
 
+  // core_clk rising edges as simulated, to place TCK against core_clk. The
+  // period is measured because the simulator rounds the half period to its
+  // 1 ps precision (0.5555 ns runs as 0.556 ns).
+  realtime core_rise_ns   = 0.0;
+  realtime core_period_run = 1.0;
+
+  always @(posedge core_clk) begin
+    core_period_run = $realtime - core_rise_ns;
+    core_rise_ns    = $realtime;
+  end
+
   initial begin
     tck_period_ns = 20.0;
     void'($value$plusargs("tck_ns=%f", tck_period_ns));
@@ -953,6 +964,36 @@ module ischia_tb;
     repeat (count) tap_move(1'b0);
   endtask
 
+  // TCK is not a whole number of core periods (18 core cycles run 20.016 ns
+  // against 20 ns), so the core cycle in which a wrapper operation lands
+  // slips by one every 70 TCK periods or so. To read a register at a chosen
+  // core cycle, this stretches the next TCK low phase so that the falling
+  // edge after it, on which the TAP starts operations, lies half a core
+  // period after a core_clk rising edge. With odd set, that edge also lies
+  // an odd number of core periods after the one placed by the call before.
+  // Called in Run-Test/Idle right after a TAP step, with no stretch pending.
+  real aligned_fall_ns = 0.0;
+
+  task automatic tck_align(input bit odd);
+    real next_fall;
+    real phase;
+    real delay;
+    int  periods;
+    next_fall = $realtime + 1.5 * tck_period_ns;
+    phase     = (next_fall - core_rise_ns) / core_period_run;
+    phase     = phase - $floor(phase);
+    delay     = (0.5 - phase) * core_period_run;
+    if (delay < 0.0) begin
+      delay = delay + core_period_run;
+    end
+    periods = int'($floor((next_fall + delay - aligned_fall_ns) / core_period_run + 0.5));
+    if (odd && periods % 2 == 0) begin
+      delay = delay + core_period_run;
+    end
+    aligned_fall_ns = next_fall + delay;
+    tck_delay_ns    = delay;
+  endtask
+
   task automatic tap_logic_reset();
     logic unused;
     repeat (6) tap_step(1'b1, 1'b0, unused);
@@ -1073,13 +1114,27 @@ module ischia_tb;
   // ===========================================================================
   // Test: workload
   // ===========================================================================
+  localparam logic [31:0] SCRATCH_PATTERN = 32'h5A3C_96E1;
+
+  function automatic logic [31:0] workload_way_mask(input int slice);
+    return 32'(4'hF ^ (4'h1 << (slice % 4)));
+  endfunction
+
   task automatic test_workload();
     logic [39:0] lines[NUM_CLIENTS][32];
+    int          hits[NUM_SLICES];
     logic [39:0] warm[$];
     longint      misses_before;
     real         window_start_ns;
     real         rate;
     int          window;
+
+    // Registers written ahead of the traffic must hold through it. Each
+    // slice leaves out one way, and every line below has a set to itself.
+    cfg_write(NODE_TARGET, REG_SCRATCH, SCRATCH_PATTERN);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      cfg_write(s, REG_WAY_MASK, workload_way_mask(s));
+    end
 
     for (int k = 0; k < NUM_CLIENTS; k++) begin
       for (int i = 0; i < 32; i++) begin
@@ -1088,6 +1143,10 @@ module ischia_tb;
       end
     end
     issue_warm(warm);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      cfg_write(s, REG_HIT_COUNT, 32'h0);
+      hits[s] = 0;
+    end
 
     misses_before = l2_request_total;
     // Each client walks every slice, and at any step the four clients
@@ -1095,6 +1154,7 @@ module ischia_tb;
     for (int n = 0; n < 760; n++) begin
       for (int k = 0; k < NUM_CLIENTS; k++) begin
         void'(issue(k, lines[k][(3 * n + 5 * k) % 32]));
+        hits[slice_of(lines[k][(3 * n + 5 * k) % 32])]++;
       end
     end
     run_cycles(200);
@@ -1112,6 +1172,13 @@ module ischia_tb;
     drain(20000, "workload");
     if (l2_request_total != misses_before) begin
       fail($sformatf("%0d L2 requests during the all-hit workload", l2_request_total - misses_before));
+    end
+
+    expect_read(NODE_TARGET, REG_SCRATCH, SCRATCH_PATTERN);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      expect_read(s, REG_CONTROL, 32'h1);
+      expect_read(s, REG_WAY_MASK, workload_way_mask(s));
+      expect_read(s, REG_HIT_COUNT, hits[s]);
     end
     if (rate < 3.8) begin
       $display("note: workload reached %0.3f beats per cycle, below the goal of 3.8", rate);
@@ -2299,15 +2366,18 @@ module ischia_tb;
       fail("a line stayed valid through invalidate-all");
     end
 
-    reply_direction();
+    reply_direction(0, 0);
+    reply_direction(2, 7);
   endtask
 
-  // A slice's register reply takes the shorter way to the L2 stop, which
-  // from S0 is clockwise. C0 streams hits from S0, one every four cycles,
-  // whose beats leave S0 counter-clockwise, while S0's registers are read.
-  // No hit may lose a cycle to a reply: each keeps the specified latency and
-  // four beats in consecutive cycles.
-  task automatic reply_direction();
+  // A slice's register reply takes the shorter way to the L2 stop, and a
+  // client streams hits from that slice, one every four cycles, whose beats
+  // leave in the other direction, while the slice's registers are read. From
+  // S0 the replies go clockwise and C0's beats counter-clockwise; from S7 the
+  // replies go counter-clockwise and C2's beats clockwise. No hit may lose a
+  // cycle to a reply: each keeps the specified latency and four beats in
+  // consecutive cycles.
+  task automatic reply_direction(input int client, input int slice);
     localparam int HITS = 240;
     logic [39:0] lines[4];
     logic [39:0] warm[$];
@@ -2317,19 +2387,19 @@ module ischia_tb;
     longint      start;
 
     foreach (lines[i]) begin
-      lines[i] = make_address(920, 20 + i, 0);
+      lines[i] = make_address(920, 20 + i, slice);
       warm.push_back(lines[i]);
     end
     issue_warm(warm);
 
     start = cycle + 10;
     for (int n = 0; n < HITS; n++) begin
-      serials.push_back(issue(0, lines[n % 4], start + 4 * n));
+      serials.push_back(issue(client, lines[n % 4], start + 4 * n));
     end
     run_cycles(40);
     reads = 0;
     while (!is_done(serials[HITS - 30]) && reads < 40) begin
-      expect_read(0, REG_SLICE_INFO, slice_info(0));
+      expect_read(slice, REG_SLICE_INFO, slice_info(slice));
       reads++;
     end
     drain(4000, "hits beside register replies");
@@ -2337,20 +2407,21 @@ module ischia_tb;
     late = 0;
     foreach (serials[n]) begin
       if (n > 0 && serial_accept[serials[n]] - serial_accept[serials[n - 1]] != 4) begin
-        fail($sformatf("hits from client 0 issued four cycles apart were accepted %0d cycles apart",
-                       serial_accept[serials[n]] - serial_accept[serials[n - 1]]));
+        fail($sformatf("hits from client %0d issued four cycles apart were accepted %0d cycles apart",
+                       client, serial_accept[serials[n]] - serial_accept[serials[n - 1]]));
       end
-      if (latency_of(serials[n]) != planned_hit_latency(0, 0)
+      if (latency_of(serials[n]) != planned_hit_latency(client, slice)
           || serial_done[serials[n]] - serial_first[serials[n]] != 3) begin
         late++;
         if (late <= 5) begin
-          fail($sformatf("hit %0d of client 0 from slice 0 beside register replies: first beat after %0d cycles (specified %0d), last beat %0d cycles later",
-                         n, latency_of(serials[n]), planned_hit_latency(0, 0),
+          fail($sformatf("hit %0d of client %0d from slice %0d beside register replies: first beat after %0d cycles (specified %0d), last beat %0d cycles later",
+                         n, client, slice, latency_of(serials[n]), planned_hit_latency(client, slice),
                          serial_done[serials[n]] - serial_first[serials[n]]));
         end
       end
     end
-    $display("hits beside register replies: %0d hits, %0d register reads, %0d hits late", HITS, reads, late);
+    $display("hits of client %0d beside register replies of slice %0d: %0d hits, %0d register reads, %0d hits late",
+             client, slice, HITS, reads, late);
   endtask
 
   // ===========================================================================
@@ -2424,19 +2495,22 @@ module ischia_tb;
     tap_idle(idle_for_core_cycles(2400));
     mbist_expect(RUNNING, "2,400 cycles after the start");
     tap_idle(40);
+    tck_align(1'b0);
     mbist_expect(PASSED, "at the end");
 
-    // done stays set, read again one core cycle later in phase
-    tck_delay_ns = core_period_ns;
+    // done stays set, read again an odd number of core cycles later, so
+    // that a flag which toggles shows in one of the two reads
     tap_idle(3);
+    tck_align(1'b1);
     mbist_expect(PASSED, "read again");
 
     // A second run must also be done in time.
     mbist_start();
     tap_idle(idle_for_core_cycles(2670));
+    tck_align(1'b0);
     mbist_expect(PASSED, "2,670 cycles after a second start");
-    tck_delay_ns = core_period_ns;
     tap_idle(5);
+    tck_align(1'b1);
     mbist_expect(PASSED, "after the second run");
 
     // A coupling fault in every macro that only down(r0,w1) finds: a rise of
@@ -2449,9 +2523,15 @@ module ischia_tb;
     fakeram7_64x28_faults::coupling   = 1'b1;
     mbist_start();
     tap_idle(idle_for_core_cycles(2670));
+    tck_align(1'b0);
     mbist_expect(FAILED, "with a coupling fault in every macro");
     fakeram_256x128_faults::coupling = 1'b0;
     fakeram7_64x28_faults::coupling  = 1'b0;
+
+    // The flags hold with the faults gone
+    tap_idle(3);
+    tck_align(1'b1);
+    mbist_expect(FAILED, "read again after the faulty run");
 
     tap_logic_reset();
     tap_check_wrapper_bypass("after the BIST");
