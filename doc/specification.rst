@@ -777,9 +777,15 @@ the middle of the north edge.
 Slices route on M1 to M6. The top routes signals on M1 to M7 and uses M8 and M9
 for power only. Each slice has M5 and M6 straps, with M5 straps over every data
 macro, and exposes its grid as M6 pins. The top joins them with M7 straps under
-M8 and M9 meshes. Each rail is fed from bumps on its own 50 um lattice, the VDD
-and VSS lattices offset by 25 um in both directions, and each bump feeds the M9
-straps under its pad rather than one point.
+M8 and M9 meshes, which carry five straps of each rail per bump pitch (1.6 um
+wide, 10 um apart, VDD and VSS alternating every 5 um). Each rail is fed from
+bumps on its own 50 um lattice, the VDD and VSS lattices offset by 25 um in
+both directions, each bump centred on a crossing of its rail's M8 and M9
+straps. One VDD bump sits at (51.08, 8.8) um, so that on the die's 142.56 um
+both rails have three rows of bumps. A bump's 16 um pad feeds the M9 strap
+under it over the pad's length, so the sign-off configuration gives each bump
+as points on that strap every 2 um, generated from the grid settings and the
+floorplan's outline (scripts/bump_sources.py).
 
 Utilization is cells and macros over the core area, measured by the project's
 own script. The slice outline is set for 54% at RTL freeze, and the die outline
