@@ -274,6 +274,7 @@ module client_stop
     logic               entry_load;
     logic               entry_clk;
     logic [ENTRY_W-1:0] entry_d;
+    logic [ENTRY_W-1:0] entry_q;
 
     assign take_cw    = push_cw && write_ptr_q == POINTER_W'(e);
     assign entry_load = take_cw || (push_ccw && ccw_write_ptr == POINTER_W'(e));
@@ -287,8 +288,10 @@ module client_stop
     );
 
     always_ff @(posedge entry_clk) begin
-      buffer_q[e] <= entry_d;
+      entry_q <= entry_d;
     end
+
+    assign buffer_q[e] = entry_q;
   end
 
   // Beats ejected in this cycle reach the buffer two edges later, and the

@@ -190,6 +190,7 @@ module l2_stop
     logic              entry_load;
     logic              entry_clk;
     logic [MISS_W-1:0] entry_d;
+    logic [MISS_W-1:0] entry_q;
 
     assign take_cw    = miss_arrive[0] && miss_write_q == MISS_PTR_W'(e);
     assign entry_load = take_cw || (miss_arrive[1] && miss_ccw_write == MISS_PTR_W'(e));
@@ -203,8 +204,10 @@ module l2_stop
     );
 
     always_ff @(posedge entry_clk) begin
-      miss_queue_q[e] <= entry_d;
+      entry_q <= entry_d;
     end
+
+    assign miss_queue_q[e] = entry_q;
   end
 
   // Request port register. It keeps its enable multiplexer, because the
@@ -293,8 +296,9 @@ module l2_stop
   end
 
   for (genvar e = 0; e < FILL_DEPTH; e++) begin : g_fill
-    logic entry_load;
-    logic entry_clk;
+    logic              entry_load;
+    logic              entry_clk;
+    logic [FILL_W-1:0] entry_q;
 
     assign entry_load = fill_valid_q && fill_write_q == FILL_PTR_W'(e);
 
@@ -306,8 +310,10 @@ module l2_stop
     );
 
     always_ff @(posedge entry_clk) begin
-      fill_buffer_q[e] <= fill_entry_q;
+      entry_q <= fill_entry_q;
     end
+
+    assign fill_buffer_q[e] = entry_q;
   end
 
   always_ff @(posedge clk) begin
