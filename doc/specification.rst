@@ -825,6 +825,75 @@ is 8 x 155 + 7 x 12 = 1,324 um long. With an east region of about 40 um the
 core is about 1,380 x 136 um, a ratio of about ten (estimate until the top is
 placed).
 
+Cells by unit, r20
+~~~~~~~~~~~~~~~~~~
+
+The statement of work estimates 25,000 cells a slice and 16,000 at the top,
+216,000 in all. Corrected at the RTL freeze of the first full pass (MSHR
+depth 8, the least allowed), the planned size was about 31,000 a slice and
+58,000 at the top. With the clock gates, run r20 placed 23,942 cells a slice
+and 44,497 at the top, 235,033 in all (9% over the statement of work's
+estimate), and the routed netlists hold 26,115 and 50,907. The tables give
+the routed cells of each level by unit, counted by ``make cells-by-unit``
+from the routed netlists: a named cell goes to its unit, and an unnamed or
+added one to the unit of the registers it feeds first. Taps, edge, fill and
+decap cells are left out, and the macros are counted apart.
+
+Slice:
+
+==========================  ======  ==========  ======  =======
+Unit                         Cells  Flip-flops  Macros  Share %
+==========================  ======  ==========  ======  =======
+u_ring_stop                  5,716       1,230       0     21.9
+u_core.u_tag_pipeline        5,708         856       4     21.9
+u_core.u_response_injector   4,163       2,124       0     15.9
+u_wrapper                    2,900       1,005       0     11.1
+u_core.u_request_queue       2,743         606       0     10.5
+u_core.u_mshr                1,285         476       0      4.9
+u_core.u_config_regs           766         168       0      2.9
+u_core.u_data_array            511           2       4      2.0
+u_mbist                        509          27       0      1.9
+u_core.u_l2_interface          361          72       0      1.4
+u_core                           3           1       0      0.0
+clock tree buffers             317           0       0      1.2
+scan-enable tree buffers       219           0       0      0.8
+scan lockup latches              8           0       0      0.0
+output ports only              897           0       0      3.4
+no load                          9           0       0      0.0
+--------------------------  ------  ----------  ------  -------
+Total                       26,115       6,567       8    100.0
+==========================  ======  ==========  ======  =======
+
+Top, without the slices' contents:
+
+========================  ======  ==========  ======  =======
+Unit                       Cells  Flip-flops  Macros  Share %
+========================  ======  ==========  ======  =======
+client stops (4)          29,418       8,484       0     57.8
+u_l2_stop                  9,172       3,044       0     18.0
+slices (8)                 6,084           0       8     12.0
+u_test                     1,010         322       0      2.0
+u_cfg_node                   665         178       0      1.3
+u_cfg_bridge_core            440         192       0      0.9
+u_cfg_bridge_cfg             193          87       0      0.4
+u_core_reset                  96          44       0      0.2
+clock tree buffers         1,115           0       0      2.2
+scan-enable tree buffers     410           0       0      0.8
+scan lockup latches            2           0       0      0.0
+output ports only          2,293           0       0      4.5
+no load                        9           0       0      0.0
+------------------------  ------  ----------  ------  -------
+Total                     50,907      12,351       8    100.0
+========================  ======  ==========  ======  =======
+
+The top's count is held by registers: five stops keep their ring, eject and
+inject registers in both directions, and the client eject buffers, the L2
+stop's miss queue and fill buffer and their response paths add the rest, 8,484
+flops in the four client stops and 3,044 in the L2 stop. The row "slices (8)"
+holds the buffers and tie cells whose first loads are slice pins, and
+"output ports only" the cells, mostly hold buffers, whose loads are the top's
+output ports.
+
 Hop budget and slice ports
 --------------------------
 
@@ -949,45 +1018,48 @@ clock tree and hold repair.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 90264ca, its last change, which serves refused
-misses in the order of their first refusal. The runs of the first full pass
-to GDS called for no further RTL change: their misses were in the scan
-stitching, the grid and the testbench. A later RTL change needs a reason from
+The RTL is frozen as of commit 8b14c73. The first freeze, at 90264ca, was
+lifted for one reason: the design had no functional clock gate, which the
+statement of work asks for under full scan, and every enabled register was a
+flop with a feedback multiplexer. The gates of section Clock gates were added
+then, and the last change (8b14c73) gives each gated entry of the client and
+L2 stops a register of its own, so that sign-off's reading of the RTL has no
+memory written under several clocks. A later RTL change needs a reason from
 a report, a review or a failing test.
 
-The table below gives the measured cells and cell area of run r18, the
-rebuild from an empty build folder at commit f5a25b0. Cell counts leave out
-taps, fill and decap cells, and the top's figures leave out the slices.
+The table below gives the measured cells and cell area of run r18 (commit
+f5a25b0, before the gates) and run r20 (commit 8b14c73). Cell counts leave
+out taps, fill and decap cells, and the top's figures leave out the slices.
 
-============================  ===========  ===========
-Item                          Slice        Top
-============================  ===========  ===========
-Synthesized cells             28,353       45,672
-Placed cells, scan stitched   30,830       58,204
-Routed cells                  32,009       63,598
-Placed cell area (um2)        4,734.7      8,724.1
-Routed cell area (um2)        4,840.1      9,056.8
-Macro area (um2)              5,969.0      8 slices
-============================  ===========  ===========
+============================  ===========  ===========  ===========  ===========
+Item                          Slice r18    Slice r20    Top r18      Top r20
+============================  ===========  ===========  ===========  ===========
+Synthesized cells             28,353       21,695       45,672       33,483
+Placed cells, scan stitched   30,830       23,942       58,204       44,497
+Routed cells                  32,009       26,115       63,598       50,907
+Placed cell area (um2)        4,734.7      4,188.1      8,724.1      7,586.6
+Routed cell area (um2)        4,840.1      4,426.8      9,056.8      8,079.0
+Macro area (um2)              5,969.0      5,969.0      8 slices     8 slices
+============================  ===========  ===========  ===========  ===========
 
-The slice's width is set from its area after scan insertion (4,504.4 um2 of
-cells and 5,969.0 um2 of macros) for 54% utilization at a height of 400 rows,
-which gives 54.3% at the floorplan, 55.5% after placement and 56.0% after the
-clock tree. The die then follows from the floorplan of section Floorplan:
-eight slices with 10.008 um channels, the north band, the south strip and the
-east region.
+The slice's width is set from its synthesized cell area (3,969.2 um2 in
+r20) and its macros (5,969.0 um2) for 54% utilization at a height of 400
+rows, which gave 54.4% at the floorplan, 55.6% after placement and 56.4%
+after the clock tree in r20. The die then follows from the floorplan of
+section Floorplan: eight slices with 10.008 um channels, the north band, the
+south strip and the east region. The gates took 5.2% of the slice's width
+and 4.8% of the die's width off r18's outline.
 
-================================  =======================
-Outline                           r18
-================================  =======================
-Slice width x height              182.088 x 110.160 um
-Slice area                        20,059 um2
-Slice row                         1,526.760 um
-Die width x height                1,582.416 x 142.560 um
-Die area                          225,589 um2
-Die aspect ratio                  11.1
-================================  =======================
-
+================================  ======================  ======================
+Outline                           r18                     r20
+================================  ======================  ======================
+Slice width x height              182.088 x 110.160 um    172.584 x 110.160 um
+Slice area                        20,059 um2              19,012 um2
+Slice row                         1,526.760 um            1,450.728 um
+Die width x height                1,582.416 x 142.560 um  1,506.384 x 142.560 um
+Die area                          225,589 um2             214,750 um2
+Die aspect ratio                  11.1                    10.6
+================================  ======================  ======================
 
 Protocol models
 ===============
