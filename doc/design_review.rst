@@ -13,7 +13,8 @@ findings are listed below, serious ones first, each with its fix and the test
 or run that covers it. The specification carries every fix. Testbench runs are
 named as the testbench names them, and every run named without a mark passes on
 the RTL as it stands. Sign-off, netlist and flat timing results are those of run
-r18 in the runs table unless another run is named. Model results are those of
+r18 in the runs table unless another run is named (r20 is the build with the
+functional clock gates). Model results are those of
 ``make model`` and ``make model-variants``.
 
 The extest run tests all 16 slice inputs and so all 24 inter-partition links,
@@ -112,11 +113,11 @@ sign-off configuration runs it in full.
      - Each rail on its own 50 um lattice, the two offset by 25 um, each bump
        feeding the straps under its pad. The 2.4% is split as 0.4% in a
        slice and 2.0% at the top.
-     - sign-off IR drop of the slice (0.245% on VDD and 0.247% on VSS
-       against 0.4%), sign-off IR drop of the top (final run: to be filled
-       from the closing runs), the sum at 1.25 times the power of the
-       workload run's window (``make check-ir-sum``, final run: to be filled
-       from the closing runs)
+     - sign-off IR drop of the slice (r20: 0.265% on VDD and 0.267% on VSS
+       against 0.4%); sign-off IR drop of the top (r20: 2.68% on VDD and
+       2.88% on VSS against 2.0%, a miss, listed in signoff/pending with its
+       cause); the sum at 1.25 times the power of the workload run's window
+       (``make check-ir-sum``, r20: a miss, since the top's share is over)
    * - 10
      - After the interconnect test the top stops hold patterns with valid set
        and no token or several, so a stray response can reach every client.

@@ -235,3 +235,11 @@ run name given by ``HANDOFF_RUN``, and each level's sign-off run with its
 verdict. Every file is listed with that commit and run, the make step and
 log that made it, and the time of its source. The block is not signed off:
 the open items are in the README and in ``signoff/pending``.
+
+The latest hand-off was packed from run r20, whose design files are those of
+commit 8b14c73: the slice's layout, views and parasitics from its whole
+sign-off run (``SIGNOFF PASS``) and the top's from its whole run, which
+failed the IR check alone. Every file above comes from that run, made by
+the make step that the table names; the resolved constraints were written
+from r20's routed layouts after both runs, and each read alone
+(``make check-mode-sdc``).

@@ -942,6 +942,14 @@ and over the data macros alone 2.1 W/mm2, which is why the slice grid has M5
 straps over every data macro. The logic's power comes from the workload's
 activity.
 
+Measured at sign-off in run r20, with the clock gates, at TT: a slice draws
+40.47 mW under the workload (r18, before the gates: 47.87 mW), of which 1.25
+mW is its clock tree and 2.36 mW its registers (2.72 and 7.41 mW in r18),
+and the block 342.0 mW (416.5 mW). The memories' figures rest on the kit's
+typical-only views and are estimates. The slice's static drop is 0.267%
+against its 0.4%; the top's is 2.68% on VDD and 2.88% on VSS against its
+2.0%, a miss whose cause the run record of r20 gives.
+
 Hit latency
 -----------
 

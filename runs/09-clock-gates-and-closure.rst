@@ -93,27 +93,35 @@ Each r19 line is a rebuild after the fix named below.
 
 Sign-off figures, r18 against r20:
 
-=========================  ============  ============  ============  ============
-Figure                     Slice r18     Slice r20     Top r18       Top r20
-=========================  ============  ============  ============  ============
-Power, workload (mW)       47.87         @SP@          416.46        @TP@
-of which clock (mW)        2.72          @SPC@         5.81          @TPC@
-of which sequential (mW)   7.41          @SPS@         14.27         @TPS@
-Static drop, worst rail    0.247%        @SIR@         7.11%         @TIR@
-Clock skew (ps)            11.9          @SSK@         24.0          @TSK@
-Setup, worst (ps)          +7.0          @SSU@         +3.5          @TSU@
-Hold, worst (ps)           +8.4          @SHO@         +8.6          @THO@
-=========================  ============  ============  ============  ============
+========================  =========  =========  =======  =======
+Figure                    Slice r18  Slice r20  Top r18  Top r20
+========================  =========  =========  =======  =======
+Power, workload (mW)      47.87      40.47      416.46   342.00
+of which clock (mW)       2.72       1.25       5.81     3.70
+of which sequential (mW)  7.41       2.36       14.27    6.79
+of which macros (mW)      34.83      34.81      382.95   323.74
+Static drop, worst rail   0.247%     0.267%     7.11%    2.88%
+Clock skew (ps)           11.9       50.9       24.0     36.1
+Setup, worst (ps)         +7.0       +17.8      +3.5     +16.2
+Hold, worst (ps)          +8.4       +7.5       +8.6     +11.5
+========================  =========  =========  =======  =======
 
 The top's r18 power and drop come from an ``--only power,ir`` run on the r18
 layout once the locked limits were changed; the top's power counts each
-slice copy with its own run's power. Memory power and the drop rest on the
+slice copy with its own run's power, so the top's macro figure is the eight
+slices. The gates took 54% of the slice's clock power and 68% of its
+sequential power; the slice's power fell by 15% and the top's by 18%. Memory power and the drop rest on the
 kit's typical-only memory views and are estimates.
 
 3. Placed cells
 ===============
 
-@CELLS@
+Run r20 placed 23,942 cells a slice and 44,497 at the top, 235,033 in all
+against r18's 304,844 and the statement of work's estimate of 216,000 (9%
+over). The specification's section on cells by unit gives the routed cells
+of each unit at both levels (``make cells-by-unit``). The top's placement
+density map is in ``runs/images/ischia_tl15_density.png`` and the slice's in
+``runs/images/ischia_slice_density.png``.
 
 4. Top DRC: the tag memories' rail vias
 =======================================
@@ -165,12 +173,112 @@ whose die had shrunk with the slice.
 6. RTL freeze
 =============
 
-@FREEZE@
+The RTL is frozen again at 8b14c73, with the reason above; the
+specification's section on RTL freeze gives the r20 outline. The slice's
+width followed its smaller synthesized area: 172.584 um against r18's
+182.088 um, at 54.4% utilization after the floorplan. The die is 1,506.384 x
+142.560 um (214,750 um2), within the goal of 225,600 um2.
 
 7. Sign-off
 ===========
 
-@SIGNOFF@
+The slice's whole run (``--record``, 6 threads, 69 minutes) passed::
+
+    PASS  setup/func/SS    0.017808 ns (at least 0), ring_cw_in_flit[146] to u_ring_stop.ring_flit_q[0][63]$_SDFF_PP0_/D
+    PASS  hold/func/FF     0.007522 ns (at least 0), u_wrapper.cw_out_update_q[93]$_SDFF_PP0_/QN to u_wrapper.cw_out_update_q[81]$_SDFF_PP0_/SI
+    PASS  setup/shift/SS   4.5338 ns (at least 0), core_rst_n to ...
+    PASS  drop/VDD         0.26514 % (at most 0.4)
+    PASS  drop/VSS         0.26714 % (at most 0.4)
+    PASS  lines            99.217 % (at least 90), 760 of 766 covered
+    PASS  branches         99.388 % (at least 90), 325 of 327 covered
+    PASS  all              96.667 % (at least 85), 29 of 30 caught
+    PASS  control          95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    PASS  drc              ran 258 rules; the deck ran on 44 of the die's 216 windows
+    SIGNOFF PASS ischia_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The capture, mbist and extest modes read the same worst paths as func at
+each corner. The slice's survivors are a response direction constant
+(mutant 10), which changes no direction for any client mask, and the reset
+term of one ring stop inject entry's gate enable held low (mutant 105), whose
+entry is read only behind its valid bit.
+
+The top's whole run (``--record``, 12 threads, 84 minutes), started after the
+slice's had ended, failed IR alone::
+
+    PASS  setup/func/SS    0.016197 ns (at least 0), l2_fill_data[57] to ...
+    PASS  hold/func/FF     0.011515 ns (at least 0)
+    PASS  drc              ran 258 rules; the deck ran on 453 of the die's 2265 windows
+    PASS  power            342 mW on the run test=workload, mode func, corner TT
+    FAIL  drop/VDD         2.6804 % (at most 2), 18.8 mV at u_slice1 (269.988, 59.784)
+    FAIL  drop/VSS         2.8797 % (at most 2), 20.2 mV at u_slice2 (452.58, 59.4)
+    PASS  lines            99.299 % (at least 90), 1275 of 1284 covered
+    PASS  branches         96.545 % (at least 90), 531 of 550 covered
+    PASS  all              96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  control          75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+    PASS  levels           build/signoff/ischia_slice/report.json says PASS
+    PASS  die_area_um2     2.1475e+05 (at most 2.256e+05)
+    SIGNOFF FAIL ischia_tl15 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drop's cause, read from the analysis's currents: it draws each slice's
+40.47 mW at one node on each of the slice's M6 supply pin straps, at the
+slice's centre, and each strap carries about 1.4 mA each way over the 5 to
+6 um of M6 (1.32 ohm/um) to the nearest M7 strap, about 11 mV of the 18.8.
+Trial analyses of the same layout (the analysis program that sign-off runs,
+with its layer resistances; not sign-off runs) gave:
+
+================================================  ======
+Change                                            VDD
+================================================  ======
+none (reproduces sign-off)                        2.67%
+M6 lossless                                       0.30%
+M7 lossless                                       2.21%
+M8 and M9 lossless                                1.41%
+V6 lossless                                       2.64%
+V7 and V8 lossless                                2.52%
+M7 straps at 5.4 um                               2.16%
+M7 straps at 3.6 um                               1.99%
+M7 straps of the slices' grid at each centre      2.34%
+================================================  ======
+
+The item is listed in ``signoff/pending``; the next attempt needs more V6
+cuts and M7 straps over the slices, or wider M6 supply pins in the slice,
+and both levels again. The layout program's own drop analysis, which spreads
+a block's current over all its pin nodes, read 1.14% on VDD and 0.70% on
+VSS on the same layout; it is not the sign-off figure.
+
+With the top's figure over, ``make check-ir-sum`` fails::
+
+    VSS         0.2671%       2.8797%  3.1468%  3.9336%    3.0%
+    FAIL VDD: 3.6819% at 1.25 times the workload's power is over 3.0%
+    FAIL VSS: 3.9336% at 1.25 times the workload's power is over 3.0%
+
+Flat timing on the routed netlists and sign-off's parasitics
+(``make flat-timing-routed``), each mode and corner in a session of its own::
+
+    mode     corner  core_clk scan_en test_mode  setup WNS  hold WNS
+    func     SS        1111.0       0         0       27.1      13.1
+    func     FF        1111.0       0         0      222.1       7.5
+    shift    SS       10000.0       1         1      476.2      13.1
+    shift    FF       10000.0       1         1      716.1       7.5
+    capture  SS        1111.0       0         1       27.1      13.1
+    capture  FF        1111.0       0         1      222.1       7.5
+    mbist    SS        1111.0       0         0       27.1      13.1
+    mbist    FF        1111.0       0         0      222.1       7.5
+    extest   SS        1111.0       0         0       27.1      13.1
+    extest   FF        1111.0       0         0      222.1       7.5
+
+All 24 hops meet; the tightest is the clockwise hop from slice 1 to client 0,
++125.0 ps of setup (capture, SS) and +28.0 ps of hold (func, FF). The hop
+table is in ``build/checks/flat_timing/summary.rpt``.
+
+Own checks on the r20 layouts and netlists: floorplan and chains (slice 8
+chains of 820 to 821 flops, top 1,536 to 1,537), SLVT share (slice 11.84%,
+top 0.55%), the four-state reset run of the routed netlists (13 control
+outputs known), scan flush of all 72 chains, memory BIST of all 64 macros
+played from the test-mode setup sequence (22 s, and the coupling fault in
+every macro flagged), the interconnect test (17,808 link bits, 126 s), the
+stuck link bit named (116 s) and the copy of the sequence with a short wait
+refused: all pass. The IR sum fails, as above.
 
 8. ECO stage
 ============
@@ -179,4 +287,5 @@ A scripted ECO stage on the routed database (``make slice-eco``,
 ``make top-eco``, used with ``ECO=1``) was added and tried on a copy of the
 r18 slice: with the default margins it changed nothing, and with a 15 ps hold
 margin it lifted hold at FF from 8.6 to 16.9 ps with 1,254 buffers and no
-route DRC. @ECO@
+route DRC. It was not used in r20: both levels met setup and hold at
+sign-off without it.

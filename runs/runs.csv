@@ -48,3 +48,13 @@ r18,ischia_slice,final,-2.2,-15.6,8.6,0,0,32009,10.0,4840.1,,f5a25b0,,extracted;
 r18,ischia_tl15,3_place,98.6,0.0,4.3,,,58204,0.6,8724.1,78.7,f5a25b0,,chain 0 opens on a core_clk flop,
 r18,ischia_tl15,4_cts,8.0,0.0,6.5,,,60025,0.0,8717.6,78.7,f5a25b0,,full rebuild,
 r18,ischia_tl15,final,1.4,0.0,9.1,0,0,63598,1.3,9056.8,,f5a25b0,,extracted; whole sign-off run with --record,
+r19,ischia_slice,final,-24.7,-144.5,7.9,,0,28096,6.9,4586.7,,01009a6,,first gated slice; end lockups behind gates miss scan_out,09-clock-gates-and-closure.rst
+r19,ischia_slice,final,-14.2,-135.5,8.4,,0,28439,9.0,4620.8,,8001a4c,,end lockups on the ungated tree,09-clock-gates-and-closure.rst
+r19,ischia_slice,final,9.2,0.0,8.6,,0,27580,8.9,4513.3,,c1bc10a,,ring stop inject entries gated; end lockups one tree level up; equivalence fails on memory clocks,09-clock-gates-and-closure.rst
+r19,ischia_tl15,final,21.4,0.0,8.8,,0,57263,1.8,8580.2,,7d9162d,,first gated top; 11256 hold buffers; RTL check finds arrays as memories,09-clock-gates-and-closure.rst
+r20,ischia_slice,3_place,26.4,0.0,-1.9,,,23942,11.6,4188.1,55.6,8b14c73,,memories on ungated leaves; gated flops together on chains,09-clock-gates-and-closure.rst
+r20,ischia_slice,4_cts,3.8,0.0,6.4,,,25205,10.6,4322.5,56.4,8b14c73,,,
+r20,ischia_slice,final,12.7,0.0,8.0,,0,26115,9.0,4426.8,,8b14c73,,whole sign-off with --record: SIGNOFF PASS,09-clock-gates-and-closure.rst
+r20,ischia_tl15,3_place,84.6,0.0,-5.5,,,44497,0.2,7586.6,78.1,8b14c73,,gated entries as registers of their own,09-clock-gates-and-closure.rst
+r20,ischia_tl15,4_cts,0.9,0.0,7.2,,,47277,0.0,7763.7,78.2,8b14c73,,,
+r20,ischia_tl15,final,0.4,0.0,11.5,,0,50907,0.6,8079.0,,8b14c73,,whole sign-off with --record,09-clock-gates-and-closure.rst

@@ -6,120 +6,152 @@ Eight address-interleaved slices, each a hardened partition with four
 bidirectional ring with four client stops and an L2 stop. It is built in ASAP7
 for 900 MHz at the SS corner (0.63 V, 100 C).
 
-![Placed top level: the eight slices under the north band](doc/images/ischia_tl15.png)
+![Routed top level: the eight slices under the north band](doc/images/ischia_tl15.png)
 
-**Sign-off status.** The slice is signed off: its whole run r18, with the
-testbench as it stood before f899eb8, ended in `SIGNOFF PASS`, though its
-DRC drew no window over the supply vias that fail at the top. The top is
-not. Its whole r18 run passed 25 checks, among them setup, hold, LVS and
-gate-level simulation. It failed DRC (1,280 markers of one rule at the
-slice's supply vias over the tag memories) and levels (the run overlapped
-the slice's second whole run, and the check passes when run again), and
-left power and IR open on the locked limits. Every open item stands in
-`signoff/pending` with its reason. The RTL is frozen (see RTL freeze below).
+**Sign-off status.** The slice is signed off: its whole run r20, at commit
+8b14c73 with the functional clock gates and the current testbench, ended in
+`SIGNOFF PASS`. The top is not. Its whole r20 run passed 28 checks, among
+them DRC (the M4.W.3 markers of r18 are gone), LVS, setup and hold in every
+mode and corner, clocks, power, gate-level simulation, equivalence, mutants,
+coverage and levels, and failed IR: 2.68% on VDD and 2.88% on VSS against the
+top's share of 2.0%. That item stands in `signoff/pending` with its cause,
+and with it the project's IR sum misses 3% at 1.25 times the workload. The
+RTL is frozen (see RTL freeze below).
 
 The table gives the statement of work's targets against the measured results.
-Each figure names its run in `runs/runs.csv` and the commit of its inputs.
-Run r18 is the rebuild of both levels into an empty build folder at commit
-f5a25b0, with whole sign-off runs of both levels; its sign-off figures are
-recorded in `runs/signoff.csv`.
+Each figure names its run in `runs/runs.csv`. Run r20 is the build of both
+levels at commit 8b14c73, the RTL freeze with the functional clock gates;
+its whole sign-off runs recorded their figures in `runs/signoff.csv`, and
+`runs/09-clock-gates-and-closure.rst` records it against r18 (commit f5a25b0,
+before the gates).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice, routed setup / hold (sign-off, all modes and corners) | >= 0 | +7.0 ps (SS) / +8.4 ps (FF) | r18 sign-off |
-| top, routed setup / hold (sign-off, all modes and corners) | >= 0 | +3.5 ps (SS) / +8.6 ps (FF) | r18 sign-off |
-| ring hops, flat across the hierarchy, routed | within the hop budget | all 24 meet; worst +166.7 ps setup (SS), +38.3 ps hold (FF) | r18 flat timing |
-| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | r18 sign-off bench |
-| hit latency, uncontended | <= 23 cycles | 21 | r18 sign-off bench |
+| slice, routed setup / hold (sign-off, all modes and corners) | >= 0 | +17.8 ps (SS) / +7.5 ps (FF) | r20 sign-off |
+| top, routed setup / hold (sign-off, all modes and corners) | >= 0 | +16.2 ps (SS) / +11.5 ps (FF) | r20 sign-off |
+| ring hops, flat across the hierarchy, routed | within the hop budget | all 24 meet in every mode; worst +125.0 ps setup (SS), +28.0 ps hold (FF) | r20 flat timing |
+| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | r20 sign-off bench |
+| hit latency, uncontended | <= 23 cycles | 21 | r20 sign-off bench |
 | MSHR depth | 8 to 24, placed total nearest 216,000 cells | 8 | r10 |
-| placed cells, eight slices and the top | about 216,000 | 304,844 (41% over) | r18 |
-| SLVT share of instances | <= 32% per level | slice 11.4%, top 1.3% | r18 final netlists |
-| slice utilization | 54% | 54.3% floorplan, 55.5% placed, 56.0% after the tree | r18 |
-| channels between slices | <= 12 um | 10.0 um | r18 |
-| static IR drop, slice share | <= 0.4% | 0.245% VDD, 0.247% VSS | r18 sign-off |
-| static IR drop, top share and the sum at 1.25 times the workload | <= 2.0%, <= 3% | not measured (locked limits, see below) | |
-| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r18 |
-| scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r18 |
-| memory BIST of all 64 macros from the TAP, routed netlists | pass | pass | r18 |
-| interconnect test of all 24 links from the TAP, routed netlists | pass, and a placed link fault caught | pass; the stuck bit is named | r18 |
-| control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, RTL and routed netlists | r18 |
-| slice DRC / LVS | clean | 0 in the 46 of 228 windows drawn / pass | r18 sign-off |
-| top DRC / LVS | clean | 1,280 markers of M4.W.3 (pending) / pass | r18 sign-off |
-| coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.8% | bench at f899eb8, `--only` runs after r18 |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%, top 93.3% / 95% | bench at f899eb8, `--only` runs after r18 |
+| placed cells, eight slices and the top | about 216,000 | 235,033 (9% over; r18 304,844) | r20 |
+| die area (goal of the locked limits) | <= 225,600 um2 | 214,750 um2 | r20 |
+| functional clock gates, overridden in test | full scan with gates | slice 73 gates, 73.7% of flops; top 83, 62.9% | r20 |
+| workload power | (recorded) | slice 40.47 mW (r18 47.87), top 342.0 (r18 416.5) mW | r20 sign-off |
+| SLVT share of instances | <= 32% per level | slice 11.8%, top 0.55% | r20 final netlists |
+| slice utilization | 54% | 54.4% floorplan, 55.6% placed, 56.4% after the tree | r20 |
+| channels between slices | <= 12 um | 10.0 um | r20 |
+| static IR drop, slice share | <= 0.4% | 0.265% VDD, 0.267% VSS | r20 sign-off |
+| static IR drop, top share | <= 2.0% | 2.68% VDD, 2.88% VSS: a miss, pending | r20 sign-off |
+| static IR drop, sum at 1.25 times the workload | <= 3% | 3.68% VDD, 3.93% VSS: a miss | r20, `make check-ir-sum` |
+| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r20 |
+| scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r20 |
+| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence (22 s); a coupling fault in every macro raises every fail flag | r20 |
+| interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 17,808 link bits (126 s); the stuck bit through C0 is named (116 s) | r20 |
+| control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, RTL and routed netlists | r20 |
+| slice DRC / LVS | clean | 0 in the 44 of 216 windows drawn / pass | r20 sign-off |
+| top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r20 sign-off |
+| coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.5% | r20 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%; top 96.7% / 75% | r20 sign-off |
 
 ## What is done and what is open
 
 Done: the specification and interface documents with the design review
-tables; the Murphi models of the ring messages and the slice pipeline; the
-full RTL at MSHR depth 8; the self-checking testbench with its reference
-model; constraints for the five modes; synthesis, floorplan, grid, placement,
-scan insertion, clock tree, routing, stream-out and the hand-off views of
-both levels; whole sign-off runs of both levels; and the project's own
-checks: floorplan, chains, scan shift, flat timing across the hierarchy,
-SLVT share, IR sum (which fails without the top's figure), four-state reset, and the routed-netlist runs of memory
-BIST and the interconnect test with a stuck link bit.
+tables; the Murphi models of the ring messages and the slice pipeline, the
+ring model with the RTL's token release; the full RTL at MSHR depth 8 with
+functional clock gates (73 in each slice, 83 at the top, test enable
+`test_mode`); the self-checking testbench with its reference model; constraints for the five
+modes; synthesis, floorplan, grid, placement, scan insertion, clock tree,
+routing, a scripted ECO stage, stream-out and the hand-off views of both
+levels; the test-mode setup sequence for chip test, which the routed-netlist
+benches play; whole sign-off runs of both levels; and the project's own
+checks: floorplan, chains, scan shift, flat timing across the hierarchy in
+every mode, SLVT share, IR sum, four-state reset, the routed-netlist runs of
+memory BIST and the interconnect test with a stuck link bit, and a copy of
+the sequence with one wrong step.
 
 Open:
 
-- The top's power and static IR drop. The locked top limits give memory power
-  to fakeram_256x128 and fakeram7_64x28, but those macros sit inside the
-  slices, so the sign-off command's power and IR checks of the top stop with
-  "fakeram_256x128 must be a macro of the layout". The locked file misstates
-  the requirements and is not mended. Both items stay in `signoff/pending`,
-  and the project's IR sum check (`make check-ir-sum`) fails for want of the
-  top's figure.
-- The top's DRC. Rule M4.W.3 fails at 1,280 places in the 477 of 2,385
-  windows that the run drew. Each is the 0.216 x 0.096 um M4 enclosure of a
-  slice via from the M5 straps down to a tag memory's M4 supply rail. The
-  memories have no layout in the kit and are empty cells in the GDS, so at the
-  top the enclosure stands alone with an edge of four minimum widths. The
-  slice's own run drew 46 of 228 windows, none of them over these vias, so its
-  DRC pass does not cover them either. The fix is a via whose M4 enclosure is
-  three minimum widths tall, drawn by the slice's grid script, which needs the
-  slice and the top to be routed and signed off again.
-- The top's levels check failed in the whole r18 run, which overlapped the
-  slice's second whole run and found no finished slice run. A run of that
-  check alone afterwards (`--only levels`) passed.
-- The placed total is 41% over the 216,000 cells of the statement of work,
-  mostly the top (58,204 placed cells against its estimate of 16,000).
+- The top's static IR drop: 2.68% on VDD and 2.88% on VSS in r20 against
+  its share of 2.0%, and so the IR sum at 1.25 times the workload (3.68% and
+  3.93% against 3%, `make check-ir-sum`). Sign-off's analysis draws each
+  slice's 40.47 mW at one node on each of the slice's M6 supply pin straps,
+  at the slice's centre, and about 11 mV lies on the 5 to 6 um of M6 from
+  that node to the nearest M7 strap: with M6 taken as lossless the same
+  layout reads 0.30%. The r18 grid read 7.1%; its M8 and M9 meshes are now
+  five times denser and both rails have three rows of bumps. Trial analyses
+  with M7 straps placed over each slice's centre (2.34%) or at 3.6 um pitch
+  (1.99%) show the next steps: more V6 cuts and M7 straps over the slices,
+  or wider M6 supply pins in the slice, which need both levels routed and
+  signed off again. The item stands in `signoff/pending`. Until it passes,
+  the top is not signed off.
+- Release 1.0 is not made. `signoff run --release` was not run on either
+  level, and no tag was set. `make handoff` packed the hand-off from r20,
+  whose top is not signed off; its MANIFEST says so.
+- The routed memory BIST run puts a coupling fault in every macro at once
+  and checks that every macro's fail flag rises. A fault in one macro alone,
+  reported by that macro's flag, needs the macro models to select a copy;
+  not done.
+- The ring stop's eject registers and link registers, and seven smaller
+  banks of 8 to 160 flops, keep their hold multiplexers: their enables come
+  from the ring inputs, a reset or a late decode (the specification's section
+  on clock gates lists them with the reasons).
 - The locked planned cell counts (slice 50,000, top 32,000) are twice the
   statement of work's estimates (25,000 and 16,000); noted only.
 
 Known weaknesses, from the runs and from reading the design:
 
-- Surviving mutants with the testbench of f899eb8 (sign-off runs of the
-  function checks alone, after r18), all above the bars: at the slice one
-  response direction constant and the L2 reply stop select; at the top an
-  eject data bit of slice 3, the refused-miss list's entry 11, and slice 6's
-  BIST done flag. The last was caught by the mbist run of the older
-  testbench, and the mbist run repeated by hand with that mutant on shows
-  slice 6 done as usual; the cause was not found. Each needs a better test.
-  The whole r18 runs used the older testbench (slice 86.7% / 75%, top
-  96.7% / 95%).
+- Surviving mutants of the r20 whole runs: at the slice, a response
+  direction constant (mutant 10) that changes no direction for any client
+  mask, and the reset term of one ring stop inject entry's gate enable held
+  low (mutant 105): the entry's data is read only behind its valid bit, so no
+  port shows it. At the top (r20 whole run, 29 of 30 and 15 of 20 in control, both
+  over the bars): slice 3's eject data bit 92, which only the fill path of a
+  slice that the L2 stop always feeds clockwise reads; the refused-miss
+  list's entry 11; request queue entry 9 of slice 1 taking the refused miss
+  whenever its gate opens, which needs ten queued requests in that slice;
+  slice 3's wrapper instruction select without its wrapper reset; the
+  configuration node's reply registers with their gate held open (mutant 94:
+  those registers are read only when the access is answered and their
+  sources hold until then, a reading of the RTL and not a proof); and the L2
+  stop's ungated fill port register loading every cycle (read only behind
+  its valid bit). Mutant 94 holds a gate's enable high and is not caught. No
+  better test was written for these after r20. Both levels are over the bars.
+- Hold buffers rose with the gates: the top has 4,606 (r18 4,617) and the
+  slice 1,081 (r18 398), mostly on shift paths between gated and ungated
+  branches where a chain's run of gated flops starts or ends.
+- The slice's clock skew rose from 11.9 ps to 50.9 ps (sign-off's figure),
+  within its port and slew limits.
+- The routed interconnect run plays the specification's patterns and so
+  no longer carries the testbench's per-link signature: two links crossed
+  between slices would pass it there, though the RTL testbench catches them.
+  Scan capture is not simulated (no test patterns); only shift is.
 - Memory power and drop figures rest on the kit's typical-only memory views
-  and are estimates; sign-off gives each tag memory 3.15 mW against the
-  plan's 0.6 mW.
+  and are estimates; in r20 sign-off gives each memory about 2.55 mW, tag
+  and data memories alike, against the plan's 0.6 and 3.0 mW.
+- The top's drop was judged with each bump's 16 um pad as points every 2 um
+  on the M9 strap under it; the pad size is this project's assumption.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 90264ca. The first full pass to GDS called
-for no further RTL change: its misses were in the scan stitching, the power
-grid and the testbench. A later RTL change needs a reason from a report, a
-review or a failing test. The measured figures of run r18 (commit f5a25b0)
-are below. Cell counts and areas leave out taps, fill and decap cells, and
-the top's leave out the slices.
+The RTL is frozen as of commit 8b14c73. The freeze of the first full pass
+(90264ca) was lifted for the functional clock gates, which the statement of
+work asks for under full scan and the design lacked. A later RTL change
+needs a reason from a report, a review or a failing test. The measured
+figures of run r20 are below, beside r18's. Cell counts and areas leave out
+taps, fill and decap cells, and the top's leave out the slices.
 
-| figure | slice | top |
-|---|---|---|
-| cells, synthesized / placed / routed | 28,353 / 30,830 / 32,009 | 45,672 / 58,204 / 63,598 |
-| cell area, placed / routed | 4,734.7 / 4,840.1 um2 | 8,724.1 / 9,056.8 um2 |
-| outline | 182.088 x 110.160 um (20,059 um2) | 1,582.416 x 142.560 um (225,589 um2) |
+| figure | slice r18 | slice r20 | top r18 | top r20 |
+|---|---|---|---|---|
+| cells, synthesized / placed / routed | 28,353 / 30,830 / 32,009 | 21,695 / 23,942 / 26,115 | 45,672 / 58,204 / 63,598 | 33,483 / 44,497 / 50,907 |
+| cell area, placed / routed (um2) | 4,734.7 / 4,840.1 | 4,188.1 / 4,426.8 | 8,724.1 / 9,056.8 | 7,586.6 / 8,079.0 |
+| flops behind clock gates | 0 of 6,567 | 4,837 of 6,567 | 0 of 12,351 | 7,764 of 12,351 |
+| outline (um) | 182.088 x 110.160 | 172.584 x 110.160 | 1,582.416 x 142.560 | 1,506.384 x 142.560 |
 
-The slice's width is set from its area after scan insertion for 54%
-utilization at 400 rows, and the die follows from eight slices with 10.008 um
-channels, the north band, the south strip and the east region. The
-specification's section on RTL freeze gives the derivation.
+The slice's width is set from its synthesized area for 54% utilization at
+400 rows, and the die follows from eight slices with 10.008 um channels, the
+north band, the south strip and the east region (214,750 um2 against the
+goal of 225,600). The specification's section on RTL freeze gives the
+derivation, and its section on cells by unit the cells of each unit.
 
 ## Layout of the repository
 
@@ -152,14 +184,22 @@ three corners, netlists, SPEF per extraction corner, resolved SDC per mode,
 scan chains, sign-off configurations and the test-mode setup sequence,
 `tests/sequence/ischia_tl15_test_setup.seq`) with a manifest and checksums,
 as listed in the integration notes.
-`make signoff` runs the whole sign-off of the slice and then of the top, and
-then the project's own checks on the routed netlists: floorplan and chain
-checks, SLVT share, the IR sum, the four-state reset run, scan shift, memory
-BIST and the interconnect test played from the test-mode setup sequence,
-the stuck link bit and a copy of the sequence with one wrong step, and flat
-timing across the hierarchy. Each whole sign-off run took 60 to 110 minutes on 6 to 8
-threads in r18. Other targets: `make hops`, `make images`, `make bench` (the
-testbench in the simulator) and `make model`.
+`make signoff` runs the whole sign-off of the slice and then of the top, each
+with `--record`, never overlapped, and then the project's own checks on the
+routed netlists (`make -k signoff-checks`): floorplan and chain checks, SLVT
+share, the IR sum at 1.25 times the workload, the four-state reset run, scan
+shift through all 72 chains, memory BIST and the interconnect test played
+from the test-mode setup sequence, the stuck link bit, a copy of the
+sequence with one wrong step, and flat timing across the hierarchy in every
+mode. Each of these runs alone as a make target of the same name. In r20 the slice's whole run took 69 minutes on 6 threads and the top's 84 minutes on 12.
+
+Other targets: `make bench` (the testbench's twelve runs in the simulator),
+`make model` (the Murphi models; needs `rumur`), `make hops`, `make images`
+(the pictures above and the density maps of the run records),
+`make cells-by-unit`, `make mode-sdc` (constraints resolved by mode), and
+`make bump-sources`, which writes the top's bump list into its sign-off
+configuration after a change of outline (the top's sign-off refuses a list
+that does not match the floorplan).
 
 A timing ECO repairs the last setup or hold misses of a routed level without
 a rebuild. `make slice-eco` or `make top-eco` writes `5_eco.odb` from
@@ -170,6 +210,7 @@ off by default.
 
 The project needs the sign-off command `signoff` (installed in `/opt/signoff`),
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys,
-Verilator, KLayout, and the team's synthesis, layout, simulation and
+Verilator, KLayout, Python 3, the Murphi model checker `rumur` (for `make
+model` only; Debian package `rumur`), and the team's synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`. Only `SIGNOFF PASS` from
 `signoff` counts as signed off.
