@@ -176,7 +176,7 @@ chains against their targets, simulates a scan flush through every chain,
 proves the placed slice equal to its RTL, runs the sign-off command's early
 constraint checks on both levels, shows each own check failing on a bad input,
 and runs the sign-off command's lock, design, bench and mutant checks on both
-levels. A clean run took about 28 minutes on 7 threads.
+levels. A clean run from a69e6fd took 39 minutes on 8 threads.
 
 `make` builds both levels to GDS and their views. After sign-off,
 `make handoff` packs the hand-off into `build/handoff` (GDS, LEF, Liberty for
