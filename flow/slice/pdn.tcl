@@ -191,6 +191,48 @@ if {$missing != 0 || $present != [llength $crossings]} {
 }
 
 # ----------------------------------------------------------------------------
+# Supply pins in segments
+# ----------------------------------------------------------------------------
+# Sign-off's drop analysis draws a block's current at the middle of each of
+# its pin rectangles. With one rectangle per M6 strap, the top read the whole
+# slice's current at the slice's middle and lost most of its drop on the M6
+# between there and the nearest M7 strap. Each strap is written as pin
+# rectangles one top M7 pitch long, so that the current enters along the
+# strap, as the cells draw it. The metal is the same.
+set dbu         [$block getDbUnitsPerMicron]
+set pin_segment [expr {round(10.8 * $dbu)}]
+set segments 0
+set straps 0
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $grid_pin_layer || [$box xMax] - [$box xMin] <= [$box yMax] - [$box yMin]} {
+        error "pdn: $net_name pin box on [[$box getTechLayer] getName] is no horizontal $grid_pin_layer strap"
+      }
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    foreach box $boxes {
+      lassign $box layer x_min y_min x_max y_max
+      incr straps
+      for {set x $x_min} {$x < $x_max} {incr x $pin_segment} {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer $x $y_min [expr {min($x + $pin_segment, $x_max)}] $y_max
+        $pin setPlacementStatus $status
+        incr segments
+      }
+    }
+  }
+}
+puts "pdn: $straps $grid_pin_layer supply straps written as $segments pin rectangles"
+if {$straps == 0 || $segments < 10 * $straps} {
+  error "pdn: $straps supply straps gave only $segments pin rectangles"
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 foreach net {VDD VSS} {
