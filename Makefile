@@ -442,11 +442,16 @@ early: $(SLICE_DIR)/3_place.odb $(TOP_DIR)/synth/$(TOP).v slice-views
 # ----------------------------------------------------------------------------
 # One run at a time: a level's run takes most of the machine's memory. The
 # top's run reads the slice's last one for its levels check.
+# SIGNOFF_FLAGS=--release applies the release bars. The cores of a sign-off
+# run are its own setting: they change no built file.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(THREADS)
+
 signoff-slice: slice-views
-	signoff run signoff/$(SLICE).toml --record -j $(THREADS)
+	signoff run signoff/$(SLICE).toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-top: top-gds check-bump-sources
-	signoff run signoff/$(TOP).toml --record -j $(THREADS)
+	signoff run signoff/$(TOP).toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # The top's bump list follows the die: the configuration must hold what the
 # generator writes for this floorplan. After a change of outline, run
