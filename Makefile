@@ -475,8 +475,8 @@ signoff:
 	$(MAKE) -k signoff-checks
 
 signoff-checks: check-floorplan check-floorplan-top check-chains check-chains-top check-vt check-ir-sum \
-                xcheck-netlist routed-mbist routed-extest routed-link-fault routed-sequence-fails scan-shift-routed \
-                flat-timing-routed
+                xcheck-netlist routed-mbist routed-mbist-one-fault routed-extest routed-link-fault routed-sequence-fails \
+                scan-shift-routed flat-timing-routed
 	@echo "own checks on the routed netlists: all passed"
 
 scan-shift-routed:

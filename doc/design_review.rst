@@ -76,7 +76,8 @@ sign-off configuration runs it in full.
      - extest on all 24 links, and the same from the TAP on the routed
        netlists of r18 (``make routed-extest``). ``make routed-link-fault``
        holds flit bit 100 of the C0 to S0 link at 1, and the test names it
-       as S0's cw input bit 101 from S1 (2 hops).
+       as S0's cw input bit 101 from S1 (2 hops) and fails the links S1 to
+       C0 and C0 to S0 alone, both carrying S1's cw signature.
    * - 6
      - After a core reset alone, a fill for a request made before it is
        written into the line that reused its tag, and beats in the fill

@@ -2453,26 +2453,57 @@ module ischia_tb;
     tap_dr(NUM_SLICES * MBIST_BITS + 1, shift_in, shift_out);
   endtask
 
+  typedef logic [MBIST_BITS-1:0] mbist_status_t [NUM_SLICES];
+
   // Reads every slice's MBIST data register, shifting in zeros so that the
-  // update starts nothing.
-  task automatic mbist_expect(input logic [MBIST_BITS-1:0] expected, input string when);
+  // update starts nothing, and lists the macros whose fail flag is set.
+  task automatic mbist_expect_each(input mbist_status_t expected, input string when, output string flagged);
     logic [TAP_MAX-1:0]    shift_out;
     logic [MBIST_BITS-1:0] status;
     tap_dr(NUM_SLICES * MBIST_BITS + 1, '0, shift_out);
+    flagged = "";
     for (int s = 0; s < NUM_SLICES; s++) begin
       status = shift_out[(NUM_SLICES - 1 - s) * MBIST_BITS +: MBIST_BITS];
       $display("slice %0d BIST status %s: done %b busy %b fail flags %b", s, when, status[0], status[1], status[9:2]);
-      if (status !== expected) begin
+      if (status !== expected[s]) begin
         fail($sformatf("slice %0d BIST %s: done %b busy %b fail flags %b, expected done %b busy %b fail flags %b",
-                       s, when, status[0], status[1], status[9:2], expected[0], expected[1], expected[9:2]));
+                       s, when, status[0], status[1], status[9:2], expected[s][0], expected[s][1], expected[s][9:2]));
+      end
+      for (int m = 0; m < 8; m++) begin
+        if (status[2 + m] === 1'b0) begin
+          continue;
+        end
+        if (flagged != "") begin
+          flagged = {flagged, ", "};
+        end
+        flagged = {flagged, $sformatf("slice %0d macro %0d", s, m)};
       end
     end
+    if (flagged == "") begin
+      flagged = "none";
+    end
+  endtask
+
+  task automatic mbist_expect(input logic [MBIST_BITS-1:0] expected, input string when);
+    mbist_status_t each;
+    string         flagged;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      each[s] = expected;
+    end
+    mbist_expect_each(each, when, flagged);
   endtask
 
   task automatic test_mbist();
     localparam logic [MBIST_BITS-1:0] RUNNING = 10'b00_0000_0010;
     localparam logic [MBIST_BITS-1:0] PASSED  = 10'b00_0000_0001;
     localparam logic [MBIST_BITS-1:0] FAILED  = 10'b11_1111_1101;
+    mbist_status_t faulty_run;
+    string         fault_path;
+    string         fault_scope;
+    string         flagged;
+    int            fault_slice;
+    int            fault_macro;
+    bit            one_macro;
 
     random_traffic(40, 860);
     drain(20000, "traffic before BIST");
@@ -2513,8 +2544,33 @@ module ischia_tb;
     tck_align(1'b1);
     mbist_expect(PASSED, "after the second run");
 
-    // A coupling fault in every macro that only down(r0,w1) finds: a rise of
-    // one word sets the word below it. Every macro must fail.
+    // A coupling fault that only down(r0,w1) finds: a rise of one word sets
+    // the word below it. It is put into every macro, which must all fail, or
+    // with +macro_fault into one macro, whose flag alone must be set. That
+    // run is told the macro's slice and number separately
+    // (+macro_fault_slice, +macro_fault_index), so a fault planted in the
+    // wrong copy fails.
+    one_macro = $value$plusargs("macro_fault=%s", fault_path);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      faulty_run[s] = one_macro ? PASSED : FAILED;
+    end
+    fault_scope = "every macro";
+    if (one_macro) begin
+      fault_scope = "one macro";
+      fault_slice = -1;
+      fault_macro = -1;
+      void'($value$plusargs("macro_fault_slice=%d", fault_slice));
+      void'($value$plusargs("macro_fault_index=%d", fault_macro));
+      if (fault_slice < 0 || fault_slice >= NUM_SLICES || fault_macro < 0 || fault_macro >= 8) begin
+        fail("+macro_fault needs +macro_fault_slice=0..7 and +macro_fault_index=0..7");
+      end else begin
+        faulty_run[fault_slice][2 + fault_macro] = 1'b1;
+      end
+      if (fakeram_256x128_faults::selected + fakeram7_64x28_faults::selected != 1) begin
+        fail($sformatf("+macro_fault=%s matches %0d macros, not one", fault_path,
+                       fakeram_256x128_faults::selected + fakeram7_64x28_faults::selected));
+      end
+    end
     fakeram_256x128_faults::aggressor = 8'h81;
     fakeram_256x128_faults::victim    = 8'h80;
     fakeram_256x128_faults::coupling  = 1'b1;
@@ -2524,14 +2580,17 @@ module ischia_tb;
     mbist_start();
     tap_idle(idle_for_core_cycles(2670));
     tck_align(1'b0);
-    mbist_expect(FAILED, "with a coupling fault in every macro");
+    mbist_expect_each(faulty_run, {"with a coupling fault in ", fault_scope}, flagged);
+    if (one_macro) begin
+      $display("BIST fail flags with a coupling fault in one macro: %s", flagged);
+    end
     fakeram_256x128_faults::coupling = 1'b0;
     fakeram7_64x28_faults::coupling  = 1'b0;
 
     // The flags hold with the faults gone
     tap_idle(3);
     tck_align(1'b1);
-    mbist_expect(FAILED, "read again after the faulty run");
+    mbist_expect_each(faulty_run, "read again after the faulty run", flagged);
 
     tap_logic_reset();
     tap_check_wrapper_bypass("after the BIST");
@@ -2558,6 +2617,108 @@ module ischia_tb;
       link_source[i / 2][i % 2] = upstream_slice(i / 2, 1'(i % 2));
       link_hops[i / 2][i % 2]   = upstream_hops(i / 2, 1'(i % 2));
     end
+  endtask
+
+  // Results of each slice input. A capture of an all-zeros pattern holds the
+  // upstream output's signature, and one of all ones its complement, which
+  // is kept inverted beside it.
+  int                input_bits[NUM_SLICES][2];
+  int                input_mismatches[NUM_SLICES][2];
+  logic [LINK_W-1:0] input_signature[NUM_SLICES][2][2];
+  bit                signature_read[NUM_SLICES][2][2];
+
+  function automatic string stop_name(input int stop);
+    if (stop < NUM_SLICES) begin
+      return $sformatf("S%0d", stop);
+    end
+    if (stop == int'(STOP_L2)) begin
+      return "L2";
+    end
+    return $sformatf("C%0d", stop - int'(STOP_CLIENT0));
+  endfunction
+
+  function automatic string output_name(input int slice, input int direction);
+    return $sformatf("S%0d %0s", slice, direction == 0 ? "cw" : "ccw");
+  endfunction
+
+  // Every inter-partition link, named by the signature that its capture
+  // carries. A link through a top stop shares its capture with the link on
+  // the other side of that stop, so a fault on either fails both.
+  task automatic report_links();
+    int                position;
+    int                source;
+    int                hops;
+    int                from_stop;
+    int                to_stop;
+    int                distance;
+    int                best_distance;
+    int                links;
+    int                failed;
+    string             carried;
+    string             verdict;
+    logic [LINK_W-1:0] signature;
+    logic [LINK_W-1:0] captured;
+    logic [LINK_W-1:0] differ;
+    links  = 0;
+    failed = 0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        source = link_source[s][direction];
+        hops   = link_hops[s][direction];
+        if (!in_extest[s] || !in_extest[source]) begin
+          continue;
+        end
+
+        // Nearest output signature, a bit off where either capture differs
+        carried       = "no signature captured";
+        best_distance = LINK_W + 1;
+        captured      = signature_read[s][direction][0] ? input_signature[s][direction][0] :
+                                                          input_signature[s][direction][1];
+        if (signature_read[s][direction][0] || signature_read[s][direction][1]) begin
+          for (int t = 0; t < NUM_SLICES; t++) begin
+            for (int e = 0; e < 2; e++) begin
+              for (int b = 0; b < LINK_W; b++) begin
+                signature[b] = link_signature(t, e, b);
+              end
+              differ = '0;
+              for (int polarity = 0; polarity < 2; polarity++) begin
+                if (signature_read[s][direction][polarity]) begin
+                  differ = differ | (signature ^ input_signature[s][direction][polarity]);
+                end
+              end
+              distance = $countones(differ);
+              if (distance < best_distance) begin
+                best_distance = distance;
+                carried = $sformatf("signature %s (%h, %0d bits off)", output_name(t, e), captured, distance);
+              end
+            end
+          end
+        end else begin
+          fail($sformatf("%s input of slice %0d: no signature captured", direction == 0 ? "cw" : "ccw", s));
+        end
+        verdict = input_mismatches[s][direction] == 0 && best_distance <= LINK_W ? "pass" : "FAIL";
+
+        // Links along the capture, from the source
+        position = int'(ring_position(4'(s)));
+        for (int k = hops; k > 0; k--) begin
+          from_stop = stop_at(direction == 0 ? (position - k + NUM_STOPS) % NUM_STOPS : (position + k) % NUM_STOPS);
+          to_stop   = stop_at(direction == 0 ? (position - k + 1 + NUM_STOPS) % NUM_STOPS :
+                                               (position + k - 1) % NUM_STOPS);
+          if (from_stop >= NUM_SLICES && to_stop >= NUM_SLICES) begin
+            continue;
+          end
+          links++;
+          if (verdict != "pass") begin
+            failed++;
+          end
+          $display("interconnect link %s to %s %0s: captured by S%0d from %s, %s, %0d of %0d bits differ, %s",
+                   stop_name(from_stop), stop_name(to_stop), direction == 0 ? "cw" : "ccw", s,
+                   output_name(source, direction), carried, input_mismatches[s][direction], input_bits[s][direction],
+                   verdict);
+        end
+      end
+    end
+    $display("interconnect links: %0d tested, %0d pass, %0d fail", links, links - failed, failed);
   endtask
 
   function automatic int wbr_position(input int slice, input int position);
@@ -2616,8 +2777,14 @@ module ischia_tb;
           expected = zeros ? 1'b0 : xtest_bit(pattern, source, direction, b);
           wbr_cell = (direction == 0 ? WBR_CW_IN : WBR_CCW_IN) + b;
           checked++;
+          input_bits[s][direction]++;
+          if (!zeros && pattern <= 2) begin
+            input_signature[s][direction][pattern == 1][b] = shift_out[wbr_position(s, wbr_cell)] ^ (pattern == 1);
+            signature_read[s][direction][pattern == 1]     = 1'b1;
+          end
           if (shift_out[wbr_position(s, wbr_cell)] !== expected) begin
             mismatches++;
+            input_mismatches[s][direction]++;
             if (mismatches <= 10) begin
               fail($sformatf("%s: slice %0d %0s input bit %0d from slice %0d (%0d hops) captured %b, expected %b",
                              what, s, direction == 0 ? "cw" : "ccw", b, source, link_hops[s][direction],
@@ -2668,13 +2835,25 @@ module ischia_tb;
     l2_quiet  = 1'b1;
     mismatches = 0;
     checked    = 0;
+    patterns   = 0;
 `ifdef TEST_SEQUENCE
     sequence_extest();
     patterns   = sequence_link_scans;
     checked    = sequence_link_bits;
     mismatches = sequence_link_mismatches;
-`else
-    patterns = sequence_of.size();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        input_bits[s][direction]       += sequence_input_bits[s][direction];
+        input_mismatches[s][direction] += sequence_input_mismatches[s][direction];
+      end
+    end
+
+    // The sequence's patterns are the same on every link, so two of the
+    // bench's own follow, each link's signature and its complement, to show
+    // a link captured from the wrong place.
+    sequence_of = '{0, 1};
+`endif
+    patterns += sequence_of.size();
     tap_logic_reset();
     set_all_wrappers(WIR_EXTEST);
     tap_instruction(IR_XTEST);
@@ -2711,7 +2890,6 @@ module ischia_tb;
         end
       end
     end
-`endif
 
     // A TAP reset clears the update stages, and only an update loads them
     // again. On links without a top stop, which WDR_SCAN captures directly,
@@ -2747,6 +2925,7 @@ module ischia_tb;
     end
     $display("interconnect test: %0d patterns, %0d captured link bits checked, %0d mismatches",
              patterns, checked, mismatches);
+    report_links();
 
     // Leave the test, reset the core and run functional traffic
     tap_logic_reset();
@@ -2804,6 +2983,9 @@ module ischia_tb;
     end
     if (test_name == "extest" && !$test$plusargs("xtest_pair")) begin
       cycle_limit = 1000000;
+`ifdef TEST_SEQUENCE
+      cycle_limit = 1500000;
+`endif
     end
     void'($value$plusargs("cycles=%d", cycle_limit));
     $display("test %s, seed %0d", test_name, seed);

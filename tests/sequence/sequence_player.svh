@@ -6,10 +6,13 @@
 // that its checks of the ports in reset still hold.
 localparam int SEQUENCE_HOLD = 1 << 30;
 
-// Interconnect scans read back, and their input cells compared
+// Interconnect scans read back, and their input cells compared, in all and
+// by slice input
 int sequence_link_scans;
 int sequence_link_bits;
 int sequence_link_mismatches;
+int sequence_input_bits[NUM_SLICES][2];
+int sequence_input_mismatches[NUM_SLICES][2];
 
 task automatic sequence_pin(input int line, input string name, input logic value);
   case (name)
@@ -127,6 +130,9 @@ task automatic sequence_tap_dr(input int line, input int length, input logic [TA
   logic [TAP_MAX-1:0]    shift_out;
   logic [MBIST_BITS-1:0] status;
   bit                    link_scan;
+  bit                    link_input;
+  int                    slice;
+  int                    direction;
   int                    mismatches;
 
   tap_dr(length, value, shift_out);
@@ -152,13 +158,18 @@ task automatic sequence_tap_dr(input int line, input int length, input logic [TA
     if (!mask[i]) begin
       continue;
     end
-    if (link_scan && i < length - 1 && i % WBR_BITS < WBR_CW_OUT) begin
+    link_input = link_scan && i < length - 1 && i % WBR_BITS < WBR_CW_OUT;
+    slice      = NUM_SLICES - 1 - i / WBR_BITS;
+    direction  = (i % WBR_BITS) / LINK_W;
+    if (link_input) begin
       sequence_link_bits++;
+      sequence_input_bits[slice][direction]++;
     end
     if (shift_out[i] !== expected[i]) begin
       mismatches++;
-      if (link_scan && i < length - 1 && i % WBR_BITS < WBR_CW_OUT) begin
+      if (link_input) begin
         sequence_link_mismatches++;
+        sequence_input_mismatches[slice][direction]++;
       end
       if (mismatches <= 10) begin
         fail($sformatf("sequence line %0d: %s captured %b, expected %b",

@@ -45,8 +45,8 @@ before the gates).
 | static IR drop, sum at 1.25 times the workload | <= 3% | 3.68% VDD, 3.93% VSS: a miss | r20, `make check-ir-sum` |
 | scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r20 |
 | scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r20 |
-| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence (22 s); a coupling fault in every macro raises every fail flag | r20 |
-| interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 17,808 link bits (126 s); the stuck bit through C0 is named (116 s) | r20 |
+| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence (11 s); a coupling fault in every macro raises every fail flag, and one in slice 5's data macro of way 2 raises that macro's flag alone (10 s) | r20 |
+| interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 22,896 link bits, 24 links each with its own signature (100 s); the stuck bit through C0 is named, and only the links S1 to C0 and C0 to S0 fail (115 s) | r20 |
 | control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, RTL and routed netlists | r20 |
 | slice DRC / LVS | clean | 0 in the 44 of 216 windows drawn / pass | r20 sign-off |
 | top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r20 sign-off |
@@ -66,7 +66,8 @@ levels; the test-mode setup sequence for chip test, which the routed-netlist
 benches play; whole sign-off runs of both levels; and the project's own
 checks: floorplan, chains, scan shift, flat timing across the hierarchy in
 every mode, SLVT share, IR sum, four-state reset, the routed-netlist runs of
-memory BIST and the interconnect test with a stuck link bit, and a copy of
+memory BIST with a fault in every macro and in one macro, the interconnect
+test with a report for each link and with a stuck link bit, and a copy of
 the sequence with one wrong step.
 
 Open:
@@ -87,10 +88,6 @@ Open:
 - Release 1.0 is not made. `signoff run --release` was not run on either
   level, and no tag was set. `make handoff` packed the hand-off from r20,
   whose top is not signed off; its MANIFEST says so.
-- The routed memory BIST run puts a coupling fault in every macro at once
-  and checks that every macro's fail flag rises. A fault in one macro alone,
-  reported by that macro's flag, needs the macro models to select a copy;
-  not done.
 - The ring stop's eject registers and link registers, and seven smaller
   banks of 8 to 160 flops, keep their hold multiplexers: their enables come
   from the ring inputs, a reset or a late decode (the specification's section
@@ -121,10 +118,13 @@ Known weaknesses, from the runs and from reading the design:
   branches where a chain's run of gated flops starts or ends.
 - The slice's clock skew rose from 11.9 ps to 50.9 ps (sign-off's figure),
   within its port and slew limits.
-- The routed interconnect run plays the specification's patterns and so
-  no longer carries the testbench's per-link signature: two links crossed
-  between slices would pass it there, though the RTL testbench catches them.
-  Scan capture is not simulated (no test patterns); only shift is.
+- The test-mode setup sequence drives the same pattern on every link, so
+  two links crossed between slices would pass its part of the routed
+  interconnect run. The testbench's own patterns with each link's signature,
+  which follow the sequence there, catch them. A link through a client or
+  L2 stop shares its capture with the link on the other side of the stop,
+  so a fault on either fails both in the link report.
+- Scan capture is not simulated (no test patterns); only shift is.
 - Memory power and drop figures rest on the kit's typical-only memory views
   and are estimates; in r20 sign-off gives each memory about 2.55 mW, tag
   and data memories alike, against the plan's 0.6 and 3.0 mW.
