@@ -1,7 +1,7 @@
 # ============================================================================
 # checks.mk : own checks of what sign-off does not measure
 # ============================================================================
-.PHONY: flat-timing flat-timing-fails check-mode-sdc check-mode-sdc-fails handoff-manifest-fails \
+.PHONY: flat-timing flat-timing-fails flat-timing-session-fails check-mode-sdc check-mode-sdc-fails handoff-manifest-fails \
         check-vt check-vt-fails check-ir-sum check-ir-sum-fails xcheck xcheck-rtl xcheck-netlist xcheck-fails
 
 # Each level's last sign-off run, and the folder of these checks' output
@@ -17,14 +17,16 @@ level_netlist = $(firstword $(wildcard $(1)/layout/final.v) $(2)/3_place.v)
 # ----------------------------------------------------------------------------
 # One session per mode and corner, as sign-off times each level. A level
 # without sign-off output is read from its placement, which the summary
-# marks as an estimate. FLAT_STAGE=routed refuses that.
+# marks as an estimate. FLAT_STAGE=routed refuses that. A register may be
+# left untimed only when the file FLAT_UNTIMED names it, with its reason.
 FLAT_MODES   := func shift capture mbist extest
 FLAT_CORNERS := SS FF
 FLAT_STAGE   ?= any
+FLAT_UNTIMED ?=
 FLAT_DIR     := $(CHECKS_DIR)/flat_timing
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
 FLAT_ENV      = SLICE_SIGNOFF=$(SLICE_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_DIR=$(SLICE_DIR) \
-                TOP_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) FLAT_STAGE=$(FLAT_STAGE)
+                TOP_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) FLAT_STAGE=$(FLAT_STAGE) FLAT_UNTIMED_LIST=$(FLAT_UNTIMED)
 
 flat_session = $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3).rpt \
                $(call run_layout,scripts/flat_timing.tcl,$(3).log) > $(3).out 2>&1
@@ -40,8 +42,9 @@ flat-timing:
 	done
 	tclsh scripts/flat_timing_summary.tcl $(FLAT_DIR)/summary.rpt $(FLAT_REPORTS)
 
-# Both faults must be refused: a session report cut short with a negative
-# hop, and a session with neither sign-off output nor placement to read.
+# These faults must be refused: a session report cut short with a negative
+# hop, a report with untimed registers and with clock gates still held in
+# a test mode, and a session with neither sign-off output nor placement.
 flat-timing-fails:
 	mkdir -p $(CHECKS_DIR)/fails
 	status=0; tclsh scripts/flat_timing_summary.tcl $(CHECKS_DIR)/fails/flat_summary.rpt tests/cases/flat_timing_cut.rpt \
@@ -50,10 +53,30 @@ flat-timing-fails:
 	test $$status -eq 1 && \
 	grep -q 'cut short, no end line' $(CHECKS_DIR)/fails/flat_summary.log && \
 	grep -q 'setup slack -42.5 ps on the cw hop u_slice5 to u_client2' $(CHECKS_DIR)/fails/flat_summary.log
+	status=0; tclsh scripts/flat_timing_summary.tcl $(CHECKS_DIR)/fails/flat_untimed_summary.rpt tests/cases/flat_timing_untimed.rpt \
+	  > $(CHECKS_DIR)/fails/flat_untimed_summary.log || status=$$?; \
+	grep FAIL $(CHECKS_DIR)/fails/flat_untimed_summary.log; \
+	test $$status -eq 1 && \
+	grep -q 'untimed registers not in the expected list' $(CHECKS_DIR)/fails/flat_untimed_summary.log && \
+	grep -q '0 of 667 clock gate SE pins free with test_mode at 1' $(CHECKS_DIR)/fails/flat_untimed_summary.log
 	status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_DIR=$(CHECKS_DIR)/fails/flat_timing \
 	  SLICE_SIGNOFF=tests/cases SLICE_DIR=tests/cases > $(CHECKS_DIR)/fails/flat_session.log 2>&1 || status=$$?; \
 	tail -n 3 $(CHECKS_DIR)/fails/flat_session.log; \
 	test $$status -ne 0 && grep -q 'no sign-off output of ischia_slice' $(CHECKS_DIR)/fails/flat_session.log
+
+# A session must stop on registers that no clock reaches. The case cuts the
+# arc of every clock gate. It reads the routed levels, so it runs outside CI.
+FLAT_STOPPED := $(CHECKS_DIR)/fails/flat_gates_stopped
+
+flat-timing-session-fails: THREADS = 4
+flat-timing-session-fails: TOP_SDC = tests/cases/flat_gates_stopped.sdc
+flat-timing-session-fails:
+	mkdir -p $(CHECKS_DIR)/fails
+	status=0; $(call flat_session,func,SS,$(FLAT_STOPPED)) || status=$$?; \
+	tail -n 2 $(FLAT_STOPPED).out; \
+	test $$status -ne 0 && \
+	grep -q 'registers untimed in mode func at SS' $(FLAT_STOPPED).out && \
+	grep -q '^untimed registers [1-9]' $(FLAT_STOPPED).rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off constraints read alone

@@ -95,6 +95,71 @@ if {$routed} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates in the test modes
+# ----------------------------------------------------------------------------
+proc port_case {port} {
+  with_output_to_variable text {report_constant [get_ports $port]}
+  if {[regexp {case=(\S+)} $text -> value]} {
+    return $value
+  }
+  return X
+}
+set scan_case [port_case scan_en]
+set test_case [port_case test_mode]
+set gates [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
+
+# A gate's conditional CLK to GCLK arcs leave only the falling arc to some
+# timers while SE is held at 1, and then the registers behind every gate go
+# untimed. test_mode is therefore moved from its port to each leaf load it
+# reaches through buffers, inverters and slice pins, except the gates' SE
+# pins. A free SE times exactly the clock that the gate passes with SE at 1.
+proc hold_loads {net value} {
+  if {[dict exists $::walked [get_full_name $net]]} {
+    return
+  }
+  dict set ::walked [get_full_name $net] 1
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin is_hierarchical]} {
+      set inner [get_nets -quiet [get_full_name $pin]]
+      if {[llength $inner] == 0} {
+        error "flat_timing.tcl: no net inside [get_full_name $pin]"
+      }
+      hold_loads $inner $value
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set type [get_property $cell ref_name]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[string match ICGx* $type] && [get_property $pin lib_pin_name] eq "SE"} {
+      incr ::free_count
+    } elseif {[regexp {^(BUF|HB)} $type]} {
+      hold_loads [get_nets -of_objects $output] $value
+    } elseif {[regexp {^INV} $type]} {
+      hold_loads [get_nets -of_objects $output] [expr {1 - $value}]
+    } else {
+      set_case_analysis $value $pin
+      incr ::held_count
+    }
+  }
+}
+
+set free_count 0
+set held_count 0
+set walked {}
+if {$test_case eq "1"} {
+  unset_case_analysis [get_ports test_mode]
+  hold_loads [get_nets test_mode] 1
+  if {$free_count != [llength $gates]} {
+    error "flat_timing.tcl: test_mode reaches $free_count of [llength $gates] clock gate SE pins"
+  }
+
+  # The mode's constraints hold test_mode constant, so sign-off times no path
+  # from it. The paths that the walk opens to the SE pins are cut to match.
+  set_false_path -from [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
 # Ring hops between partitions
 # ----------------------------------------------------------------------------
 # Clockwise ring order. Each hop with a slice on at least one end is a link
@@ -167,15 +232,9 @@ emit $report "level ischia_slice $slice_stage $slice_netlist $slice_parasitics"
 emit $report "level ischia_tl15 $top_stage $top_netlist $top_parasitics"
 
 # The mode as this session read it: core_clk period and the test pins' values
-proc port_case {port} {
-  with_output_to_variable text {report_constant [get_ports $port]}
-  if {[regexp {case=(\S+)} $text -> value]} {
-    return $value
-  }
-  return X
-}
 emit $report [format "constraints core_clk %.1f scan_en %s test_mode %s" \
-  [get_property [get_clocks core_clk] period] [port_case scan_en] [port_case test_mode]]
+  [get_property [get_clocks core_clk] period] $scan_case $test_case]
+emit $report [format "clock_gates %d se_free %d loads_held %d" [llength $gates] $free_count $held_count]
 
 # Slack in ps, the session's time unit, with the worst endpoint
 foreach {side name} {max setup min hold} {
@@ -205,5 +264,54 @@ foreach hop $hops {
   emit $report $line
 }
 
+# Registers left without a clock or a timed path. A register may be left
+# out only by name in the list of expected untimed registers.
+set expected {}
+if {[info exists ::env(FLAT_UNTIMED_LIST)] && $::env(FLAT_UNTIMED_LIST) ne ""} {
+  set handle [open $::env(FLAT_UNTIMED_LIST)]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend expected [lindex $line 0]
+  }
+  close $handle
+}
+
+set registers [all_registers -edge_triggered -cells]
+set untimed {}
+foreach cell $registers {
+  set clocked 0
+  foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      set clocked 1
+    }
+  }
+  set timed 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && abs($slack) < 1e20} {
+      set timed 1
+    }
+  }
+  if {!$clocked || !$timed} {
+    lappend untimed [get_full_name $cell]
+  }
+}
+set unexpected {}
+foreach name $untimed {
+  if {$name ni $expected} {
+    lappend unexpected $name
+  }
+}
+emit $report [format "untimed registers %d of %d unexpected %d" \
+  [llength $untimed] [llength $registers] [llength $unexpected]]
+foreach name [lrange $untimed 0 19] {
+  emit $report "untimed $name"
+}
+
 emit $report "end"
 close $report
+
+if {[llength $unexpected] > 0} {
+  error "flat_timing.tcl: [llength $unexpected] registers untimed in mode $mode at $corner, first [lindex $unexpected 0]"
+}

@@ -22,8 +22,8 @@ proc fault {text} {
 # Read each report
 # ----------------------------------------------------------------------------
 # Every line must parse, and every section must be there: mode, corner,
-# clocks, both levels, the constraints as read, setup and hold slack, the 24
-# hops and the end mark.
+# clocks, both levels, the constraints as read, the clock gates, setup and
+# hold slack, the 24 hops, the untimed registers and the end mark.
 set scenarios {}
 set stages {}
 foreach file $report_files {
@@ -39,6 +39,8 @@ foreach file $report_files {
   set corner ""
   set clocks ""
   set constraints {}
+  set gates {}
+  set untimed {}
   set levels {}
   set slack {}
   set hops {}
@@ -53,6 +55,15 @@ foreach file $report_files {
       set constraints [list $period $scan_enable $test_enable]
       continue
     }
+    if {[regexp {^clock_gates ([0-9]+) se_free ([0-9]+) loads_held ([0-9]+)$} $line -> gate_count free held]} {
+      set gates [list $gate_count $free $held]
+      continue
+    }
+    if {[regexp {^untimed registers ([0-9]+) of ([0-9]+) unexpected ([0-9]+)$} $line -> count registers unexpected]} {
+      set untimed [list $count $registers $unexpected]
+      continue
+    }
+    if {[regexp {^untimed \S+$} $line]} continue
     if {[regexp {^level (\S+) (routed|placed) (\S+) (\S+)$} $line -> design stage netlist parasitics]} {
       dict set levels $design [list $stage $netlist $parasitics]
       continue
@@ -78,10 +89,22 @@ foreach file $report_files {
     fault "$file line $number: not understood: $line"
   }
 
-  foreach {name value} [list mode $mode corner $corner clocks $clocks constraints $constraints] {
+  foreach {name value} [list mode $mode corner $corner clocks $clocks constraints $constraints \
+                         clock_gates $gates "untimed registers" $untimed] {
     if {$value eq ""} {
       fault "$file: no $name line"
     }
+  }
+
+  # With test_mode held at 1 every gate's SE pin must be left free
+  if {[llength $gates] == 3 && [llength $constraints] == 3} {
+    lassign $gates gate_count free held
+    if {[lindex $constraints 2] eq "1" && $free != $gate_count} {
+      fault "$file: $free of $gate_count clock gate SE pins free with test_mode at 1"
+    }
+  }
+  if {[llength $untimed] == 3 && [lindex $untimed 2] > 0} {
+    fault "$file: [lindex $untimed 2] untimed registers not in the expected list"
   }
   foreach design {ischia_slice ischia_tl15} {
     if {![dict exists $levels $design]} {
@@ -106,7 +129,7 @@ foreach file $report_files {
     fault "$file: cut short, no end line"
   }
   if {$mode ne "" && $corner ne ""} {
-    dict set scenarios "$mode $corner" [list $file $clocks $levels $slack $hops $constraints]
+    dict set scenarios "$mode $corner" [list $file $clocks $levels $slack $hops $constraints $gates $untimed]
   }
 }
 
@@ -143,18 +166,19 @@ if {$placed} {
 }
 emit ""
 # One line per mode and corner, in a fixed order, each from its own session
-emit [format "%-8s %-6s %-11s %8s %7s %9s %10s %10s %10s %10s  %s" mode corner clocks core_clk scan_en test_mode \
-  "setup WNS" "setup TNS" "hold WNS" "hold TNS" "worst setup endpoint / worst hold endpoint"]
+emit [format "%-8s %-6s %-11s %8s %7s %9s %7s %10s %10s %10s %10s %8s  %s" mode corner clocks core_clk scan_en test_mode \
+  "SE free" "setup WNS" "setup TNS" "hold WNS" "hold TNS" untimed "worst setup endpoint / worst hold endpoint"]
 foreach mode $modes {
   foreach corner $corners {
     if {![dict exists $scenarios "$mode $corner"]} continue
-    lassign [dict get $scenarios "$mode $corner"] file clocks levels slack hops constraints
+    lassign [dict get $scenarios "$mode $corner"] file clocks levels slack hops constraints gates untimed
     set row [format "%-8s %-6s %-11s" $mode $corner $clocks]
     if {[llength $constraints] == 3} {
       append row [format " %8.1f %7s %9s" {*}$constraints]
     } else {
       append row [format " %8s %7s %9s" - - -]
     }
+    append row [format " %7s" [expr {[llength $gates] == 3 ? [lindex $gates 1] : "-"}]]
     set endpoints {}
     foreach side {setup hold} {
       if {![dict exists $slack $side]} {
@@ -169,6 +193,7 @@ foreach mode $modes {
         fault "$side WNS $wns ps in mode $mode at $corner, at $endpoint"
       }
     }
+    append row [format " %8s" [expr {[llength $untimed] == 3 ? [lindex $untimed 0] : "-"}]]
     emit "$row  [join $endpoints { / }]"
   }
 }
