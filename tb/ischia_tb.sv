@@ -1652,6 +1652,70 @@ module ischia_tb;
     l2_defaults();
 
     refusal_order();
+    oldest_keeps_way();
+  endtask
+
+  // On slice 0 with two ways allowed and both pending, eleven misses to one
+  // line and then a twelfth to another line of the set are refused. Once the
+  // ways are free, the first allocates and the other ten merge or requeue, so
+  // the twelfth becomes the oldest listed miss without a lookup of its own in
+  // between. A new miss to the set must never allocate ahead of it. Which of
+  // the two is looked up first depends on where each enters the queue, so
+  // both are issued at a range of delays.
+  task automatic oldest_keeps_way();
+    logic [39:0] held[2];
+    logic [39:0] first_line;
+    logic [39:0] oldest_line;
+    logic [39:0] newcomer;
+    int          owners[11];
+    int          tag;
+    longint      start;
+
+    owners = '{0, 1, 2, 3, 0, 1, 2, 0, 1, 2, 2};
+    l2_latency_min = 4;
+    l2_latency_max = 4;
+    l2_shuffle     = 1'b0;
+    cfg_write(0, REG_WAY_MASK, 32'h3);
+    tag = 2100;
+    for (int oldest_delay = 0; oldest_delay < 14; oldest_delay++) begin
+      for (int newcomer_delay = oldest_delay - 3; newcomer_delay <= oldest_delay + 1; newcomer_delay++) begin
+        held[0]     = make_address(tag, 27, 0);
+        held[1]     = make_address(tag + 1, 27, 0);
+        first_line  = make_address(tag + 2, 27, 0);
+        oldest_line = make_address(tag + 3, 27, 0);
+        newcomer    = make_address(tag + 4, 27, 0);
+        tag += 5;
+        foreach (held[i]) begin
+          l2_hold(held[i]);
+          void'(issue(i, held[i]));
+        end
+        foreach (held[i]) begin
+          wait_l2_requests(held[i], 1, 2000);
+        end
+
+        start = cycle;
+        l2_hold(first_line);
+        foreach (owners[i]) begin
+          void'(issue(owners[i], first_line));
+        end
+        void'(issue(3, oldest_line, start + 40 + longint'(oldest_delay)));
+        void'(issue(3, newcomer, start + 100 + longint'(newcomer_delay)));
+        run_cycles(90);
+        foreach (held[i]) begin
+          l2_release(held[i]);
+        end
+        wait_l2_requests(oldest_line, 1, 2000);
+        wait_l2_requests(newcomer, 1, 2000);
+        if (l2_line_cycle[line_of(newcomer)] < l2_line_cycle[line_of(oldest_line)]) begin
+          fail($sformatf("a new miss allocated ahead of the oldest refused miss (delays %0d and %0d)",
+                         oldest_delay, newcomer_delay));
+        end
+        l2_release(first_line);
+        drain(8000, "oldest refused miss keeps its way");
+      end
+    end
+    cfg_write(0, REG_WAY_MASK, 32'hF);
+    l2_defaults();
   endtask
 
   // With WAY_MASK leaving one way, a held miss keeps it pending while every
