@@ -776,7 +776,13 @@ the middle of the north edge.
 
 Slices route on M1 to M6. The top routes signals on M1 to M7 and uses M8 and M9
 for power only. Each slice has M5 and M6 straps, with M5 straps over every data
-macro, and exposes its grid as M6 pins. The top joins them with M7 straps under
+macro, and exposes its grid as M6 pins. Each M6 supply strap is written as pin
+rectangles 10.8 um long, one top M7 strap pitch, because sign-off's drop
+analysis draws a hardened block's current at the middle of each pin rectangle.
+With one rectangle per strap it drew each slice's current at the slice's
+middle, and about 2.4 of the top's 2.7% of drop (r20) lay on the M6 between
+there and the nearest M7 strap. The metal is the same either way. The top
+joins the pins with M7 straps under
 M8 and M9 meshes, which carry five straps of each rail per bump pitch (1.6 um
 wide, 10 um apart, VDD and VSS alternating every 5 um). Each rail is fed from
 bumps on its own 50 um lattice, the VDD and VSS lattices offset by 25 um in
