@@ -42,7 +42,7 @@ stamp = mkdir -p $(@D) && \
         slice-final slice-gds slice-views top-views mode-sdc handoff handoff-sequence bump-sources check-bump-sources \
         top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
         top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci-function ci \
-        model bench clean hops images signoff signoff-slice signoff-top signoff-checks scan-shift-routed flat-timing-routed
+        model bench clean hops images signoff signoff-slice signoff-top signoff-release signoff-checks scan-shift-routed flat-timing-routed
 
 all: slice-views top-views top-gds
 
@@ -442,8 +442,7 @@ early: $(SLICE_DIR)/3_place.odb $(TOP_DIR)/synth/$(TOP).v slice-views
 # ----------------------------------------------------------------------------
 # One run at a time: a level's run takes most of the machine's memory. The
 # top's run reads the slice's last one for its levels check.
-# SIGNOFF_FLAGS=--release applies the release bars. The cores of a sign-off
-# run are its own setting: they change no built file.
+# The cores of a sign-off run are its own setting: they change no built file.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= $(THREADS)
 
@@ -452,6 +451,13 @@ signoff-slice: slice-views
 
 signoff-top: top-gds check-bump-sources
 	signoff run signoff/$(TOP).toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+# A release run applies the release bars and compares its figures with the
+# committed record, so it follows a recorded `make signoff` and records
+# nothing itself. The slice goes first: the top counts its power.
+signoff-release: slice-views top-gds check-bump-sources
+	signoff run signoff/$(SLICE).toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS)
 
 # The top's bump list follows the die: the configuration must hold what the
 # generator writes for this floorplan. After a change of outline, run
