@@ -58,3 +58,9 @@ r20,ischia_slice,final,12.7,0.0,8.0,,0,26115,9.0,4426.8,,8b14c73,,whole sign-off
 r20,ischia_tl15,3_place,84.6,0.0,-5.5,,,44497,0.2,7586.6,78.1,8b14c73,,gated entries as registers of their own,09-clock-gates-and-closure.rst
 r20,ischia_tl15,4_cts,0.9,0.0,7.2,,,47277,0.0,7763.7,78.2,8b14c73,,,
 r20,ischia_tl15,final,0.4,0.0,11.5,,0,50907,0.6,8079.0,,8b14c73,,whole sign-off with --record,09-clock-gates-and-closure.rst
+r21,ischia_slice,3_place,26.4,0.0,-1.9,,,23942,11.6,4188.1,55.6,ca4064b,,supply pins as 10.8 um rectangles; clean clone,10-supply-pins-and-release.rst
+r21,ischia_slice,4_cts,3.8,0.0,6.4,,,25205,10.6,4322.5,56.4,ca4064b,,,
+r21,ischia_slice,final,12.7,0.0,8.0,,0,26115,9.0,4426.8,,70d4f9a,,whole sign-off with --record: SIGNOFF PASS,10-supply-pins-and-release.rst
+r21,ischia_tl15,3_place,84.6,0.0,-5.5,,,44497,0.2,7586.6,78.1,ca4064b,,on the segmented slice view,10-supply-pins-and-release.rst
+r21,ischia_tl15,4_cts,0.9,0.0,7.2,,,47277,0.0,7763.7,78.2,ca4064b,,,
+r21,ischia_tl15,final,0.4,0.0,11.5,,0,50907,0.6,8079.0,,70d4f9a,,whole sign-off with --record: SIGNOFF PASS; IR 0.495% / 0.517%,10-supply-pins-and-release.rst

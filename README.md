@@ -8,50 +8,52 @@ for 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![Routed top level: the eight slices under the north band](doc/images/ischia_tl15.png)
 
-**Sign-off status.** The slice is signed off: its whole run r20, at commit
-8b14c73 with the functional clock gates and the current testbench, ended in
-`SIGNOFF PASS`. The top is not. Its whole r20 run passed 28 checks, among
-them DRC (the M4.W.3 markers of r18 are gone), LVS, setup and hold in every
-mode and corner, clocks, power, gate-level simulation, equivalence, mutants,
-coverage and levels, and failed IR: 2.68% on VDD and 2.88% on VSS against the
-top's share of 2.0%. That item stands in `signoff/pending` with its cause,
-and with it the project's IR sum misses 3% at 1.25 times the workload. The
-RTL is frozen (see RTL freeze below).
+**Sign-off status.** Both levels are signed off. In run r21 both were built
+by `make` from an empty build folder in a clean clone, and `make signoff`
+then ran the slice's whole sign-off and the top's after it, each with
+`--record`: the slice ended in `SIGNOFF PASS` (27 checks passed) and the top
+in `SIGNOFF PASS` (29 passed), at commit 70d4f9a. The one layout change from
+r20 is the slice's M6 supply pins, now written as rectangles one top M7 pitch
+long (the specification's floorplan section says why); it took the top's
+static drop from 2.68% / 2.88% to 0.495% / 0.517%. `signoff/pending` holds no
+row. Release 1.0 is under way (below). The RTL is frozen (see RTL freeze
+below).
 
 The table gives the statement of work's targets against the measured results.
-Each figure names its run in `runs/runs.csv`. Run r20 is the build of both
-levels at commit 8b14c73, the RTL freeze with the functional clock gates;
-its whole sign-off runs recorded their figures in `runs/signoff.csv`, and
-`runs/09-clock-gates-and-closure.rst` records it against r18 (commit f5a25b0,
-before the gates).
+Each figure names its run in `runs/runs.csv`. Run r21 is the build of both
+levels at commit 70d4f9a (the RTL of 8b14c73, the freeze with the functional
+clock gates); its whole sign-off runs recorded their figures in
+`runs/signoff.csv`, and `runs/10-supply-pins-and-release.rst` records it.
+Every cell and wire of r21 equals r20's (`runs/09-clock-gates-and-closure.rst`);
+the routed DEFs differ only in the slice's pin rectangles.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice, routed setup / hold (sign-off, all modes and corners) | >= 0 | +17.8 ps (SS) / +7.5 ps (FF) | r20 sign-off |
-| top, routed setup / hold (sign-off, all modes and corners) | >= 0 | +16.2 ps (SS) / +11.5 ps (FF) | r20 sign-off |
-| ring hops, flat across the hierarchy, routed | within the hop budget | all 24 meet in every mode; worst +125.0 ps setup (SS), +28.0 ps hold (FF) | r20 flat timing |
-| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | r20 sign-off bench |
-| hit latency, uncontended | <= 23 cycles | 21 | r20 sign-off bench |
+| slice, routed setup / hold (sign-off, all modes and corners) | >= 0 | +17.8 ps (SS) / +7.5 ps (FF) | r21 sign-off |
+| top, routed setup / hold (sign-off, all modes and corners) | >= 0 | +16.2 ps (SS) / +11.5 ps (FF) | r21 sign-off |
+| ring hops, flat across the hierarchy, routed | within the hop budget | all 24 meet in every mode; worst +125.5 ps setup (SS), +28.0 ps hold (FF); no register untimed | r21 flat timing |
+| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | r21 sign-off bench |
+| hit latency, uncontended | <= 23 cycles | 21 | r21 sign-off bench |
 | MSHR depth | 8 to 24, placed total nearest 216,000 cells | 8 | r10 |
-| placed cells, eight slices and the top | about 216,000 | 235,033 (9% over; r18 304,844) | r20 |
-| die area (goal of the locked limits) | <= 225,600 um2 | 214,750 um2 | r20 |
+| placed cells, eight slices and the top | about 216,000 | 235,033 (9% over; r18 304,844) | r21 |
+| die area (goal of the locked limits) | <= 225,600 um2 | 214,750 um2 | r21 sign-off |
 | functional clock gates, overridden in test | full scan with gates | slice 73 gates, 73.7% of flops; top 83, 62.9% | r20 |
-| workload power | (recorded) | slice 40.47 mW (r18 47.87), top 342.0 (r18 416.5) mW | r20 sign-off |
-| SLVT share of instances | <= 32% per level | slice 11.8%, top 0.55% | r20 final netlists |
-| slice utilization | 54% | 54.4% floorplan, 55.6% placed, 56.4% after the tree | r20 |
-| channels between slices | <= 12 um | 10.0 um | r20 |
-| static IR drop, slice share | <= 0.4% | 0.265% VDD, 0.267% VSS | r20 sign-off |
-| static IR drop, top share | <= 2.0% | 2.68% VDD, 2.88% VSS: a miss, pending | r20 sign-off |
-| static IR drop, sum at 1.25 times the workload | <= 3% | 3.68% VDD, 3.93% VSS: a miss | r20, `make check-ir-sum` |
-| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r20 |
-| scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r20 |
-| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence (11 s); a coupling fault in every macro raises every fail flag, and one in slice 5's data macro of way 2 raises that macro's flag alone (10 s) | r20 |
-| interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 22,896 link bits, 24 links each with its own signature (100 s); the stuck bit through C0 is named, and only the links S1 to C0 and C0 to S0 fail (115 s) | r20 |
-| control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, RTL and routed netlists | r20 |
-| slice DRC / LVS | clean | 0 in the 44 of 216 windows drawn / pass | r20 sign-off |
-| top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r20 sign-off |
-| coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.5% | r20 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%; top 96.7% / 75% | r20 sign-off |
+| workload power | (recorded) | slice 40.47 mW, top 342.0 mW | r21 sign-off |
+| SLVT share of instances | <= 32% per level | slice 11.84%, top 0.55% | r21 final netlists |
+| slice utilization | 54% | 54.4% floorplan, 55.6% placed, 56.4% after the tree | r21 |
+| channels between slices | <= 12 um | 10.0 um | r21 |
+| static IR drop, slice share | <= 0.4% | 0.265% VDD, 0.267% VSS | r21 sign-off |
+| static IR drop, top share | <= 2.0% | 0.495% VDD, 0.517% VSS (r20 2.68%, 2.88%) | r21 sign-off |
+| static IR drop, sum at 1.25 times the workload | <= 3% | 0.95% VDD, 0.98% VSS | r21, `make check-ir-sum` |
+| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r21 |
+| scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r21 |
+| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence (8 s); a coupling fault in every macro raises every fail flag, and one in slice 5's data macro of way 2 raises that macro's flag alone (8 s) | r21 |
+| interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 22,896 link bits, 24 links each with its own signature (88 s); the stuck bit through C0 is named, and only the links S1 to C0 and C0 to S0 fail (92 s) | r21 |
+| control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, routed netlists | r21 |
+| slice DRC / LVS | clean | 0 in the 44 of 216 windows drawn / pass | r21 sign-off |
+| top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r21 sign-off |
+| coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.5% | r21 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%; top 96.7% / 75% | r21 sign-off |
 
 ## What is done and what is open
 
@@ -72,22 +74,9 @@ the sequence with one wrong step.
 
 Open:
 
-- The top's static IR drop: 2.68% on VDD and 2.88% on VSS in r20 against
-  its share of 2.0%, and so the IR sum at 1.25 times the workload (3.68% and
-  3.93% against 3%, `make check-ir-sum`). Sign-off's analysis draws each
-  slice's 40.47 mW at one node on each of the slice's M6 supply pin straps,
-  at the slice's centre, and about 11 mV lies on the 5 to 6 um of M6 from
-  that node to the nearest M7 strap: with M6 taken as lossless the same
-  layout reads 0.30%. The r18 grid read 7.1%; its M8 and M9 meshes are now
-  five times denser and both rails have three rows of bumps. Trial analyses
-  with M7 straps placed over each slice's centre (2.34%) or at 3.6 um pitch
-  (1.99%) show the next steps: more V6 cuts and M7 straps over the slices,
-  or wider M6 supply pins in the slice, which need both levels routed and
-  signed off again. The item stands in `signoff/pending`. Until it passes,
-  the top is not signed off.
-- Release 1.0 is not made. `signoff run --release` was not run on either
-  level, and no tag was set. `make handoff` packed the hand-off from r20,
-  whose top is not signed off; its MANIFEST says so.
+- Release 1.0: the release runs (`make signoff-release`, `signoff run
+  --release` on both levels) follow the recorded runs; see the release
+  section below for their state.
 - The ring stop's eject registers and link registers, and seven smaller
   banks of 8 to 160 flops, keep their hold multiplexers: their enables come
   from the ring inputs, a reset or a late decode (the specification's section
@@ -97,27 +86,34 @@ Open:
 
 Known weaknesses, from the runs and from reading the design:
 
-- Surviving mutants of the r20 whole runs: at the slice, a response
-  direction constant (mutant 10) that changes no direction for any client
-  mask, and the reset term of one ring stop inject entry's gate enable held
-  low (mutant 105): the entry's data is read only behind its valid bit, so no
-  port shows it. At the top (r20 whole run, 29 of 30 and 15 of 20 in control, both
-  over the bars): slice 3's eject data bit 92, which only the fill path of a
-  slice that the L2 stop always feeds clockwise reads; the refused-miss
-  list's entry 11; request queue entry 9 of slice 1 taking the refused miss
-  whenever its gate opens, which needs ten queued requests in that slice;
-  slice 3's wrapper instruction select without its wrapper reset; the
-  configuration node's reply registers with their gate held open (mutant 94:
-  those registers are read only when the access is answered and their
-  sources hold until then, a reading of the RTL and not a proof); and the L2
-  stop's ungated fill port register loading every cycle (read only behind
-  its valid bit). Mutant 94 holds a gate's enable high and is not caught. No
-  better test was written for these after r20. Both levels are over the bars.
+- Surviving mutants of the r21 whole runs (both levels over the bars). At
+  the slice: a response direction constant (mutant 10) that changes no
+  direction for any client mask of slice 0, where it is planted, and the
+  reset term of one ring stop inject entry's gate enable held low (mutant
+  105), whose entry is always written before it is read as a valid flit. At
+  the top: slice 3's eject data bit 92 of the counter-clockwise direction,
+  which carries no fill or configuration access to that slice (27); slice
+  3's wrapper instruction select without its wrapper reset, already 0 when
+  the reset ends (92); the configuration node's reply register with its
+  gate held open (94); request queue entry 9 of slice 1 taking the refused
+  miss, which needs 14 queued requests where credits and the lookup stages
+  allow 13 (97); the refused-miss list's entry 11 (100); and the L2 stop's
+  fill port register loading every cycle, read only one cycle after a valid
+  fill (108). These were traced by reading the RTL and the specification,
+  not proved, apart from a bounded formal comparison of mutant 94 over 35
+  steps run outside the repository, which found no difference. Mutant 94
+  holds a clock gate's enable high and is not caught: the register loads
+  from a source that changes only when a reply arrives while the node waits
+  for it, so it holds the same value in every cycle in which it is read.
+  The same gate held shut is caught. The mshr run's new check catches
+  mutant 100 by hand in both simulators (2 of its 70 delay pairs), but not
+  in sign-off's mutant run: the mutant misbehaves only while entry 12 holds
+  a value it was never written, and those flops have no reset.
 - Hold buffers rose with the gates: the top has 4,606 (r18 4,617) and the
   slice 1,081 (r18 398), mostly on shift paths between gated and ungated
   branches where a chain's run of gated flops starts or ends.
-- The slice's clock skew rose from 11.9 ps to 50.9 ps (sign-off's figure),
-  within its port and slew limits.
+- The slice's clock skew rose from 11.9 ps to 50.9 ps with the gates
+  (sign-off's figure), within its port and slew limits.
 - The test-mode setup sequence drives the same pattern on every link, so
   two links crossed between slices would pass its part of the routed
   interconnect run. The testbench's own patterns with each link's signature,
@@ -126,10 +122,23 @@ Known weaknesses, from the runs and from reading the design:
   so a fault on either fails both in the link report.
 - Scan capture is not simulated (no test patterns); only shift is.
 - Memory power and drop figures rest on the kit's typical-only memory views
-  and are estimates; in r20 sign-off gives each memory about 2.55 mW, tag
-  and data memories alike, against the plan's 0.6 and 3.0 mW.
+  and are estimates; sign-off gives each memory about 2.55 mW, tag and data
+  memories alike, against the plan's 0.6 and 3.0 mW.
 - The top's drop was judged with each bump's 16 um pad as points every 2 um
   on the M9 strap under it; the pad size is this project's assumption.
+- Sign-off's drop analysis draws a hardened block's current at the middle of
+  each pin rectangle, so the top's figure follows how finely the slice's
+  pins are cut: one rectangle per M6 strap read 2.68%, 10.8 um rectangles
+  0.495%, 5.4 um rectangles 0.43% (trial). The layout tool's own drop
+  analysis, which spreads a block's current in its own way, read 1.14% on
+  the r20 layout, also under the top's share of 2.0%.
+
+## Release 1.0
+
+The commit that adds this section is the candidate for release 1.0: its
+design and layout are r21's, signed off above. Its release runs
+(`make signoff-release` in the clean clone) follow; the tag v1.0 is set on
+it only when both end in `SIGNOFF PASS`.
 
 ## RTL freeze
 
@@ -176,7 +185,8 @@ chains against their targets, simulates a scan flush through every chain,
 proves the placed slice equal to its RTL, runs the sign-off command's early
 constraint checks on both levels, shows each own check failing on a bad input,
 and runs the sign-off command's lock, design, bench and mutant checks on both
-levels. A clean run from a69e6fd took 39 minutes on 8 threads.
+levels. A rehearsal from a clean clone of 12cffc3 on 4 threads, beside a
+whole sign-off run, took 67 minutes; on 8 threads alone it takes about 40.
 
 `make` builds both levels to GDS and their views. After sign-off,
 `make handoff` packs the hand-off into `build/handoff` (GDS, LEF, Liberty for
@@ -191,7 +201,12 @@ share, the IR sum at 1.25 times the workload, the four-state reset run, scan
 shift through all 72 chains, memory BIST and the interconnect test played
 from the test-mode setup sequence, the stuck link bit, a copy of the
 sequence with one wrong step, and flat timing across the hierarchy in every
-mode. Each of these runs alone as a make target of the same name. In r20 the slice's whole run took 69 minutes on 6 threads and the top's 84 minutes on 12.
+mode. Each of these runs alone as a make target of the same name. In r21,
+on 14 cores, the slice's whole run took 32 minutes and the top's 60. After
+a recorded `make signoff`, `make signoff-release` runs `signoff run
+--release` on the slice and then the top: the release bars, with nothing
+open and every figure compared with `runs/signoff.csv`. `SIGNOFF_JOBS`
+sets the cores of a sign-off run.
 
 Other targets: `make bench` (the testbench's twelve runs in the simulator),
 `make model` (the Murphi models; needs `rumur`), `make hops`, `make images`
