@@ -14,7 +14,8 @@ or run that covers it. The specification carries every fix. Testbench runs are
 named as the testbench names them, and every run named without a mark passes on
 the RTL as it stands. Sign-off, netlist and flat timing results are those of run
 r18 in the runs table unless another run is named (r20 is the build with the
-functional clock gates). Model results are those of
+functional clock gates, r21 the signed-off build with the slice's segmented
+supply pins). Model results are those of
 ``make model`` and ``make model-variants``.
 
 The extest run tests all 16 slice inputs and so all 24 inter-partition links,
@@ -114,11 +115,12 @@ sign-off configuration runs it in full.
      - Each rail on its own 50 um lattice, the two offset by 25 um, each bump
        feeding the straps under its pad. The 2.4% is split as 0.4% in a
        slice and 2.0% at the top.
-     - sign-off IR drop of the slice (r20: 0.265% on VDD and 0.267% on VSS
-       against 0.4%); sign-off IR drop of the top (r20: 2.68% on VDD and
-       2.88% on VSS against 2.0%, a miss, listed in signoff/pending with its
-       cause); the sum at 1.25 times the power of the workload run's window
-       (``make check-ir-sum``, r20: a miss, since the top's share is over)
+     - sign-off IR drop of the slice (r21: 0.265% on VDD and 0.267% on VSS
+       against 0.4%); sign-off IR drop of the top (r21: 0.495% on VDD and
+       0.517% on VSS against 2.0%; r20 missed with 2.68% and 2.88% until the
+       slice's supply pins were cut into 10.8 um rectangles); the sum at 1.25
+       times the power of the workload run's window (``make check-ir-sum``,
+       r21: 0.95% and 0.98% against 3%)
    * - 10
      - After the interconnect test the top stops hold patterns with valid set
        and no token or several, so a stray response can reach every client.

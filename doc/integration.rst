@@ -233,13 +233,12 @@ The MANIFEST names the commit of the tree that packed the hand-off
 (``git rev-parse HEAD``, marked ``-dirty`` when the tree had changes), the
 run name given by ``HANDOFF_RUN``, and each level's sign-off run with its
 verdict. Every file is listed with that commit and run, the make step and
-log that made it, and the time of its source. The block is not signed off:
-the open items are in the README and in ``signoff/pending``.
+log that made it, and the time of its source.
 
-The latest hand-off was packed from run r20, whose design files are those of
-commit 8b14c73: the slice's layout, views and parasitics from its whole
-sign-off run (``SIGNOFF PASS``) and the top's from its whole run, which
-failed the IR check alone. Every file above comes from that run, made by
-the make step that the table names; the resolved constraints were written
-from r20's routed layouts after both runs, and each read alone
+The latest hand-off was packed from run r21 at the release commit 294112f
+(tag v1.0), whose design files are those of commit ca4064b: the layouts,
+views and parasitics of both levels from their release runs, both
+``SIGNOFF PASS``. Every file above comes from that run, made by the make
+step that the table names; the resolved constraints were written from r21's
+routed layouts after both runs, and each read alone
 (``make check-mode-sdc``).

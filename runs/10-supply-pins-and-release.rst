@@ -157,3 +157,22 @@ as in r20 (sign-off's report, func, SS)::
   meet, worst +125.5 ps setup (cw u_slice1 to u_client0, func and capture
   SS) and +28.0 ps hold (same hop, FF); 667 clock gate SE pins free in shift
   and capture, no register untimed in any session.
+
+7. Release runs
+===============
+
+``signoff run --release`` records nothing and compares every recorded
+figure with runs/signoff.csv, so it ran after the recorded whole runs, in the
+same clone moved to 294112f (``make`` rebuilt nothing there), as ``make
+signoff-release SIGNOFF_JOBS=14``. A first try with both ``--release`` and
+``--record`` on one run was refused by the sign-off command, which wants the
+record written by a run of its own.
+
+============  ==============  ============  =================  ===========
+Level         Verdict         Checks        Record compared    Time
+============  ==============  ============  =================  ===========
+ischia_slice  SIGNOFF PASS    28 passed     23 of 23 figures   24 min
+ischia_tl15   SIGNOFF PASS    30 passed     24 of 24 figures   53 min
+============  ==============  ============  =================  ===========
+
+Commit 294112f is tagged v1.0.

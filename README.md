@@ -16,8 +16,8 @@ in `SIGNOFF PASS` (29 passed), at commit 70d4f9a. The one layout change from
 r20 is the slice's M6 supply pins, now written as rectangles one top M7 pitch
 long (the specification's floorplan section says why); it took the top's
 static drop from 2.68% / 2.88% to 0.495% / 0.517%. `signoff/pending` holds no
-row. Release 1.0 is under way (below). The RTL is frozen (see RTL freeze
-below).
+row. Both levels passed `signoff run --release` too, and the release
+commit is tagged v1.0 (below). The RTL is frozen (see RTL freeze below).
 
 The table gives the statement of work's targets against the measured results.
 Each figure names its run in `runs/runs.csv`. Run r21 is the build of both
@@ -74,9 +74,6 @@ the sequence with one wrong step.
 
 Open:
 
-- Release 1.0: the release runs (`make signoff-release`, `signoff run
-  --release` on both levels) follow the recorded runs; see the release
-  section below for their state.
 - The ring stop's eject registers and link registers, and seven smaller
   banks of 8 to 160 flops, keep their hold multiplexers: their enables come
   from the ring inputs, a reset or a late decode (the specification's section
@@ -135,10 +132,21 @@ Known weaknesses, from the runs and from reading the design:
 
 ## Release 1.0
 
-The commit that adds this section is the candidate for release 1.0: its
-design and layout are r21's, signed off above. Its release runs
-(`make signoff-release` in the clean clone) follow; the tag v1.0 is set on
-it only when both end in `SIGNOFF PASS`.
+Release 1.0 is commit 294112f, tagged v1.0. Its design and layout are
+r21's. In a clean clone, `make` built both levels from an empty build
+folder at ca4064b, and `make signoff` ran both whole runs with `--record`
+and the own checks at 70d4f9a; the checkout then moved to 294112f, where
+`make` rebuilt nothing (no input of the layout changed after ca4064b) and
+`make signoff-release` ran `signoff run --release` on both levels:
+
+| level | verdict | checks | record compared | time, 14 cores |
+|---|---|---|---|---|
+| ischia_slice | `SIGNOFF PASS` | 28 passed | 23 of 23 figures within bounds | 24 min |
+| ischia_tl15 | `SIGNOFF PASS` | 30 passed | 24 of 24 figures within bounds | 53 min |
+
+The commits after 294112f change only the README, the run records and the
+documents. `make handoff HANDOFF_RUN=r21` packed the hand-off from the
+release runs' output (the integration notes list each file).
 
 ## RTL freeze
 
@@ -146,7 +154,7 @@ The RTL is frozen as of commit 8b14c73. The freeze of the first full pass
 (90264ca) was lifted for the functional clock gates, which the statement of
 work asks for under full scan and the design lacked. A later RTL change
 needs a reason from a report, a review or a failing test. The measured
-figures of run r20 are below, beside r18's. Cell counts and areas leave out
+figures of run r20 (equal in r21) are below, beside r18's. Cell counts and areas leave out
 taps, fill and decap cells, and the top's leave out the slices.
 
 | figure | slice r18 | slice r20 | top r18 | top r20 |
