@@ -193,8 +193,8 @@ chains against their targets, simulates a scan flush through every chain,
 proves the placed slice equal to its RTL, runs the sign-off command's early
 constraint checks on both levels, shows each own check failing on a bad input,
 and runs the sign-off command's lock, design, bench and mutant checks on both
-levels. A rehearsal from a clean clone of 12cffc3 on 4 threads, beside a
-whole sign-off run, took 67 minutes; on 8 threads alone it takes about 40.
+levels. A clean run of `.ci/run` from 02714e9, with an empty HOME and 8
+threads, printed "1 passed, 0 failed" after 40 minutes (`make ci` 2,400 s).
 
 `make` builds both levels to GDS and their views. After sign-off,
 `make handoff` packs the hand-off into `build/handoff` (GDS, LEF, Liberty for
