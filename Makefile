@@ -49,6 +49,22 @@ all: slice-views top-views top-gds
 synth: slice-synth top-synth
 
 # ----------------------------------------------------------------------------
+# Lean hold repair
+# ----------------------------------------------------------------------------
+# With LEAN_HOLD=1 the clock tree stage evens out the tree after its edits,
+# hold repair pads only the ends that miss its margin and may use the kit's
+# HB delay cells, and repair on estimated wires aims at a wider margin (ps),
+# so that the extracted routing keeps the 6 ps that the last repair wants.
+LEAN_HOLD                   ?= 0
+HOLD_DELAY_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+SLICE_HOLD_MARGIN_ESTIMATED := 11
+TOP_HOLD_MARGIN_ESTIMATED   := 10
+
+lean_env      = $(if $(filter 1,$(LEAN_HOLD)),TREE_REPAIR=$(TREE_REPAIR_LEAN) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS_LEAN)" \
+                HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" HOLD_MARGIN_ESTIMATED=$(1))
+lean_settings = $(if $(filter 1,$(LEAN_HOLD)),lean $(HOLD_REPAIR_ARGS_LEAN) $(HOLD_DELAY_CELLS) $(1))
+
+# ----------------------------------------------------------------------------
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------------
 # With ECO=1, or SLICE_ECO=1 or TOP_ECO=1 for one level, each routed level
@@ -118,26 +134,26 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/3_place.stamp
 	$(SLICE_ENV) $(call run_layout_checked,flow/slice/place.tcl,$(SLICE_DIR)/3_place.log,$(SLICE_DIR)/3_place.record.json)
 
 $(SLICE_DIR)/4_cts.stamp: $(SLICE_DIR)/3_place.odb $(SLICE_SDC) flow/common.tcl flow/scenes.tcl \
-                          flow/slice/settings.tcl flow/slice/cts.tcl $(SLICE_STAGE_SETUP) FORCE
-	@$(call stamp,$(THREADS) $(SLICE_CTS_ARGS))
+                          flow/slice/settings.tcl flow/slice/cts.tcl $(SLICE_STAGE_SETUP) $(TREE_REPAIR_LEAN) FORCE
+	@$(call stamp,$(THREADS) $(SLICE_CTS_ARGS) $(call lean_settings,$(SLICE_HOLD_MARGIN_ESTIMATED)))
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.stamp
-	$(SLICE_ENV) CTS_ARGS="$(SLICE_CTS_ARGS)" STAGE_SETUP=$(SLICE_STAGE_SETUP) \
+	$(SLICE_ENV) $(call lean_env,$(SLICE_HOLD_MARGIN_ESTIMATED)) CTS_ARGS="$(SLICE_CTS_ARGS)" STAGE_SETUP=$(SLICE_STAGE_SETUP) \
 	$(call run_layout,flow/slice/cts.tcl,$(SLICE_DIR)/4_cts.log)
 
 $(SLICE_DIR)/5_route.stamp: $(SLICE_DIR)/4_cts.odb $(SLICE_SDC) flow/common.tcl flow/scenes.tcl \
                             flow/slice/settings.tcl flow/slice/route.tcl FORCE
-	@$(call stamp,$(THREADS))
+	@$(call stamp,$(THREADS) $(call lean_settings,$(SLICE_HOLD_MARGIN_ESTIMATED)))
 
 $(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/5_route.stamp
-	$(SLICE_ENV) $(call run_layout,flow/slice/route.tcl,$(SLICE_DIR)/5_route.log)
+	$(SLICE_ENV) $(call lean_env,$(SLICE_HOLD_MARGIN_ESTIMATED)) $(call run_layout,flow/slice/route.tcl,$(SLICE_DIR)/5_route.log)
 
 $(SLICE_DIR)/5_eco.stamp: $(SLICE_DIR)/5_route.odb $(call eco_spef,$(SLICE_ECO_PARASITICS)) $(SLICE_SDC) \
                           flow/common.tcl flow/scenes.tcl flow/slice/settings.tcl flow/eco.tcl FORCE
-	@$(call stamp,$(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPAIR_ARGS))
+	@$(call stamp,$(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPAIR_ARGS) $(call lean_settings,$(SLICE_HOLD_MARGIN_ESTIMATED)))
 
 $(SLICE_DIR)/5_eco.odb: $(SLICE_DIR)/5_eco.stamp
-	$(SLICE_ENV) $(call eco_env,slice,$(SLICE_ECO_PARASITICS)) $(call run_layout,flow/eco.tcl,$(SLICE_DIR)/5_eco.log)
+	$(SLICE_ENV) $(call lean_env,$(SLICE_HOLD_MARGIN_ESTIMATED)) $(call eco_env,slice,$(SLICE_ECO_PARASITICS)) $(call run_layout,flow/eco.tcl,$(SLICE_DIR)/5_eco.log)
 
 $(SLICE_DIR)/final.stamp: $(SLICE_DIR)/$(call routed_stage,$(SLICE_ECO)).odb $(SLICE_SDC) flow/common.tcl flow/scenes.tcl \
                           flow/slice/settings.tcl flow/slice/finish.tcl FORCE
@@ -230,24 +246,24 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp
 TOP_STAGE_INPUTS = $(TOP_SDC) $(SLICE_DIR)/views/$(SLICE)_fast.lib flow/common.tcl flow/scenes.tcl \
                    flow/top/settings.tcl
 
-$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.odb $(TOP_STAGE_INPUTS) flow/top/cts.tcl $(TOP_STAGE_SETUP) FORCE
-	@$(call stamp,$(THREADS) $(TOP_CTS_ARGS))
+$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.odb $(TOP_STAGE_INPUTS) flow/top/cts.tcl $(TOP_STAGE_SETUP) $(TREE_REPAIR_LEAN) FORCE
+	@$(call stamp,$(THREADS) $(TOP_CTS_ARGS) $(call lean_settings,$(TOP_HOLD_MARGIN_ESTIMATED)))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp
-	$(TOP_ENV) CTS_ARGS="$(TOP_CTS_ARGS)" STAGE_SETUP=$(TOP_STAGE_SETUP) \
+	$(TOP_ENV) $(call lean_env,$(TOP_HOLD_MARGIN_ESTIMATED)) CTS_ARGS="$(TOP_CTS_ARGS)" STAGE_SETUP=$(TOP_STAGE_SETUP) \
 	$(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/4_cts.log)
 
 $(TOP_DIR)/5_route.stamp: $(TOP_DIR)/4_cts.odb $(TOP_STAGE_INPUTS) flow/top/route.tcl FORCE
-	@$(call stamp,$(THREADS))
+	@$(call stamp,$(THREADS) $(call lean_settings,$(TOP_HOLD_MARGIN_ESTIMATED)))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp
-	$(TOP_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/5_route.log)
+	$(TOP_ENV) $(call lean_env,$(TOP_HOLD_MARGIN_ESTIMATED)) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/5_route.log)
 
 $(TOP_DIR)/5_eco.stamp: $(TOP_DIR)/5_route.odb $(call eco_spef,$(TOP_ECO_PARASITICS)) $(TOP_STAGE_INPUTS) flow/eco.tcl FORCE
-	@$(call stamp,$(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPAIR_ARGS))
+	@$(call stamp,$(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPAIR_ARGS) $(call lean_settings,$(TOP_HOLD_MARGIN_ESTIMATED)))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.stamp
-	$(TOP_ENV) $(call eco_env,top,$(TOP_ECO_PARASITICS)) $(call run_layout,flow/eco.tcl,$(TOP_DIR)/5_eco.log)
+	$(TOP_ENV) $(call lean_env,$(TOP_HOLD_MARGIN_ESTIMATED)) $(call eco_env,top,$(TOP_ECO_PARASITICS)) $(call run_layout,flow/eco.tcl,$(TOP_DIR)/5_eco.log)
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/$(call routed_stage,$(TOP_ECO)).odb $(TOP_STAGE_INPUTS) flow/top/finish.tcl FORCE
 	@$(call stamp,$(THREADS))

@@ -67,6 +67,17 @@ foreach view $block_libs {
 # for the TAP, and no small xp cells.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
+# Hold repair from the clock tree on: delay cells freed from the list above,
+# options, and the margin that it aims at on estimated wires
+set hold_delay_cells {}
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set hold_delay_cells $::env(HOLD_DELAY_CELLS)
+}
+set hold_repair_args {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+  set hold_repair_args $::env(HOLD_REPAIR_ARGS)
+}
+
 set tap_master  TAPCELL_ASAP7_75t_R
 set site_name   asap7sc7p5t
 

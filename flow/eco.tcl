@@ -11,6 +11,9 @@ load_stage 5_route
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+if {[llength $hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
@@ -102,7 +105,7 @@ if {[worst_slack -max -scene slow] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin {*}$::env(ECO_REPAIR_ARGS)
 }
 if {[worst_slack -min -scene fast] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_REPAIR_ARGS)
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_REPAIR_ARGS) {*}$hold_repair_args
 }
 
 # Only new and changed cells are legalized: the others are locked meanwhile.

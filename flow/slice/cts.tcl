@@ -14,6 +14,9 @@ if {[info exists ::env(STAGE_SETUP)] && $::env(STAGE_SETUP) ne ""} {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+if {[llength $hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 set block [ord::get_db_block]
 
 # Tree wires are priced as M5, where the tree's upper levels run. The
@@ -204,6 +207,12 @@ foreach inst [$block getInsts] {
   $clock_pin connect $branch
   puts [format "end lockup clock: %s from %s" [$inst getName] [$branch getName]]
 }
+
+# The router's own tree repair, where the make setting names it, evens out
+# the branches behind the clock gates against the rest of the tree.
+if {[info exists ::env(TREE_REPAIR)] && $::env(TREE_REPAIR) ne ""} {
+  source $::env(TREE_REPAIR)
+}
 global_connect
 detailed_placement
 
@@ -226,6 +235,10 @@ report_clock_latency
 # it is timed flat with the top (ps).
 set setup_margin 10
 set hold_margin  6
+set hold_margin_estimated $hold_margin
+if {[info exists ::env(HOLD_MARGIN_ESTIMATED)]} {
+  set hold_margin_estimated $::env(HOLD_MARGIN_ESTIMATED)
+}
 
 # The scan enable is held by case analysis, which keeps its net out of
 # electrical repair. It is freed for that repair alone, so that its fanout
@@ -235,7 +248,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_estimated {*}$hold_repair_args
 detailed_placement
 check_placement -verbose
 

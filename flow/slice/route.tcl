@@ -10,6 +10,9 @@ load_stage 4_cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+if {[llength $hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -24,6 +27,10 @@ global_route -congestion_iterations 50 -verbose \
 # ----------------------------------------------------------------------------
 set setup_margin 5
 set hold_margin  6
+set hold_margin_estimated $hold_margin
+if {[info exists ::env(HOLD_MARGIN_ESTIMATED)]} {
+  set hold_margin_estimated $::env(HOLD_MARGIN_ESTIMATED)
+}
 
 estimate_parasitics -global_routing
 report_scenes 5_global_route
@@ -33,7 +40,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_estimated {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental
 
@@ -76,7 +83,7 @@ if {[worst_slack -max -scene slow] < 0 || [worst_slack -min -scene fast] < $hold
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
   detailed_placement
   global_route -end_incremental
   filler_placement $filler_cells

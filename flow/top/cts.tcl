@@ -14,6 +14,9 @@ if {[info exists ::env(STAGE_SETUP)] && $::env(STAGE_SETUP) ne ""} {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+if {[llength $hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 set block [ord::get_db_block]
 
 # Tree wires are priced as M5, where the tree's upper levels run.
@@ -68,6 +71,12 @@ if {[info exists ::env(CTS_ARGS)]} {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
 
+# The router's own tree repair, where the make setting names it, evens out
+# the branches behind the clock gates against the rest of the tree.
+if {[info exists ::env(TREE_REPAIR)] && $::env(TREE_REPAIR) ne ""} {
+  source $::env(TREE_REPAIR)
+}
+
 # ----------------------------------------------------------------------------
 # Port budgets against the tree
 # ----------------------------------------------------------------------------
@@ -83,6 +92,10 @@ report_clock_latency -include_internal_latency
 # ----------------------------------------------------------------------------
 set setup_margin 10
 set hold_margin  6
+set hold_margin_estimated $hold_margin
+if {[info exists ::env(HOLD_MARGIN_ESTIMATED)]} {
+  set hold_margin_estimated $::env(HOLD_MARGIN_ESTIMATED)
+}
 set slew_margin  10
 
 # The scan enable is held by case analysis, which keeps its net out of
@@ -93,7 +106,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_estimated {*}$hold_repair_args
 detailed_placement
 check_placement -verbose
 
