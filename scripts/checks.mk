@@ -200,3 +200,17 @@ cells-by-unit:
 	  --output $(CHECKS_DIR)/cells_by_unit_$(SLICE).rst
 	python3 scripts/cells_by_unit.py $(TOP_DIR)/final.v --lef $(CELL_LEFS) $(SLICE_DIR)/views/$(SLICE).lef \
 	  --liberty $(UNIT_LIBERTY) --output $(CHECKS_DIR)/cells_by_unit_$(TOP).rst
+
+# ----------------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------------
+# Hold buffers of each routed level by the path that they serve, for the run
+# records.
+.PHONY: hold-buffers
+
+hold-buffers:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/hold_buffers.py $(SLICE_DIR)/final.v --lef $(CELL_LEFS) \
+	  --output $(CHECKS_DIR)/hold_buffers_$(SLICE).txt --list $(CHECKS_DIR)/hold_buffers_$(SLICE).tsv
+	python3 scripts/hold_buffers.py $(TOP_DIR)/final.v --lef $(CELL_LEFS) $(SLICE_DIR)/views/$(SLICE).lef \
+	  --output $(CHECKS_DIR)/hold_buffers_$(TOP).txt --list $(CHECKS_DIR)/hold_buffers_$(TOP).tsv
