@@ -64,6 +64,20 @@ lean_env      = $(if $(filter 1,$(LEAN_HOLD)),TREE_REPAIR=$(TREE_REPAIR_LEAN) HO
                 HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" HOLD_MARGIN_ESTIMATED=$(1))
 lean_settings = $(if $(filter 1,$(LEAN_HOLD)),lean $(HOLD_REPAIR_ARGS_LEAN) $(HOLD_DELAY_CELLS) $(1))
 
+# The setting also gives the layout run-time copies of the memories' views
+# that mark them as macros. The port budgets count from the register nearest
+# the mean clock arrival, and without the mark the router took the memories'
+# clock pins into that mean where sign-off does not: in a trial its budgets
+# hung on a memory's clock pin, and sign-off found a port hold 8.7 ps worse.
+MACRO_VIEW_DIR = $(BUILD)/macro_views
+lean_views     = $(if $(filter 1,$(LEAN_HOLD)),$(MACRO_VIEW_DIR)/fakeram_256x128.lib $(MACRO_VIEW_DIR)/fakeram7_64x28.lib)
+
+$(MACRO_VIEW_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/^cell(.*) {$$/a\    is_macro_cell : true;' $< > $@.tmp
+	grep -q 'is_macro_cell : true;' $@.tmp
+	mv $@.tmp $@
+
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------------
@@ -102,7 +116,7 @@ slice-views:     $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,slow typical f
                  $(SLICE_DIR)/$(SLICE).gds
 
 SLICE_ENV = DESIGN=$(SLICE) RESULTS_DIR=$(SLICE_DIR) SDC_FILE=$(SLICE_SDC) \
-            NETLIST=$(SLICE_DIR)/synth/$(SLICE).v
+            NETLIST=$(SLICE_DIR)/synth/$(SLICE).v MACRO_LIB_DIR=$(if $(lean_views),$(MACRO_VIEW_DIR))
 
 $(SLICE_DIR)/synth/inputs.stamp: $(RTL_FILES) $(SLICE_SDC) tools/synth.tcl FORCE
 	@$(call stamp,$(THREADS))
@@ -113,7 +127,7 @@ $(SLICE_DIR)/synth/$(SLICE).v: $(SLICE_DIR)/synth/inputs.stamp
 	BLACKBOXES= BLOCK_LIBS= $(run_synthesis) > $(@D)/synth.log 2>&1
 	cat $(@D)/results.rpt
 
-$(SLICE_DIR)/1_floorplan.stamp: $(SLICE_DIR)/synth/$(SLICE).v $(SLICE_SDC) flow/common.tcl \
+$(SLICE_DIR)/1_floorplan.stamp: $(SLICE_DIR)/synth/$(SLICE).v $(SLICE_SDC) flow/common.tcl $(lean_views) \
                                 flow/slice/settings.tcl flow/slice/floorplan.tcl FORCE
 	@$(call stamp,$(THREADS) $(SLICE_WIDTH))
 
@@ -211,7 +225,7 @@ top-gds:       $(TOP_DIR)/$(TOP).gds
 SLICE_VIEWS = BLOCK_LEFS=$(SLICE_DIR)/views/$(SLICE).lef BLOCK_LIBS=$(SLICE_DIR)/views/$(SLICE)_slow.lib \
               BLOCK_LIBS_FAST=$(SLICE_DIR)/views/$(SLICE)_fast.lib
 TOP_ENV     = DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
-              NETLIST=$(TOP_DIR)/synth/$(TOP).v $(SLICE_VIEWS)
+              NETLIST=$(TOP_DIR)/synth/$(TOP).v $(SLICE_VIEWS) MACRO_LIB_DIR=$(if $(lean_views),$(MACRO_VIEW_DIR))
 
 $(TOP_DIR)/synth/inputs.stamp: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl $(SLICE_DIR)/views/$(SLICE)_slow.lib FORCE
 	@$(call stamp,$(THREADS))
@@ -224,7 +238,7 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth/inputs.stamp
 	cat $(@D)/results.rpt
 
 $(TOP_DIR)/1_floorplan.stamp: $(TOP_DIR)/synth/$(TOP).v $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_slow.lib \
-                              $(TOP_SDC) flow/common.tcl flow/top/settings.tcl flow/top/floorplan.tcl FORCE
+                              $(TOP_SDC) flow/common.tcl $(lean_views) flow/top/settings.tcl flow/top/floorplan.tcl FORCE
 	@$(call stamp,$(THREADS))
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.stamp

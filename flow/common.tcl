@@ -47,9 +47,15 @@ foreach vt {RVT LVT SLVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_*.lib]
 }
 
-# The memories have one typical view, which stands in at every corner.
+# The memories have one typical view, which stands in at every corner. The
+# make flow passes run-time copies that mark them as macros, so that the port
+# budgets' mean clock arrival leaves their clock pins out, as sign-off does.
+set macro_lib_dir $lib_dir
+if {[info exists ::env(MACRO_LIB_DIR)] && $::env(MACRO_LIB_DIR) ne ""} {
+  set macro_lib_dir $::env(MACRO_LIB_DIR)
+}
 foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+  read_liberty $macro_lib_dir/$macro.lib
 }
 
 set block_libs {}

@@ -6,7 +6,7 @@
 # read the SS libraries; the FF ones are added here and each corner becomes a
 # scene of its own.
 proc corner_libraries {tag block_views} {
-  global lib_dir macro_masters
+  global lib_dir macro_lib_dir macro_masters
   set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
@@ -15,7 +15,7 @@ proc corner_libraries {tag block_views} {
     lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]] 0]
   }
   foreach macro $macro_masters {
-    lappend files $lib_dir/$macro.lib
+    lappend files $macro_lib_dir/$macro.lib
   }
   return [concat $files $block_views]
 }
