@@ -51,18 +51,19 @@ synth: slice-synth top-synth
 # ----------------------------------------------------------------------------
 # Lean hold repair
 # ----------------------------------------------------------------------------
-# With LEAN_HOLD=1 the clock tree stage evens out the tree after its edits,
-# hold repair pads only the ends that miss its margin and may use the kit's
-# HB delay cells, and repair on estimated wires aims at a wider margin (ps),
-# so that the extracted routing keeps the 6 ps that the last repair wants.
+# With LEAN_HOLD=1 the clock tree stage gives the slice's late gated banks
+# stronger gate cells and evens out the tree after its edits, and hold repair
+# pads only the ends that miss its margin and may use the kit's HB delay
+# cells. At the top, repair on estimated wires aims at 10 ps, so that the
+# extracted routing keeps the 6 ps that the last repair wants.
 LEAN_HOLD                   ?= 0
 HOLD_DELAY_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
-SLICE_HOLD_MARGIN_ESTIMATED := 11
+SLICE_HOLD_MARGIN_ESTIMATED := 6
 TOP_HOLD_MARGIN_ESTIMATED   := 10
 
 lean_env      = $(if $(filter 1,$(LEAN_HOLD)),TREE_REPAIR=$(TREE_REPAIR_LEAN) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS_LEAN)" \
-                HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" HOLD_MARGIN_ESTIMATED=$(1))
-lean_settings = $(if $(filter 1,$(LEAN_HOLD)),lean $(HOLD_REPAIR_ARGS_LEAN) $(HOLD_DELAY_CELLS) $(1))
+                HOLD_DELAY_CELLS="$(HOLD_DELAY_CELLS)" HOLD_MARGIN_ESTIMATED=$(1) GATE_BALANCE=1)
+lean_settings = $(if $(filter 1,$(LEAN_HOLD)),lean $(HOLD_REPAIR_ARGS_LEAN) $(HOLD_DELAY_CELLS) $(1) gates)
 
 # The setting also gives the layout run-time copies of the memories' views
 # that mark them as macros. The port budgets count from the register nearest

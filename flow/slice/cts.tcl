@@ -208,6 +208,81 @@ foreach inst [$block getInsts] {
   puts [format "end lockup clock: %s from %s" [$inst getName] [$branch getName]]
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates by lateness
+# ----------------------------------------------------------------------------
+# The tree builder balances the banks behind clock gates coarsely: at SS some
+# arrived 13 ps after the mean register. Where the make setting asks for it,
+# a stronger gate cell pulls such a bank in, ICGx2 from 3 ps late and ICGx3
+# from 8 ps.
+proc gate_of {net} {
+  for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+if {[info exists ::env(GATE_BALANCE)] && $::env(GATE_BALANCE) eq "1"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set total 0.0
+  set count 0
+  array unset bank_sum
+  array unset bank_count
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    set at [string first "(core_clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set arrival [expr {($early + $late) / 2}]
+    set total [expr {$total + $arrival}]
+    incr count
+    set gate [gate_of [[$inst findITerm CLK] getNet]]
+    if {$gate ne ""} {
+      set name [$gate getName]
+      if {![info exists bank_sum($name)]} {
+        set bank_sum($name) 0.0
+        set bank_count($name) 0
+      }
+      set bank_sum($name) [expr {$bank_sum($name) + $arrival}]
+      incr bank_count($name)
+    }
+  }
+  set mean [expr {$total / $count}]
+
+  foreach name [lsort [array names bank_sum]] {
+    set late [expr {$bank_sum($name) / $bank_count($name) - $mean}]
+    if {$late > 8.0} {
+      set master ICGx3_ASAP7_75t_R
+    } elseif {$late > 3.0} {
+      set master ICGx2_ASAP7_75t_R
+    } else {
+      continue
+    }
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    puts [format "clock gate: %s %+.1f ps from the mean, now %s" $name $late $master]
+  }
+}
+
 # The router's own tree repair, where the make setting names it, evens out
 # the branches behind the clock gates against the rest of the tree.
 if {[info exists ::env(TREE_REPAIR)] && $::env(TREE_REPAIR) ne ""} {
