@@ -41,7 +41,8 @@ stamp = mkdir -p $(@D) && \
 .PHONY: all synth slice-synth top-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-eco \
         slice-final slice-gds slice-views top-views mode-sdc handoff handoff-sequence bump-sources check-bump-sources \
         top-floorplan top-pdn top-place top-cts top-route top-eco top-final \
-        top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early ci-flow ci-function ci \
+        top-gds check-floorplan check-floorplan-top check-floorplan-fails equivalence early \
+        ci ci-flow ci-function ci-function-slice ci-function-top \
         model bench clean hops images signoff signoff-slice signoff-top signoff-release signoff-checks scan-shift-routed flat-timing-routed
 
 all: slice-views top-views top-gds
@@ -465,8 +466,8 @@ equivalence: $(SLICE_DIR)/3_place.odb
 # Sign-off's early checks on each level
 # ----------------------------------------------------------------------------
 early: $(SLICE_DIR)/3_place.odb $(TOP_DIR)/synth/$(TOP).v slice-views
-	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/3_place.def --out $(BUILD)/signoff/early-$(SLICE)
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD)/signoff/early-$(TOP)
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-$(SLICE)
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early-$(TOP)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off of each level
@@ -525,15 +526,43 @@ flat-timing-routed:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
+# The flow and the function runs of the two levels share no file, so make ci
+# runs them side by side in three jobs, and prints each job's output whole
+# when it ends. The function runs are started first and hold two jobs, so the
+# flow takes one step at a time. Each part runs to its end even when another
+# fails (-k), and any failure fails make ci.
+#
+# The cores are shared out by sign-off's -j, which changes no result. The
+# flow keeps THREADS, so that its stamps and databases are those that make
+# builds; one step at a time, it uses about two cores. The top's mutants take
+# longest, so its run gets the most.
+CI_CHECKS     := lock,design,bench,coverage,mutants
+CI_FLOW_JOBS  ?= 2
+CI_SLICE_JOBS ?= 2
+CI_TOP_JOBS   ?= 4
+CI_START      ?=
+
+ci_time = $(if $(CI_START),@echo "$(1) ended after $$(( $$(date +%s) - $(CI_START) )) s")
+
+ci:
+	$(MAKE) --no-print-directory -j3 -k --output-sync=target CI_START=$$(date +%s) \
+	  ci-function-slice ci-function-top ci-flow
+
+ci-flow: SIGNOFF_JOBS = $(CI_FLOW_JOBS)
 ci-flow: slice-place check-floorplan check-floorplan-fails equivalence early
+	$(call ci_time,ci-flow)
 
-# Sign-off's function checks of both levels, mutants included. Each run gets
-# its own folder, since a run empties the one it writes.
-ci-function:
-	signoff run signoff/$(SLICE).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-$(SLICE)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-$(TOP)
+# Sign-off's function checks of each level, coverage and mutants included.
+# Each run gets its own folder, since a run empties the one it writes.
+ci-function: ci-function-slice ci-function-top
 
-ci: ci-flow ci-function
+ci-function-slice:
+	signoff run signoff/$(SLICE).toml --only $(CI_CHECKS) -j $(CI_SLICE_JOBS) --out $(BUILD)/signoff/ci-$(SLICE)
+	$(call ci_time,ci-function-slice)
+
+ci-function-top:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci-$(TOP)
+	$(call ci_time,ci-function-top)
 
 # ----------------------------------------------------------------------------
 # Protocol models and testbench
