@@ -38,11 +38,11 @@ TOP_LAYOUT_ALLOW := STA-9716,STA-3793,STA-9764
 SLICE_CTS_ARGS := -max_skew 30 -max_slew 50
 TOP_CTS_ARGS   := -max_skew 30 -max_slew 50
 
-# Lean hold repair (make LEAN_HOLD=1): hold repair pads only the ends that
-# miss its margin, and the clock tree stage ends with laypnr's tree repair.
-# By default laypnr's hold repair also pads ends that meet the margin
-# narrowly, which took 520 of the slice's 1,081 hold buffers in run r21 for
-# 4 ends that missed.
+# Lean hold repair (LEAN_HOLD=1, the default): hold repair pads only the
+# ends that miss its margin, and the clock tree stage ends with laypnr's
+# tree repair. Without the option laypnr's hold repair also pads ends that
+# meet the margin narrowly, which took 520 of the slice's 1,081 hold buffers
+# in run r21 for 4 ends that missed.
 HOLD_REPAIR_ARGS_LEAN := -hold_missed_only
 TREE_REPAIR_LEAN      := tools/tree_repair.tcl
 
