@@ -52,12 +52,13 @@ synth: slice-synth top-synth
 # ----------------------------------------------------------------------------
 # Lean hold repair
 # ----------------------------------------------------------------------------
-# With LEAN_HOLD=1 the clock tree stage gives the slice's late gated banks
+# Release 1.1 is built with LEAN_HOLD=1 (the default); LEAN_HOLD=0 builds the
+# layout of release 1.0. With LEAN_HOLD=1 the clock tree stage gives the slice's late gated banks
 # stronger gate cells and evens out the tree after its edits, and hold repair
 # pads only the ends that miss its margin and may use the kit's HB delay
 # cells. At the top, repair on estimated wires aims at 10 ps, so that the
 # extracted routing keeps the 6 ps that the last repair wants.
-LEAN_HOLD                   ?= 0
+LEAN_HOLD                   ?= 1
 HOLD_DELAY_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 SLICE_HOLD_MARGIN_ESTIMATED := 6
 TOP_HOLD_MARGIN_ESTIMATED   := 10
