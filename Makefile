@@ -21,6 +21,9 @@ TOP_SDC      ?= constraints/$(TOP).sdc
 
 export PLATFORM_DIR THREADS
 
+# The tool layer's include names targets of its own, so the default is named.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 # ----------------------------------------------------------------------------
