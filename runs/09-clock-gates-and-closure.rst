@@ -116,7 +116,8 @@ kit's typical-only memory views and are estimates.
 3. Placed cells
 ===============
 
-Run r20 placed 23,942 cells a slice and 44,497 at the top, 235,033 in all
+Run r20 placed 23,942 cells a slice and 44,497 at the top, 236,033 in all (first written here as
+235,033, a sum 1,000 short)
 against r18's 304,844 and the statement of work's estimate of 216,000 (9%
 over). The specification's section on cells by unit gives the routed cells
 of each unit at both levels (``make cells-by-unit``). The top's placement

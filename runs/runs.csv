@@ -64,3 +64,15 @@ r21,ischia_slice,final,12.7,0.0,8.0,,0,26115,9.0,4426.8,,70d4f9a,,whole sign-off
 r21,ischia_tl15,3_place,84.6,0.0,-5.5,,,44497,0.2,7586.6,78.1,ca4064b,,on the segmented slice view,10-supply-pins-and-release.rst
 r21,ischia_tl15,4_cts,0.9,0.0,7.2,,,47277,0.0,7763.7,78.2,ca4064b,,,
 r21,ischia_tl15,final,0.4,0.0,11.5,,0,50907,0.6,8079.0,,70d4f9a,,whole sign-off with --record: SIGNOFF PASS; IR 0.495% / 0.517%,10-supply-pins-and-release.rst
+t22a,ischia_slice,final,3.3,0.0,6.1,,,25045,9.2,4334.7,,f2d67cd,trial copies of the clock tree and route stages,tree repair and hold repair of missing ends only; budgets on a memory clock pin; 161 hold buffers,11-hold-buffers-and-release-1-1.rst
+t22b,ischia_slice,final,17.6,0.0,7.0,,,25406,,4364.1,,f2d67cd,trial copies of the clock tree and route stages,as t22a with 11 ps margin on estimated wires; 437 hold buffers; sign-off found a port hold of -2.66 ps,11-hold-buffers-and-release-1-1.rst
+t22c,ischia_slice,final,11.6,0.0,9.1,,,26075,,4462.2,,f2d67cd,trial copies of the clock tree and route stages,builder's tighter skew bound: 20.4 ps spread routed but 664 hold buffers and 30 ps more insertion,11-hold-buffers-and-release-1-1.rst
+t22d,ischia_slice,final,13.8,0.0,6.2,,,25263,,4345.1,,7fb8ff7,trial copies of the clock tree and route stages,budgets as sign-off counts them; HB cells; 358 hold buffers,11-hold-buffers-and-release-1-1.rst
+t22e,ischia_slice,final,-5.4,-46.3,6.2,,,25256,,4338.1,,05a5a20,trial copies of the clock tree and route stages,chain-end lockups on a BUFx4 of their own: scan_out budget missed,11-hold-buffers-and-release-1-1.rst
+t22f,ischia_tl15,4_cts,-234.4,-6954.5,26.2,,,47229,,7708.4,,05a5a20,trial copy of the clock tree stage,r22 settings without the tree repair at the top,11-hold-buffers-and-release-1-1.rst
+r22,ischia_slice,3_place,26.4,0.0,-1.9,,,23942,11.6,4188.1,55.6,8c672b3,,release 1.1; clean clone; placement as r21,11-hold-buffers-and-release-1-1.rst
+r22,ischia_slice,4_cts,0.2,0.0,6.4,,,24928,9.4,4298.8,56.2,8c672b3,,gate cells by lateness; tree repair; hold repair of missing ends with HB cells,
+r22,ischia_slice,final,11.2,0.0,6.3,,0,25226,9.3,4345.8,,8c672b3,,whole sign-off with --record,11-hold-buffers-and-release-1-1.rst
+r22,ischia_tl15,3_place,94.9,0.0,-5.5,,,45449,0.5,7669.6,,8c672b3,,on the r22 slice view,11-hold-buffers-and-release-1-1.rst
+r22,ischia_tl15,4_cts,0.1,0.0,10.1,,,46889,1.7,7669.9,,8c672b3,,tree repair; hold repair of missing ends with HB cells,
+r22,ischia_tl15,final,5.6,0.0,7.4,,0,48356,1.3,7849.0,,8c672b3,,whole sign-off with --record,11-hold-buffers-and-release-1-1.rst

@@ -8,18 +8,18 @@ ischia_slice,bench_one_slice_beats_per_cycle,0.995
 ischia_slice,bench_refused_miss_hit_beats_per_cycle,1.006
 ischia_slice,bench_window_end_ns,5043.5
 ischia_slice,bench_window_start_ns,2374.7
-ischia_slice,cell_area_um2,4426.79
+ischia_slice,cell_area_um2,4345.85
 ischia_slice,core_area_um2,18405.8
 ischia_slice,die_area_um2,19011.9
 ischia_slice,excepted_endpoints,0
 ischia_slice,exceptions,2
-ischia_slice,hold_slack_ns,0.007522
+ischia_slice,hold_slack_ns,0.004347
 ischia_slice,period_ns,1.111
-ischia_slice,power_mw,40.4678
-ischia_slice,setup_slack_ns,0.017808
+ischia_slice,power_mw,40.359
+ischia_slice,setup_slack_ns,0.019595
 ischia_slice,synth_cells,21687
 ischia_slice,timed_endpoints,71190
-ischia_slice,wire_length_um,262370
+ischia_slice,wire_length_um,260702
 ischia_tl15,bench_beats_per_cycle,3.953
 ischia_tl15,bench_cycles,6689
 ischia_tl15,bench_hit_latency_cycles,21
@@ -29,16 +29,16 @@ ischia_tl15,bench_one_slice_beats_per_cycle,0.995
 ischia_tl15,bench_refused_miss_hit_beats_per_cycle,1.006
 ischia_tl15,bench_window_end_ns,5043.5
 ischia_tl15,bench_window_start_ns,2374.7
-ischia_tl15,cell_area_um2,8079
+ischia_tl15,cell_area_um2,7849.03
 ischia_tl15,core_area_um2,204695
 ischia_tl15,die_area_um2,214750
 ischia_tl15,excepted_endpoints,966
 ischia_tl15,exceptions,16
-ischia_tl15,hold_slack_ns,0.011515
+ischia_tl15,hold_slack_ns,0.007244
 ischia_tl15,max_delays_ns,1.111
 ischia_tl15,period_ns,1.111
-ischia_tl15,power_mw,342
-ischia_tl15,setup_slack_ns,0.016197
-ischia_tl15,synth_cells,33475
+ischia_tl15,power_mw,341.291
+ischia_tl15,setup_slack_ns,0.008157
+ischia_tl15,synth_cells,33918
 ischia_tl15,timed_endpoints,139320
-ischia_tl15,wire_length_um,1.15901e+06
+ischia_tl15,wire_length_um,1.15314e+06
