@@ -23,20 +23,22 @@ daisy-chained register ring on its own clock, and test access is through an
 IEEE 1149.1 TAP.
 
 The design has two levels, shown in the table below with the estimated cell
-counts and those of the first placements, the slice at an MSHR depth of 8.
+counts and those of release 1.1 (run r22), the slice at an MSHR depth of 8.
+Counts leave out taps, fill and decap cells, and the top's leave out the
+slices.
 
-=======  ============  ======  ========  ======  ==========================================
-Level    Module        Copies  Estimate  Placed  Macros
-=======  ============  ======  ========  ======  ==========================================
-slice    ischia_slice  8       25,000    29,476  4 fakeram_256x128 (data), 4 fakeram7_64x28 (tag)
-top      ischia_tl15   1       16,000    56,567  none of its own
-=======  ============  ======  ========  ======  ==========================================
+=======  ============  ======  ========  ======  ======  ==========================================
+Level    Module        Copies  Estimate  Placed  Routed  Macros
+=======  ============  ======  ========  ======  ======  ==========================================
+slice    ischia_slice  8       25,000    23,942  25,226  4 fakeram_256x128 (data), 4 fakeram7_64x28 (tag)
+top      ischia_tl15   1       16,000    45,449  48,356  none of its own
+=======  ============  ======  ========  ======  ======  ==========================================
 
 The slice is a hardened partition, placed as u_slice0 to u_slice7. Slices are
 numbered by position from west to east, and clients the same way along the
 north edge. The statement of work puts the whole block at about 216,000 cells
-and 64 macros. As placed it holds 292,375 cells, for the reasons given in
-`MSHR depth`_.
+and 64 macros. As placed in run r22 it holds 236,985 cells (routed 250,164),
+for the reasons given in `MSHR depth`_ and `Cells by unit`_.
 
 
 Clocks, resets and modes
@@ -563,7 +565,10 @@ the enable comes from registers through a few gates, early enough for the
 gate, which the tree clocks one or two buffer levels ahead of its bank. A
 bank with a synchronous reset has the reset in its enable, so that it still
 clears in the first cycle of reset. Banks of fewer than eight flops keep
-their hold multiplexers.
+their hold multiplexers. The RTL instantiates ICGx1 in every gate; the
+layout's clock tree stage gives a gate whose bank arrives 3 ps or more after
+the mean register at SS an ICGx2, and one 8 ps or more late an ICGx3 (17 of
+the slice's 73 gates in release 1.1).
 
 =======================  ===================================  =====  ===================================================
 Unit                     Bank (gates)                         Flops  Enable
@@ -831,43 +836,49 @@ is 8 x 155 + 7 x 12 = 1,324 um long. With an east region of about 40 um the
 core is about 1,380 x 136 um, a ratio of about ten (estimate until the top is
 placed).
 
-Cells by unit, r20
-~~~~~~~~~~~~~~~~~~
+Cells by unit
+~~~~~~~~~~~~~
 
 The statement of work estimates 25,000 cells a slice and 16,000 at the top,
 216,000 in all. Corrected at the RTL freeze of the first full pass (MSHR
 depth 8, the least allowed), the planned size was about 31,000 a slice and
 58,000 at the top. With the clock gates, run r20 placed 23,942 cells a slice
-and 44,497 at the top, 235,033 in all (9% over the statement of work's
-estimate), and the routed netlists hold 26,115 and 50,907. The tables give
-the routed cells of each level by unit, counted by ``make cells-by-unit``
-from the routed netlists: a named cell goes to its unit, and an unnamed or
-added one to the unit of the registers it feeds first. Taps, edge, fill and
-decap cells are left out, and the macros are counted apart.
+and 44,497 at the top, 236,033 in all (release 1.0's documents gave
+235,033, a sum 1,000 short). Release 1.1 (run r22) places the
+same 23,942 a slice and 45,449 at the top, 236,985 in all (10% over the
+statement of work's estimate): the top is synthesized against the slice's
+timing view, and against release 1.1's view it gave 443 more cells.
+The routed netlists hold 25,226 and 48,356 cells (r20: 26,115 and 50,907),
+250,164 in all, after the hold buffers fell from 1,081 to 301 a slice and
+from 4,606 to 1,540 at the top. The tables give the routed cells of each
+level by unit, counted by ``make cells-by-unit`` from the routed netlists of
+r22: a named cell goes to its unit, and an unnamed or added one to the unit
+of the registers it feeds first. Taps, edge, fill and decap cells are left
+out, and the macros are counted apart.
 
 Slice:
 
 ==========================  ======  ==========  ======  =======
 Unit                         Cells  Flip-flops  Macros  Share %
 ==========================  ======  ==========  ======  =======
-u_ring_stop                  5,716       1,230       0     21.9
-u_core.u_tag_pipeline        5,708         856       4     21.9
-u_core.u_response_injector   4,163       2,124       0     15.9
-u_wrapper                    2,900       1,005       0     11.1
-u_core.u_request_queue       2,743         606       0     10.5
-u_core.u_mshr                1,285         476       0      4.9
-u_core.u_config_regs           766         168       0      2.9
-u_core.u_data_array            511           2       4      2.0
-u_mbist                        509          27       0      1.9
-u_core.u_l2_interface          361          72       0      1.4
+u_core.u_tag_pipeline        5,659         856       4     22.4
+u_ring_stop                  5,117       1,230       0     20.3
+u_core.u_response_injector   4,148       2,124       0     16.4
+u_core.u_request_queue       2,738         606       0     10.9
+u_wrapper                    2,715       1,005       0     10.8
+u_core.u_mshr                1,278         476       0      5.1
+u_core.u_config_regs           762         168       0      3.0
+u_mbist                        504          27       0      2.0
+u_core.u_data_array            493           2       4      2.0
+u_core.u_l2_interface          358          72       0      1.4
 u_core                           3           1       0      0.0
-clock tree buffers             317           0       0      1.2
-scan-enable tree buffers       219           0       0      0.8
+clock tree buffers             317           0       0      1.3
+scan-enable tree buffers       219           0       0      0.9
 scan lockup latches              8           0       0      0.0
-output ports only              897           0       0      3.4
+output ports only              898           0       0      3.6
 no load                          9           0       0      0.0
 --------------------------  ------  ----------  ------  -------
-Total                       26,115       6,567       8    100.0
+Total                       25,226       6,567       8    100.0
 ==========================  ======  ==========  ======  =======
 
 Top, without the slices' contents:
@@ -875,21 +886,21 @@ Top, without the slices' contents:
 ========================  ======  ==========  ======  =======
 Unit                       Cells  Flip-flops  Macros  Share %
 ========================  ======  ==========  ======  =======
-client stops (4)          29,418       8,484       0     57.8
-u_l2_stop                  9,172       3,044       0     18.0
-slices (8)                 6,084           0       8     12.0
-u_test                     1,010         322       0      2.0
-u_cfg_node                   665         178       0      1.3
-u_cfg_bridge_core            440         192       0      0.9
-u_cfg_bridge_cfg             193          87       0      0.4
-u_core_reset                  96          44       0      0.2
-clock tree buffers         1,115           0       0      2.2
+client stops (4)          28,032       8,484       0     58.0
+u_l2_stop                  8,264       3,044       0     17.1
+slices (8)                 6,284           0       8     13.0
+u_test                       933         322       0      1.9
+u_cfg_node                   619         178       0      1.3
+u_cfg_bridge_core            437         192       0      0.9
+u_cfg_bridge_cfg             207          87       0      0.4
+u_core_reset                  99          44       0      0.2
+clock tree buffers         1,092           0       0      2.3
 scan-enable tree buffers     410           0       0      0.8
 scan lockup latches            2           0       0      0.0
-output ports only          2,293           0       0      4.5
+output ports only          1,968           0       0      4.1
 no load                        9           0       0      0.0
 ------------------------  ------  ----------  ------  -------
-Total                     50,907      12,351       8    100.0
+Total                     48,356      12,351       8    100.0
 ========================  ======  ==========  ======  =======
 
 The top's count is held by registers: five stops keep their ring, eject and
@@ -897,7 +908,7 @@ inject registers in both directions, and the client eject buffers, the L2
 stop's miss queue and fill buffer and their response paths add the rest, 8,484
 flops in the four client stops and 3,044 in the L2 stop. The row "slices (8)"
 holds the buffers and tie cells whose first loads are slice pins, and
-"output ports only" the cells, mostly hold buffers, whose loads are the top's
+"output ports only" the port buffers and hold cells whose loads are the top's
 output ports.
 
 Hop budget and slice ports
@@ -948,13 +959,43 @@ and over the data macros alone 2.1 W/mm2, which is why the slice grid has M5
 straps over every data macro. The logic's power comes from the workload's
 activity.
 
-Measured at sign-off in run r20, with the clock gates, at TT: a slice draws
-40.47 mW under the workload (r18, before the gates: 47.87 mW), of which 1.25
-mW is its clock tree and 2.36 mW its registers (2.72 and 7.41 mW in r18),
-and the block 342.0 mW (416.5 mW). The memories' figures rest on the kit's
-typical-only views and are estimates. The slice's static drop is 0.267%
-against its 0.4%; the top's is 2.68% on VDD and 2.88% on VSS against its
-2.0%, a miss whose cause the run record of r20 gives.
+Sign-off's power check runs the all-clients hit workload on the final
+netlist with its extracted wires at TT. It reports clock, sequential and
+combinational power, which together are the logic's power with its leakage,
+and the memories' power apart. Leakage is also reported apart, and it
+counts the memories' leakage too: of a slice's 1.09 mW of leakage, 1.03 mW
+is the memories' and 0.06 mW the standard cells'. A memory's power is its
+view's (about 2.55 mW, data and tag memories alike) plus this section's
+figure (3.0 or 0.6 mW), which the locked limits add, so each memory is
+counted about twice. The top counts each slice copy at its own slice run's
+whole power, so the top's own logic is what remains of its figure.
+
+The table gives release 1.1 (run r22) against release 1.0 (run r21). The
+memories' figures rest on the kit's typical-only views and are estimates.
+
+================================  ===============  ===============  ===============  ===============
+Figure, sign-off, TT              Slice r21        Slice r22        Top r21          Top r22
+================================  ===============  ===============  ===============  ===============
+clock power                       1.25 mW          1.25 mW          3.70 mW          3.77 mW
+sequential power                  2.36 mW          2.38 mW          6.79 mW          6.82 mW
+combinational power               2.05 mW          1.93 mW          7.77 mW          7.82 mW
+logic power (the three above)     5.66 mW          5.55 mW          18.26 mW         18.42 mW
+leakage (memories' included)      1.09 mW          1.09 mW          0.02 mW          0.02 mW
+memory power                      34.81 mW         34.81 mW         323.74 mW        322.87 mW
+whole power                       40.47 mW         40.36 mW         342.0 mW         341.3 mW
+static drop VDD / VSS             0.265 / 0.267%   0.265 / 0.267%   0.495 / 0.517%   0.494 / 0.516%
+================================  ===============  ===============  ===============  ===============
+
+Release 1.1's logic power is 1.9% below release 1.0's at the slice and
+0.9% above it at the top, against an aim of 10% below at each level (the
+README's open items and the run record of r22 give where it goes and the
+attempts). The top's memory power is the eight slice copies, each at its
+slice run's whole power. The leakage row counts the memories' leakage
+too (1.03 mW of the slice's 1.09 mW in r21); the standard cells' own
+leakage, 0.06 mW at the slice, is inside the three groups above.
+
+The slice's drop stays within its 0.4% and the top's within its 2.0%, and
+their sum at 1.25 times the workload within 3% (``make check-ir-sum``).
 
 Hit latency
 -----------

@@ -8,52 +8,57 @@ for 900 MHz at the SS corner (0.63 V, 100 C).
 
 ![Routed top level: the eight slices under the north band](doc/images/ischia_tl15.png)
 
-**Sign-off status.** Both levels are signed off. In run r21 both were built
-by `make` from an empty build folder in a clean clone, and `make signoff`
-then ran the slice's whole sign-off and the top's after it, each with
-`--record`: the slice ended in `SIGNOFF PASS` (27 checks passed) and the top
-in `SIGNOFF PASS` (29 passed), at commit 70d4f9a. The one layout change from
-r20 is the slice's M6 supply pins, now written as rectangles one top M7 pitch
-long (the specification's floorplan section says why); it took the top's
-static drop from 2.68% / 2.88% to 0.495% / 0.517%. `signoff/pending` holds no
-row. Both levels passed `signoff run --release` too, and the release
-commit is tagged v1.0 (below). The RTL is frozen (see RTL freeze below).
+**Sign-off status.** Release 1.1 (run r22) is signed off at both levels. In
+a clean clone at commit 8c672b3, `make` built both levels from an empty
+build folder, and `make signoff` then ran the slice's whole sign-off and the
+top's after it, each with `--record`: the slice ended in `SIGNOFF PASS`
+(27 checks passed) and the top in `SIGNOFF PASS` (29 passed), and the
+project's own checks on the routed netlists all passed.
+Release 1.1 changes the clock tree stage and hold repair of both levels
+(`LEAN_HOLD`, on by default, below); the RTL, the floorplans, the
+placements of the slice and the testbench are release 1.0's. The release
+runs (`signoff run --release` on both levels) follow at the release commit
+(see Release 1.1 below).
+`signoff/pending` holds no row. Release 1.0 (tag v1.0, run r21) stays
+buildable from its own commit, and `make LEAN_HOLD=0` builds its layout.
 
 The table gives the statement of work's targets against the measured results.
-Each figure names its run in `runs/runs.csv`. Run r21 is the build of both
-levels at commit 70d4f9a (the RTL of 8b14c73, the freeze with the functional
-clock gates); its whole sign-off runs recorded their figures in
-`runs/signoff.csv`, and `runs/10-supply-pins-and-release.rst` records it.
-Every cell and wire of r21 equals r20's (`runs/09-clock-gates-and-closure.rst`);
-the routed DEFs differ only in the slice's pin rectangles.
+Each figure names its run in `runs/runs.csv`. Run r22 is the build of both
+levels at commit 8c672b3; its whole sign-off runs recorded their figures in
+`runs/signoff.csv`, and `runs/11-hold-buffers-and-release-1-1.rst` records
+it with the trials that led to it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice, routed setup / hold (sign-off, all modes and corners) | >= 0 | +17.8 ps (SS) / +7.5 ps (FF) | r21 sign-off |
-| top, routed setup / hold (sign-off, all modes and corners) | >= 0 | +16.2 ps (SS) / +11.5 ps (FF) | r21 sign-off |
-| ring hops, flat across the hierarchy, routed | within the hop budget | all 24 meet in every mode; worst +125.5 ps setup (SS), +28.0 ps hold (FF); no register untimed | r21 flat timing |
-| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | r21 sign-off bench |
-| hit latency, uncontended | <= 23 cycles | 21 | r21 sign-off bench |
+| slice, routed setup / hold (sign-off, all modes and corners) | >= 0 | +19.6 ps (SS) / +4.3 ps (FF) | r22 sign-off |
+| top, routed setup / hold (sign-off, all modes and corners) | >= 0 | +8.2 ps (SS) / +7.2 ps (FF) | r22 sign-off |
+| ring hops, flat across the hierarchy, routed | within the hop budget | all 24 meet in every mode; worst +145.6 ps setup (SS), +17.2 ps hold (FF); no register untimed | r22 flat timing |
+| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | r22 sign-off bench |
+| hit latency, uncontended | <= 23 cycles | 21 | r22 sign-off bench |
 | MSHR depth | 8 to 24, placed total nearest 216,000 cells | 8 | r10 |
-| placed cells, eight slices and the top | about 216,000 | 235,033 (9% over; r18 304,844) | r21 |
-| die area (goal of the locked limits) | <= 225,600 um2 | 214,750 um2 | r21 sign-off |
+| placed cells, eight slices and the top | about 216,000 | 236,985 (10% over; release 1.0 236,033) | r22 |
+| die area (goal of the locked limits) | <= 225,600 um2 | 214,750 um2 | r22 sign-off |
 | functional clock gates, overridden in test | full scan with gates | slice 73 gates, 73.7% of flops; top 83, 62.9% | r20 |
-| workload power | (recorded) | slice 40.47 mW, top 342.0 mW | r21 sign-off |
-| SLVT share of instances | <= 32% per level | slice 11.84%, top 0.55% | r21 final netlists |
-| slice utilization | 54% | 54.4% floorplan, 55.6% placed, 56.4% after the tree | r21 |
-| channels between slices | <= 12 um | 10.0 um | r21 |
-| static IR drop, slice share | <= 0.4% | 0.265% VDD, 0.267% VSS | r21 sign-off |
-| static IR drop, top share | <= 2.0% | 0.495% VDD, 0.517% VSS (r20 2.68%, 2.88%) | r21 sign-off |
-| static IR drop, sum at 1.25 times the workload | <= 3% | 0.95% VDD, 0.98% VSS | r21, `make check-ir-sum` |
-| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r21 |
-| scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r21 |
-| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence (8 s); a coupling fault in every macro raises every fail flag, and one in slice 5's data macro of way 2 raises that macro's flag alone (8 s) | r21 |
-| interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 22,896 link bits, 24 links each with its own signature (88 s); the stuck bit through C0 is named, and only the links S1 to C0 and C0 to S0 fail (92 s) | r21 |
-| control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, routed netlists | r21 |
-| slice DRC / LVS | clean | 0 in the 44 of 216 windows drawn / pass | r21 sign-off |
-| top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r21 sign-off |
-| coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.5% | r21 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%; top 96.7% / 75% | r21 sign-off |
+| workload power | (recorded) | slice 40.36 mW, top 341.3 mW | r22 sign-off |
+| logic power, release 1.1 aim | 10% below release 1.0 (slice 5.09 mW, top 16.43 mW) | slice 5.55 mW (-1.9%), top 18.42 mW (+0.9%): missed | r22 sign-off |
+| hold buffers, release 1.1 aim | slice <= 540, top <= 2,300 | slice 301, top 1,540 | r22, `make hold-buffers` |
+| slice clock skew, release 1.1 aim | <= 25 ps (sign-off's figure) | 45.9 ps, registers alone 24.7 ps: missed | r22 sign-off |
+| SLVT share of instances | <= 32% per level | slice 11.68%, top 1.76% | r22, `make check-vt` |
+| slice utilization | 54% | 54.4% floorplan, 55.6% placed, 56.2% after the tree | r22 |
+| channels between slices | <= 12 um | 10.0 um | r22 |
+| static IR drop, slice share | <= 0.4% | 0.265% VDD, 0.267% VSS | r22 sign-off |
+| static IR drop, top share | <= 2.0% | 0.494% VDD, 0.516% VSS | r22 sign-off |
+| static IR drop, sum at 1.25 times the workload | <= 3% | 0.95% VDD, 0.98% VSS | r22, `make check-ir-sum` |
+| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r22 |
+| scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r22 |
+| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence (11 s); a coupling fault in slice 5's data macro of way 2 raises that macro's flag alone (11 s) | r22 |
+| interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 22,896 link bits, 24 links each with its own signature (115 s); the stuck bit through C0 is named, and only the links S1 to C0 and C0 to S0 fail (137 s) | r22 |
+| control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, routed netlists | r22 |
+| slice DRC / LVS | clean | 0 in the 44 of 216 windows drawn / pass | r22 sign-off |
+| top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r22 sign-off |
+| coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.5% | r22 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%; top 96.7% / 75% | r22 sign-off |
+| CI wall time, clean clone, 8 threads | about 20 minutes | 40.5 min with coverage, machine shared: missed | `.ci/run` at a0f7905 |
 
 ## What is done and what is open
 
@@ -74,6 +79,39 @@ the sequence with one wrong step.
 
 Open:
 
+- Logic power, aimed 10% below release 1.0 at each level under the same
+  workload, fell by 1.9% at the slice (5.66 to 5.55 mW) and rose by 0.9% at
+  the top (18.26 to 18.42 mW) (r22 sign-off). Three attempts are recorded in `runs/11-hold-buffers-and-release-1-1.rst`:
+  the hold buffers and the tree of this release, a looser clock slew aim,
+  and the layout tool's power recovery. Most of the logic power is in
+  registers that keep their hold multiplexers (the ring stop's link and
+  eject registers, the slice's way state, the client stops' tag registers),
+  in the repair's repeaters and in the top's clock tree; the hold buffers
+  drew under 2% and standard-cell leakage 0.06 mW at the slice (its 1.09 mW
+  of leakage is the memories'). Gating the way state by set and holding the
+  link registers still on empty slots are RTL changes left for a later
+  release.
+- The slice's clock skew by sign-off's figure is 45.9 ps against the aim of
+  25 ps (r21: 50.9 ps). The registers alone spread 24.7 ps (r21: 28.6 ps); the figure counts the eight
+  chain-end lockup latches, which the clock tree stage clocks about 21 ps
+  ahead of the earliest register so that they meet scan_out's budget (three
+  attempts in the run record).
+- Hold slack at sign-off fell from +7.5 to +4.3 ps at the slice and
+  from +11.5 to +7.2 ps at the top, and the top's setup slack from +16.2
+  to +8.2 ps: hold repair no longer pads ends that already meet its 6 ps
+  margin, and the tree repair moved the L2 stop's fill registers, whose L2
+  inputs now have +8.2 ps left. The slice's setup slack rose to +19.6 ps
+  (all r22 sign-off).
+  Flat timing across the hierarchy still meets in every mode.
+- The placed total is 236,985 cells (release 1.0: 236,033, which release
+  1.0's documents gave as 235,033, a sum 1,000 short; statement of
+  work: about 216,000): the top, synthesized against the new slice view,
+  placed 952 cells more. The routed total fell from 259,827 to 250,164.
+- CI took 40.5 minutes (2,430 s) from a clean clone at a0f7905 with an
+  empty HOME on 8 threads, while whole sign-off runs shared the machine,
+  against the statement of work's 20. The top's mutant run sets the time:
+  the testbench's runs, which are held fixed, take 76 s together at the top
+  against sign-off's guide of 40 s, and each mutant repeats them.
 - The ring stop's eject registers and link registers, and seven smaller
   banks of 8 to 160 flops, keep their hold multiplexers: their enables come
   from the ring inputs, a reset or a late decode (the specification's section
@@ -83,7 +121,7 @@ Open:
 
 Known weaknesses, from the runs and from reading the design:
 
-- Surviving mutants of the r21 whole runs (both levels over the bars). At
+- Surviving mutants of the r21 whole runs (both levels over the bars; the same eight survivors in r22). At
   the slice: a response direction constant (mutant 10) that changes no
   direction for any client mask of slice 0, where it is planted, and the
   reset term of one ring stop inject entry's gate enable held low (mutant
@@ -106,11 +144,12 @@ Known weaknesses, from the runs and from reading the design:
   mutant 100 by hand in both simulators (2 of its 70 delay pairs), but not
   in sign-off's mutant run: the mutant misbehaves only while entry 12 holds
   a value it was never written, and those flops have no reset.
-- Hold buffers rose with the gates: the top has 4,606 (r18 4,617) and the
-  slice 1,081 (r18 398), mostly on shift paths between gated and ungated
-  branches where a chain's run of gated flops starts or ends.
-- The slice's clock skew rose from 11.9 ps to 50.9 ps with the gates
-  (sign-off's figure), within its port and slew limits.
+- The top's input and output ports still need one HB delay cell a bit or so
+  (about 1,060 in r22): the top's registers sit about 540 ps down the tree
+  at SS, waiting for the slices' own tree, and the 5% derates on that
+  latency are not credited between a port budget's reference register and
+  a port's own register. A trunk that reaches the far slices in fewer levels
+  would remove the cause; it was not built.
 - The test-mode setup sequence drives the same pattern on every link, so
   two links crossed between slices would pass its part of the routed
   interconnect run. The testbench's own patterns with each link's signature,
@@ -129,6 +168,63 @@ Known weaknesses, from the runs and from reading the design:
   0.495%, 5.4 um rectangles 0.43% (trial). The layout tool's own drop
   analysis, which spreads a block's current in its own way, read 1.14% on
   the r20 layout, also under the top's share of 2.0%.
+
+## Release 1.1
+
+The commit that adds this section is the candidate for release 1.1. It
+recovers hold buffers, clock skew and power from release 1.0 with the same
+RTL, testbench and floorplans. Its layout is run r22, built by `make` in a
+clean clone at 8c672b3 from an empty build folder; `make signoff` there ran
+both whole runs with `--record` and the own checks, all passing. No input of
+the layout changed after 8c672b3. The release runs (`make signoff-release`
+in the same clone moved to this commit, where `make` is to rebuild nothing)
+follow; the tag v1.1 is set when both end in `SIGNOFF PASS`, and `make
+handoff HANDOFF_RUN=r22` then packs the hand-off from their output.
+
+Release 1.0 against release 1.1, each figure from the sign-off run or the
+make target named (power under the all-clients hit workload at TT; logic
+power is clock, sequential and combinational power, the logic's leakage
+included; memory power is sign-off's, which counts each memory about twice,
+and at the top it is the eight slice copies at their slice run's whole
+power):
+
+Release 1.0's figures come from run r21 (whole runs at 70d4f9a, release
+commit 294112f), release 1.1's from run r22 (whole runs at 8c672b3).
+
+| figure | release 1.0 (r21) | release 1.1 (r22) | source |
+|---|---|---|---|
+| sign-off, whole runs | slice PASS, 27 checks; top PASS, 29 | slice PASS, 27 checks; top PASS, 29 | sign-off, `--record` |
+| setup slack, slice / top (SS) | +17.8 / +16.2 ps | +19.6 / +8.2 ps | sign-off |
+| hold slack, slice / top (FF) | +7.5 / +11.5 ps | +4.3 / +7.2 ps | sign-off |
+| flat timing across the hierarchy, setup / hold | +27.1 / +7.5 ps (r20, whose cells and wires r21 kept) | +22.9 / +4.3 ps | `make flat-timing` (routed) |
+| worst ring hop, setup / hold, flat | +125.5 / +28.0 ps | +145.6 / +17.2 ps | `make flat-timing` (routed) |
+| hold buffers, slice / top | 1,081 / 4,606 | 301 / 1,540 | `make hold-buffers` |
+| clock skew, slice / top | 50.9 / 36.1 ps | 45.9 / 28.7 ps | sign-off |
+| slice registers' spread, lockups left out (SS) | 28.6 ps | 24.7 ps | sign-off's sink list |
+| clock insertion delay, slice / top (SS) | 189 / 543 ps | 186.5 / 578.9 ps | sign-off |
+| placed cells, slice / top / total | 23,942 / 44,497 / 236,033 | 23,942 / 45,449 / 236,985 | flow, placement |
+| routed cells, slice / top / total | 26,115 / 50,907 / 259,827 | 25,226 / 48,356 / 250,164 | sign-off |
+| cell area, slice / top | 4,426.8 / 8,079 um2 | 4,345.8 / 7,849.0 um2 | sign-off |
+| logic power, slice (clock, sequential, combinational) | 5.66 mW (1.25, 2.36, 2.05) | 5.55 mW (1.25, 2.38, 1.93), -1.9% | sign-off power |
+| logic power, top (clock, sequential, combinational) | 18.26 mW (3.70, 6.79, 7.77) | 18.42 mW (3.77, 6.82, 7.82), +0.9% | sign-off power |
+| leakage, slice / top (memories' included) | 1.09 / 0.02 mW | 1.09 / 0.02 mW | sign-off power |
+| memory power, slice / top (the eight slices) | 34.81 / 323.74 mW | 34.81 / 322.87 mW | sign-off power |
+| whole power, slice / top | 40.47 / 342.0 mW | 40.36 / 341.3 mW | sign-off power |
+| SLVT share, slice / top | 11.84% / 0.55% | 11.68% / 1.76% | `make check-vt` |
+| static drop, slice (VDD / VSS) | 0.265 / 0.267% | 0.265 / 0.267% | sign-off |
+| static drop, top (VDD / VSS) | 0.495 / 0.517% | 0.494 / 0.516% | sign-off |
+| wire length, slice / top | 262,370 / 1,159,010 um | 260,702 / 1,153,141 um | sign-off |
+| coverage, slice / top (lines, branches) | 99.2, 99.4% / 99.3, 96.5% | 99.2, 99.4% / 99.3, 96.5% | sign-off |
+| mutants caught, slice / top (all, control) | 96.7, 95% / 96.7, 75% | 96.7, 95% / 96.7, 75% | sign-off |
+| CI wall time, clean clone, 8 threads | 40 min (744127a), no coverage | 40.5 min with coverage (a0f7905, machine shared) | `.ci/run` |
+
+What changed, with `LEAN_HOLD=1` (the default): hold repair pads only the
+ends that miss its margin, and may use the kit's HB delay cells; the layout
+reads the memories' views marked as macros, so that the port budgets count
+from the same register as sign-off's; the slice's clock gates whose banks
+arrive late get stronger gate cells; and the tree is evened out after the
+clock tree stage's edits. CI runs coverage too, and its three parts side
+by side.
 
 ## Release 1.0
 
@@ -187,14 +283,19 @@ derivation, and its section on cells by unit the cells of each unit.
 
 ## Building and testing
 
-The test command is `make ci`, which CI runs through `.ci/run`. It synthesizes
-the slice and takes it to GDS and its views, checks the floorplan and the scan
-chains against their targets, simulates a scan flush through every chain,
-proves the placed slice equal to its RTL, runs the sign-off command's early
-constraint checks on both levels, shows each own check failing on a bad input,
-and runs the sign-off command's lock, design, bench and mutant checks on both
-levels. A clean run of `.ci/run` from 02714e9, with an empty HOME and 8
-threads, printed "1 passed, 0 failed" after 40 minutes (`make ci` 2,400 s).
+The test command is `make ci`, which CI runs through `.ci/run`. It runs
+three parts side by side, each printed whole when it ends. The flow part
+synthesizes the slice and takes it through placement, checks the floorplan
+and the scan chains against their targets, simulates a scan flush through
+every chain, proves the placed slice equal to its RTL, shows each own check
+failing on a bad input, and runs the sign-off command's early constraint
+checks on both levels (which needs the slice's views and the top's
+netlist). The other two parts run the sign-off command's lock, design,
+bench, coverage and mutant checks, one level each. The flow keeps 8 threads
+and runs one step at a time; the sign-off runs use 2 cores for the slice, 4
+for the top and 2 for the early checks. A run from a clean clone at
+a0f7905 with an empty HOME took 2,430 s, while whole sign-off runs shared
+the machine.
 
 `make` builds both levels to GDS and their views. After sign-off,
 `make handoff` packs the hand-off into `build/handoff` (GDS, LEF, Liberty for
@@ -209,8 +310,8 @@ share, the IR sum at 1.25 times the workload, the four-state reset run, scan
 shift through all 72 chains, memory BIST and the interconnect test played
 from the test-mode setup sequence, the stuck link bit, a copy of the
 sequence with one wrong step, and flat timing across the hierarchy in every
-mode. Each of these runs alone as a make target of the same name. In r21,
-on 14 cores, the slice's whole run took 32 minutes and the top's 60. After
+mode. Each of these runs alone as a make target of the same name. In r22
+the slice's whole run took 32 minutes and the top's 72, on 14 cores. After
 a recorded `make signoff`, `make signoff-release` runs `signoff run
 --release` on the slice and then the top: the release bars, with nothing
 open and every figure compared with `runs/signoff.csv`. `SIGNOFF_JOBS`
@@ -219,7 +320,8 @@ sets the cores of a sign-off run.
 Other targets: `make bench` (the testbench's twelve runs in the simulator),
 `make model` (the Murphi models; needs `rumur`), `make hops`, `make images`
 (the pictures above and the density maps of the run records),
-`make cells-by-unit`, `make mode-sdc` (constraints resolved by mode), and
+`make cells-by-unit`, `make hold-buffers` (hold buffers of each routed level
+by the path they serve), `make mode-sdc` (constraints resolved by mode), and
 `make bump-sources`, which writes the top's bump list into its sign-off
 configuration after a change of outline (the top's sign-off refuses a list
 that does not match the floorplan).
