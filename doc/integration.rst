@@ -235,10 +235,11 @@ run name given by ``HANDOFF_RUN``, and each level's sign-off run with its
 verdict. Every file is listed with that commit and run, the make step and
 log that made it, and the time of its source.
 
-The latest hand-off was packed from run r21 at the release commit 294112f
-(tag v1.0), whose design files are those of commit ca4064b: the layouts,
-views and parasitics of both levels from their release runs, both
-``SIGNOFF PASS``. Every file above comes from that run, made by the make
-step that the table names; the resolved constraints were written from r21's
-routed layouts after both runs, and each read alone
-(``make check-mode-sdc``).
+The latest hand-off was packed from run r22 at the release commit ae2ffbe
+(tag v1.1, release 1.1), whose layout inputs are those of commit 8c672b3:
+the layouts, views and parasitics of both levels, with the release runs of
+both levels (``signoff run --release``), both ``SIGNOFF PASS``. Every file
+above comes from that run, made by the make step that the table names; the
+resolved constraints were written from r22's routed layouts after both
+runs, and each read alone (``make check-mode-sdc``). Release 1.0's
+hand-off (run r21) was packed at its own release commit, tag v1.0.

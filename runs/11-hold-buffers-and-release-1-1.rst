@@ -152,7 +152,7 @@ whole run the same record. ``make signoff`` then ran, on 14 cores:
   checks of both levels, SLVT share (slice 11.68%, top 1.76%), the IR sum
   at 1.25 times the workload (0.95% VDD, 0.98% VSS), the four-state reset
   run (13 of 13 control outputs known), memory BIST on the routed netlists
-  (11 s) and with a fault in slice 5's data macro of way 2 (that macro's
+  (a coupling fault in every macro raises every fail flag, 11 s) and with a fault in slice 5's data macro of way 2 (that macro's
   flag alone, 11 s), the interconnect test (24 of 24 links, 22,896 link
   bits, 115 s) and the stuck link bit (the links S1 to C0 and C0 to S0
   alone fail, 137 s), the sequence with a short BIST wait (fails as it
@@ -161,6 +161,12 @@ whole run the same record. ``make signoff`` then ran, on 14 cores:
   register untimed, all 24 hops met with the worst at +145.6 ps setup
   (slice 5 to client 2, clockwise) and +17.2 ps hold (slice 7 to the L2
   stop, counter-clockwise).
+
+Release 1.0's layout stays buildable: ``make LEAN_HOLD=0`` in a clean
+clone at ae2ffbe, from an empty build folder (983 s on 8 threads, beside
+the release runs), gave r21's figures of ``runs/runs.csv`` after placement,
+after the tree and at the end, at both levels (slice +12.7 / +8.0 ps,
+top +0.4 / +11.5 ps at the end).
 
 Figures of the whole runs, r21 (release 1.0) against r22 (release 1.1).
 Power is sign-off's, under the all-clients hit workload at TT; logic power
@@ -335,3 +341,23 @@ counts them with the registers.
 - The placed total rose by 952 cells, from 236,033 (release 1.0's
   documents gave 235,033, a sum 1,000 short) to 236,985 (the top, synthesized against the
   new slice view); the routed total fell by 9,663.
+
+9. Release runs
+===============
+
+``signoff run --release`` records nothing and compares every recorded
+figure with ``runs/signoff.csv``, so it ran after the recorded whole runs,
+in the same clone moved to ae2ffbe (the release candidate: README,
+specification and records only; ``make`` rebuilt nothing there), as
+``make signoff-release SIGNOFF_JOBS=14``:
+
+============  ==============  ============  =================  ===========
+Level         Verdict         Checks        Record compared    Time
+============  ==============  ============  =================  ===========
+ischia_slice  SIGNOFF PASS    28 passed     23 of 23 figures   31 min
+ischia_tl15   SIGNOFF PASS    30 passed     24 of 24 figures   72 min
+============  ==============  ============  =================  ===========
+
+Commit ae2ffbe is tagged v1.1. ``make handoff HANDOFF_RUN=r22`` packed the
+hand-off from the release runs' output in 4.6 minutes; its MANIFEST names
+commit ae2ffbe, run r22 and both release runs as PASS.

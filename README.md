@@ -16,8 +16,8 @@ top's after it, each with `--record`: the slice ended in `SIGNOFF PASS`
 project's own checks on the routed netlists all passed.
 Release 1.1 changes the clock tree stage and hold repair of both levels
 (`LEAN_HOLD`, on by default, below); the RTL, the floorplans, the
-placements of the slice and the testbench are release 1.0's. The release
-runs (`signoff run --release` on both levels) follow at the release commit
+placements of the slice and the testbench are release 1.0's. Both levels
+passed `signoff run --release` at the release commit ae2ffbe, tagged v1.1
 (see Release 1.1 below).
 `signoff/pending` holds no row. Release 1.0 (tag v1.0, run r21) stays
 buildable from its own commit, and `make LEAN_HOLD=0` builds its layout.
@@ -51,7 +51,7 @@ it with the trials that led to it.
 | static IR drop, sum at 1.25 times the workload | <= 3% | 0.95% VDD, 0.98% VSS | r22, `make check-ir-sum` |
 | scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r22 |
 | scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r22 |
-| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence (11 s); a coupling fault in slice 5's data macro of way 2 raises that macro's flag alone (11 s) | r22 |
+| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence, and a coupling fault in every macro raises every fail flag (11 s); one in slice 5's data macro of way 2 raises that macro's flag alone (11 s) | r22 |
 | interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 22,896 link bits, 24 links each with its own signature (115 s); the stuck bit through C0 is named, and only the links S1 to C0 and C0 to S0 fail (137 s) | r22 |
 | control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, routed netlists | r22 |
 | slice DRC / LVS | clean | 0 in the 44 of 216 windows drawn / pass | r22 sign-off |
@@ -171,15 +171,25 @@ Known weaknesses, from the runs and from reading the design:
 
 ## Release 1.1
 
-The commit that adds this section is the candidate for release 1.1. It
-recovers hold buffers, clock skew and power from release 1.0 with the same
-RTL, testbench and floorplans. Its layout is run r22, built by `make` in a
-clean clone at 8c672b3 from an empty build folder; `make signoff` there ran
-both whole runs with `--record` and the own checks, all passing. No input of
-the layout changed after 8c672b3. The release runs (`make signoff-release`
-in the same clone moved to this commit, where `make` is to rebuild nothing)
-follow; the tag v1.1 is set when both end in `SIGNOFF PASS`, and `make
-handoff HANDOFF_RUN=r22` then packs the hand-off from their output.
+Release 1.1 is commit ae2ffbe, tagged v1.1. It recovers hold buffers,
+clock skew and power from release 1.0 with the same RTL, testbench and
+floorplans. Its layout is run r22, built by `make` in a clean clone at
+8c672b3 from an empty build folder; `make signoff` there ran both whole
+runs with `--record` and the own checks, all passing. No input of the
+layout changed after 8c672b3: the same clone moved to ae2ffbe, where `make`
+rebuilt nothing, and `make signoff-release SIGNOFF_JOBS=14` ran `signoff
+run --release` on both levels:
+
+| level | verdict | checks | record compared | time, 14 cores |
+|---|---|---|---|---|
+| ischia_slice | `SIGNOFF PASS` | 28 passed | 23 of 23 figures within bounds | 31 min |
+| ischia_tl15 | `SIGNOFF PASS` | 30 passed | 24 of 24 figures within bounds | 72 min |
+
+`make handoff HANDOFF_RUN=r22` then packed the hand-off from the release
+runs' output (its MANIFEST names commit ae2ffbe and run r22; the
+integration notes list each file). In the same session, `make LEAN_HOLD=0`
+in a clean clone at ae2ffbe gave release 1.0's figures after placement,
+after the tree and at the end, at both levels.
 
 Release 1.0 against release 1.1, each figure from the sign-off run or the
 make target named (power under the all-clients hit workload at TT; logic
@@ -240,8 +250,8 @@ and the own checks at 70d4f9a; the checkout then moved to 294112f, where
 | ischia_slice | `SIGNOFF PASS` | 28 passed | 23 of 23 figures within bounds | 24 min |
 | ischia_tl15 | `SIGNOFF PASS` | 30 passed | 24 of 24 figures within bounds | 53 min |
 
-The commits after 294112f change only the README, the run records and the
-documents. `make handoff HANDOFF_RUN=r21` packed the hand-off from the
+The commits after 294112f up to 744127a change only the README, the run
+records and the documents. `make handoff HANDOFF_RUN=r21` packed the hand-off from the
 release runs' output (the integration notes list each file).
 
 ## RTL freeze
