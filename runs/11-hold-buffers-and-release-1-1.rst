@@ -361,3 +361,19 @@ ischia_tl15   SIGNOFF PASS    30 passed     24 of 24 figures   72 min
 Commit ae2ffbe is tagged v1.1. ``make handoff HANDOFF_RUN=r22`` packed the
 hand-off from the release runs' output in 4.6 minutes; its MANIFEST names
 commit ae2ffbe, run r22 and both release runs as PASS.
+
+10. CI
+======
+
+``.ci/run`` in a clean clone at ae2ffbe, with an empty HOME and
+THREADS=8 (``env -i``), printed ``1 passed, 0 failed``. ``make ci`` took
+2,022 s; its parts ended after 1,581 s (flow: placement, floorplan and
+chain checks, scan flush, equivalence, the own checks on bad inputs and
+the early checks), 1,661 s (the slice's lock, design, bench, coverage and
+mutants on 2 cores) and 2,021 s (the top's, on 4 cores). Release 1.0's CI
+(744127a) took 40 minutes without coverage. The parts end within 7
+minutes of one another, so a different share of the cores would not reach
+the statement of work's 20 minutes; the mutant runs, which repeat the
+testbench's runs (68 s at the slice and 56 s at the top in this run,
+against sign-off's guide of 40 s) for every mutant, would need a shorter
+testbench, which this release holds fixed.

@@ -58,7 +58,7 @@ it with the trials that led to it.
 | top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r22 sign-off |
 | coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.5% | r22 sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%; top 96.7% / 75% | r22 sign-off |
-| CI wall time, clean clone, 8 threads | about 20 minutes | 40.5 min with coverage, machine shared: missed | `.ci/run` at a0f7905 |
+| CI wall time, clean clone, 8 threads | about 20 minutes | 33.7 min with coverage: missed | `.ci/run` at ae2ffbe |
 
 ## What is done and what is open
 
@@ -107,11 +107,15 @@ Open:
   1.0's documents gave as 235,033, a sum 1,000 short; statement of
   work: about 216,000): the top, synthesized against the new slice view,
   placed 952 cells more. The routed total fell from 259,827 to 250,164.
-- CI took 40.5 minutes (2,430 s) from a clean clone at a0f7905 with an
-  empty HOME on 8 threads, while whole sign-off runs shared the machine,
-  against the statement of work's 20. The top's mutant run sets the time:
-  the testbench's runs, which are held fixed, take 76 s together at the top
-  against sign-off's guide of 40 s, and each mutant repeats them.
+- CI took 33.7 minutes (2,022 s) from a clean clone at ae2ffbe with an
+  empty HOME on 8 threads, against the statement of work's 20 (release
+  1.0: 40 minutes without coverage). Its three parts ended after 1,581 s
+  (flow), 1,661 s (slice functions) and 2,021 s (top functions), so moving
+  cores between them cannot reach 20 minutes: the work itself is too
+  large for 8 threads. Most of it is the mutant runs, which repeat the
+  testbench's runs for every mutant; those take 68 s (slice) and 56 s
+  (top) together in that run, against sign-off's guide of 40 s, and the
+  testbench is held fixed in this release.
 - The ring stop's eject registers and link registers, and seven smaller
   banks of 8 to 160 flops, keep their hold multiplexers: their enables come
   from the ring inputs, a reset or a late decode (the specification's section
@@ -226,7 +230,7 @@ commit 294112f), release 1.1's from run r22 (whole runs at 8c672b3).
 | wire length, slice / top | 262,370 / 1,159,010 um | 260,702 / 1,153,141 um | sign-off |
 | coverage, slice / top (lines, branches) | 99.2, 99.4% / 99.3, 96.5% | 99.2, 99.4% / 99.3, 96.5% | sign-off |
 | mutants caught, slice / top (all, control) | 96.7, 95% / 96.7, 75% | 96.7, 95% / 96.7, 75% | sign-off |
-| CI wall time, clean clone, 8 threads | 40 min (744127a), no coverage | 40.5 min with coverage (a0f7905, machine shared) | `.ci/run` |
+| CI wall time, clean clone, 8 threads | 40 min (744127a), no coverage | 33.7 min with coverage (ae2ffbe) | `.ci/run` |
 
 What changed, with `LEAN_HOLD=1` (the default): hold repair pads only the
 ends that miss its margin, and may use the kit's HB delay cells; the layout
@@ -304,8 +308,9 @@ netlist). The other two parts run the sign-off command's lock, design,
 bench, coverage and mutant checks, one level each. The flow keeps 8 threads
 and runs one step at a time; the sign-off runs use 2 cores for the slice, 4
 for the top and 2 for the early checks. A run from a clean clone at
-a0f7905 with an empty HOME took 2,430 s, while whole sign-off runs shared
-the machine.
+ae2ffbe with an empty HOME took 2,022 s (`make ci`; the parts ended after
+1,581, 1,661 and 2,021 s); the hand-off was packed beside it in its first
+five minutes.
 
 `make` builds both levels to GDS and their views. After sign-off,
 `make handoff` packs the hand-off into `build/handoff` (GDS, LEF, Liberty for
