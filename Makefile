@@ -245,7 +245,12 @@ stream_gds = klayout -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayo
              -rd def=$(1) -rd lefs="$(CELL_LEFS) $(3)" -rd cells="$(CELL_GDS) $(4)" \
              -rd empty='fakeram.*' -rd out=$(2)
 
-$(SLICE_DIR)/$(SLICE).gds: $(SLICE_DIR)/final.odb scripts/stream_gds.py
+# The GDS carries no dates, so it is streamed again only when the content of
+# its inputs changes.
+$(SLICE_DIR)/gds.stamp: $(SLICE_DIR)/final.odb scripts/stream_gds.py FORCE
+	@$(call stamp,)
+
+$(SLICE_DIR)/$(SLICE).gds: $(SLICE_DIR)/gds.stamp
 	$(call stream_gds,$(SLICE_DIR)/final.def,$@,,) > $(SLICE_DIR)/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -345,7 +350,11 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
 	$(call run_layout,flow/top/finish.tcl,$(TOP_DIR)/final.log)
 
 # The slices come in as cells of their own GDS.
-$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/$(SLICE).gds scripts/stream_gds.py
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.odb $(SLICE_DIR)/$(SLICE).gds $(SLICE_DIR)/views/$(SLICE).lef \
+                      scripts/stream_gds.py FORCE
+	@$(call stamp,)
+
+$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/gds.stamp
 	$(call stream_gds,$(TOP_DIR)/final.def,$@,$(SLICE_DIR)/views/$(SLICE).lef,$(SLICE_DIR)/$(SLICE).gds) > $(TOP_DIR)/gds.log 2>&1
 
 # ----------------------------------------------------------------------------

@@ -66,5 +66,10 @@ for instance in top.each_inst():
 if missing:
     raise RuntimeError("cells without a layout: " + " ".join(sorted(missing)[:20]))
 
-layout.write(out)
+# Written without dates, so that a restream of the same layout gives the
+# same bytes and the sign-off runs' file hashes stay valid.
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(out)
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("stream_gds: %s, top cell %s, %d cells" % (out, top.name, layout.cells()))
