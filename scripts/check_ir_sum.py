@@ -54,9 +54,12 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     levels = [(path, *drops(path)) for path in sys.argv[1:]]
+    # A speed grade's configurations carry the grade after the level's name,
+    # and both reports must be of the same grade.
     names = tuple(name for _, name, _, _ in levels)
-    if names != LEVELS:
-        sys.exit(f"FAIL: reports of {', '.join(names)}, {' and '.join(LEVELS)} expected in that order")
+    grades = {name[len(level):] for name, level in zip(names, LEVELS) if name.startswith(level)}
+    if len(grades) != 1 or not re.fullmatch(r"(_\w+)?", grades.pop()):
+        sys.exit(f"FAIL: reports of {', '.join(names)}, {' and '.join(LEVELS)} of one grade expected in that order")
 
     print(f"{'level':14} {'verdict':8} {'report'}")
     for path, name, verdict, _ in levels:
