@@ -285,3 +285,55 @@ input path. The fill port register's data inputs now reach D pins with no
 multiplexer, which took the input ports' hold buffers from 451 to 698.
 Logic power rose by 1.46 mW: the trunk's leaf trees (754 BUFx12f, against
 236 in the stock tree) and the hold and repair cells.
+
+5. The grade's top signed off
+=============================
+
+``make signoff-top GRADE=1ghz SIGNOFF_JOBS=12`` ran the whole sign-off of
+``ischia_tl15_1ghz`` with ``--record`` at commit c0eebb6, on the layout of
+section 3 (aadf6f7) and the grade's slice run of section 2. It ended in
+``SIGNOFF PASS`` with 29 checks passed in 68 minutes (drc last, at 4,094 s,
+on 453 of the die's 2,265 windows).
+
+.. code-block:: text
+
+   PASS  slack        120 of 120 items passed, 1019 s
+   PASS  power        5 of 5 items passed, 1785 s
+   PASS  ir           2 of 2 items passed, 2383 s
+   PASS  drc          3 of 3 items passed, 4094 s
+   SIGNOFF PASS ischia_tl15_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup and hold are the same in every mode that runs at the functional
+period (func, capture, mbist, extest: +32.4 ps at SS, +8.1 ps at FF);
+shift holds +400.5 ps of setup. The grade's power by component under the
+all-clients hit workload, from the two whole runs (the top's memory figure
+is the eight slices at their whole power, so the slices' memories are
+counted there again):
+
+===========================  ===================  ===================
+Component                    slice (r26, 1.0 ns)  top (r26, 1.0 ns)
+===========================  ===================  ===================
+clock network                1.42 mW              4.84 mW
+sequential                   3.18 mW              7.51 mW
+combinational                2.36 mW              8.56 mW
+logic, the three above       6.96 mW              20.91 mW
+memories / slices            38.62 mW             364.61 mW
+standard-cell and memory     1.15 mW              0.07 mW
+leakage (within the above)
+whole level                  45.58 mW             385.52 mW
+static drop VDD / VSS        0.294 / 0.296%       0.559 / 0.583%
+===========================  ===================  ===================
+
+The own checks of the grade (``make -k signoff-checks GRADE=1ghz``, 8
+minutes) passed after one fix: the IR sum refused the grade's pair of
+reports, since it expected the 900 MHz configuration names. It now takes a
+slice and a top report of one grade and refuses a mixed pair (tried by hand
+with the 900 MHz slice report and the grade's top report). The sum at 1.25
+times the workload reads 1.07% VDD and 1.10% VSS (limit 3%). Floorplans,
+chains (820 to 821, 1,536 to 1,537 flops), SLVT share (16.15%, 4.32%), the
+four-state reset run (13 of 13 outputs known), scan flush through all 72
+chains, memory BIST of all 64 macros with a fault in every macro and in one
+macro, the interconnect test of all 24 links and with a stuck link bit, the
+sequence with one wrong step, and flat timing in every mode (setup +32.4,
+hold +3.5 ps; worst hop +136.4 ps setup S6 to C3, +16.4 ps hold S1 to C0)
+passed on the routed netlists and the two runs' parasitics.

@@ -91,3 +91,4 @@ r26,ischia_tl15,4_cts,2.1,0.0,10.1,,,47205,2.5,7747.4,78.1,aadf6f7,GRADE=1ghz TO
 r26,ischia_tl15,final,32.4,0.0,8.1,,,,4.32,,,aadf6f7,GRADE=1ghz TOP_TRUNK=1,sign-off's timing alone (setup and hold at sign-off),12-speed-grade-1-ghz.rst
 r25,ischia_slice,final,19.6,0.0,4.3,,0,25226,11.68,4345.8,,bf0bbfe,,whole sign-off with --record; layout byte-identical to r22,12-speed-grade-1-ghz.rst
 r25,ischia_tl15,final,99.0,0.0,5.6,,0,48945,2.28,8147.1,,b4d0b73,TOP_TRUNK=1,whole sign-off with --record; L2 port change and trunk,12-speed-grade-1-ghz.rst
+r26,ischia_tl15,final,32.4,0.0,8.1,,0,48581,4.32,7874.8,,c0eebb6,GRADE=1ghz TOP_TRUNK=1,whole sign-off with --record (layout of aadf6f7),12-speed-grade-1-ghz.rst
