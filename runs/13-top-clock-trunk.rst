@@ -161,3 +161,63 @@ trunk levels of 25 to 35 ps each remain on the path.
 ``make hops`` was not run: it times the placement with ideal clocks, which
 the trunk does not change. The slice was not rebuilt, and TOP_TRUNK=0
 rebuilds r22's routed top netlist bit for bit.
+
+5. The grade's layout: a second attempt, as a study
+===================================================
+
+In the 1.0 GHz grade's layout (r26) the slice pins spread 12.3 ps on
+sign-off's SS parasitics, against 9.1 ps at 900 MHz. ``make trunk-report
+GRADE=1ghz`` on the grade's whole run's SS.spef gives the arrivals down
+the trunk:
+
+==========  =========  ========  ========  =========
+Slice       half out   pair out  tap out   pin
+==========  =========  ========  ========  =========
+S0, S1      194.3 ps   264.4 ps  304.3 ps  305.9 ps
+S2, S3      194.3 ps   259.6 ps  298.5 ps  300.1 ps
+S4, S5      188.7 ps   253.7 ps  294.1 ps  295.7, 293.6 ps
+S6, S7      188.7 ps   258.7 ps  298.3 ps  300.2, 299.0 ps
+==========  =========  ========  ========  =========
+
+The mirrored trunk wires have the same routed length within 1.5% (365 um
+for each half, 188 um for each pair net), so length is not the cause. Two
+things are. The west branch of the root net zigzags over ten M6 tracks
+to climb the M6 power straps, with 18 M7 jogs against 6 in the east, and
+arrives 2.7 ps late (5.6 ps at the half buffers' outputs with the tap-level
+differences). And sign-off's extraction writes each straight 183 um M6
+wire as one resistor with the wire's coupling at its far end, so the outer
+pair nets (8.3 and 8.7 fF of coupling) read about 4.3 ps later than the
+inner ones (5.1 fF) in both halves. The router's own extraction cuts the
+same wires into short pieces and gives a spread of 6.3 ps for the same
+layout.
+
+The study trimmed the early pair: a scripted ECO on the routed top
+(``flow/top/trunk_trim.tcl``, grade only, not part of the flow) swaps the
+tap and leaf buffers of S4 and S5 from BUFx16f in SLVT to BUFx16f in LVT,
+which has the same outline and pins, so no wire moves. Each slice keeps
+its stop registers beside it, since both of its buffers move. The ECO'd
+layout was finished by the flow's last stage in a build of its own, and
+timed by hand on two threads; it was not signed off and is not part of
+the grade's layout.
+
+==========================================  =================  =================
+Figure (grade's top, SS)                    r26                trimmed (study)
+==========================================  =================  =================
+slice pin spread, sign-off's SS.spef        12.3 ps            not available
+slice pin spread, an own SS extraction      12.3 ps            6.9 ps
+slice pin spread, the router's extraction   6.3 ps             8.8 ps
+worst stop against its slices               -9.3 ps (C2)       -8.4 ps (C2)
+top setup / hold, budgets on the wires      +29.9 / +8.1 ps    +30.4 / +2.8 ps
+flat timing, setup / hold (five modes)      +32.4 / +3.5 ps    +32.1 / +1.6 ps
+router's violations after the ECO           0                  0
+==========================================  =================  =================
+
+The own extraction is a study script, not committed; on the unchanged
+layout it gave sign-off's SPEF again apart from the date. The hold slack
+at the output ports fell to +2.8 ps because the mean clock arrival moved
+by 0.9 ps and the constraints then took another port-budget reference
+register, which shares less of the clock path with those ports. It still
+meets, but under the flow's 6 ps hold margin. Landing the trim needs a new
+routed top of the grade and its whole sign-off run, which did not fit
+before the release runs; the 12.3 ps figure of r26 stands for release 1.2.
+A reroute of the root net's west branch was not tried.

@@ -223,7 +223,7 @@ hold-buffers:
 # insertion, from the slice's sign-off run). BALANCE_STAGE is 4_cts, 5_route
 # or final; the routed stages are timed on their extracted wires, or on
 # BALANCE_SPEF where it names a sign-off run's SS.spef of the same layout.
-.PHONY: clock-balance clock-balance-fails
+.PHONY: clock-balance clock-balance-fails trunk-report
 
 BALANCE_STAGE ?= final
 BALANCE_SPEF  ?=
@@ -237,6 +237,16 @@ clock-balance:
 	$(call run_layout,scripts/clock_balance.tcl,$(BALANCE_DIR)/$(BALANCE_STAGE).log) > /dev/null \
 	  || { cat $(BALANCE_DIR)/$(BALANCE_STAGE).rpt; exit 1; }
 	cat $(BALANCE_DIR)/$(BALANCE_STAGE).rpt
+
+# Trunk arrivals buffer by buffer and at each slice pin, for the run records.
+# TRUNK_SPEF names the parasitics, a sign-off run's SS.spef of the same layout.
+TRUNK_SPEF ?= $(TOP_SIGNOFF)/parasitics/SS.spef
+
+trunk-report:
+	mkdir -p $(BALANCE_DIR)
+	$(TOP_ENV) TRUNK_STAGE=$(BALANCE_STAGE) TRUNK_SPEF=$(TRUNK_SPEF) TRUNK_REPORT=$(BALANCE_DIR)/trunk_$(BALANCE_STAGE).rpt \
+	$(call run_layout,scripts/trunk_report.tcl,$(BALANCE_DIR)/trunk_$(BALANCE_STAGE).log) > /dev/null
+	cat $(BALANCE_DIR)/trunk_$(BALANCE_STAGE).rpt
 
 # A tap held back must be refused: the case puts two buffers in front
 # of one slice's clock pin, in the session alone.
