@@ -311,11 +311,13 @@ the grade's own build.
        one another, and each top stop's ring registers within 10 ps of the
        mean register arrival of the slices beside it. The trunk runs on M6.
      - fixed at 900 MHz (r25: slice pins within 9.1 ps, stops within
-       8.0 ps); missed in the grade's first layout (r26: slice pins
-       12.3 ps apart, stops within 9.3 ps)
+       8.0 ps); missed in the grade's layout (r26: slice pins 12.3 ps
+       apart, stops within 9.3 ps); a trim of the early pair, studied
+       outside the flow, reached 6.9 ps and is not landed
      - clock-balance and clock-balance-fails on sign-off's parasitics;
-       sign-off's clock figures at the top; flat timing of every hop, r24
-       (900 MHz), r25 and r26, all 24 met.
+       trunk-report for the arrivals down the trunk; sign-off's clock
+       figures at the top; flat timing of every hop, r24 (900 MHz), r25
+       and r26, all 24 met.
    * - 18
      - The earlier split gave the slice's ring outputs 240 ps and the band
        280 ps with no share for a top stop's decode and select. S5 to C2
