@@ -303,9 +303,28 @@ on 453 of the die's 2,265 windows).
    PASS  drc          3 of 3 items passed, 4094 s
    SIGNOFF PASS ischia_tl15_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Setup and hold are the same in every mode that runs at the functional
-period (func, capture, mbist, extest: +32.4 ps at SS, +8.1 ps at FF);
-shift holds +400.5 ps of setup. The grade's power by component under the
+Sign-off's slack by mode and corner for both levels of the grade (the
+slice from its whole run at fa9a3c0, the top from this one), setup / hold:
+
+================================  ===============  ===============  ===============
+Mode, level                       SS               TT               FF
+================================  ===============  ===============  ===============
+func, capture, mbist, extest:     +17.3 / +6.1 ps  +34.4 / +8.1 ps  +35.3 / +5.0 ps
+slice
+shift: slice                      +930.1 / +6.1    +934.4 / +8.1    +935.3 / +5.0
+func, capture, mbist, extest:     +32.4 / +26.3    +127.6 / +15.5   +175.9 / +8.1
+top
+shift: top                        +400.5 / +26.3   +531.2 / +15.5   +601.9 / +8.1
+================================  ===============  ===============  ===============
+
+The four modes at the functional period give the same figures, since they
+keep the same budgets and differ only in held test pins. Cells by unit
+(``make cells-by-unit GRADE=1ghz``, routed netlists): the slice holds
+25,753 cells (tag pipeline 5,703, ring stop 5,600, response injector
+4,139, wrapper 2,993, request queue 2,447, MSHR 1,237, the rest under
+1,000 each, clock tree 320), and the top 48,581 (client stops 28,556,
+6,819 to 7,337 each; L2 stop 8,279; test controller 1,055; the slices'
+port cells 6,632; clock tree 968). The grade's power by component under the
 all-clients hit workload, from the two whole runs (the top's memory figure
 is the eight slices at their whole power, so the slices' memories are
 counted there again):
