@@ -356,3 +356,29 @@ macro, the interconnect test of all 24 links and with a stuck link bit, the
 sequence with one wrong step, and flat timing in every mode (setup +32.4,
 hold +3.5 ps; worst hop +136.4 ps setup S6 to C3, +16.4 ps hold S1 to C0)
 passed on the routed netlists and the two runs' parasitics.
+
+6. Release 1.2
+==============
+
+Release 1.2 is commit 5af05e1. A clean clone there, given the build
+folder of the whole runs, rebuilt nothing with ``make`` or ``make
+GRADE=1ghz``. ``make signoff-release`` of the two grades ran side by side
+on 8 cores each (158 minutes for each pair of runs):
+
+.. code-block:: text
+
+   SIGNOFF PASS ischia_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ischia_tl15: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ischia_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ischia_tl15_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each record check compared every figure with ``runs/signoff.csv`` (23 of
+23 at the slices, 24 of 24 at the tops). ``make -k signoff-checks``, for
+each grade in the same clone on the release runs' output, passed in 9
+minutes each, with the figures of sections 4 and 5 (flat timing +105.3 /
++1.0 ps and +32.4 / +3.5 ps, worst hops +208.5 / +17.9 ps and +136.4 /
++16.4 ps, IR sum 0.96 / 0.98% and 1.07 / 1.10%). The two hand-offs were
+packed there from the release runs (MANIFEST at 5af05e1, runs r25 and
+r26). The whole runs were not repeated at 5af05e1, because no input of
+either layout changed after them, and the build was not redone from an
+empty folder.

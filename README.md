@@ -9,24 +9,29 @@ RTL is built with `make GRADE=1ghz` (below).
 
 ![Routed top level: the eight slices under the north band](doc/images/ischia_tl15.png)
 
-**Sign-off status.** The 900 MHz part on main is run r25 and is signed
-off at both levels. Since release 1.1 (tag v1.1, run r22) it has the L2
-stop's port change for the 1.0 GHz grade (RTL freeze moved to 4febb02) and
-the top's designed clock trunk, the default from now on (`TOP_TRUNK=1`).
-`make` built both levels, and `make signoff` ran both whole runs with
-`--record`: the slice at commit bf0bbfe ended in `SIGNOFF PASS` (27 checks
-passed) and the top at b4d0b73 in `SIGNOFF PASS` (29 passed), and the
-project's own checks on the routed netlists all passed. The commits between
-and after change only settings of the 1.0 GHz grade, sign-off
-configurations of the grade and documents: the 900 MHz slice was rebuilt
-byte-identical to r22's (DEF and views) after them, and the top
-byte-identical to the build that its whole run read (synthesis, placement,
-tree and routed DEF and netlist). The slice's GDS was restored to the bytes
-that its whole run read, since a restream differs only in its dates.
-`signoff/pending` holds no row. Release 1.2 (both grades signed off in
-recorded whole runs and release runs, hand-offs of both) is open. Release
-1.1 stays buildable from its own commit ae2ffbe (tag v1.1), and `make
-TOP_TRUNK=0` builds the top with the router's stock tree at later commits.
+**Sign-off status.** Release 1.2 is commit 5af05e1, tagged v1.2. It holds
+two grades of one RTL: the 900 MHz part, which is the statement of work's
+design, and a 1.0 GHz grade (`make GRADE=1ghz`, section The 1.0 GHz grade).
+Since release 1.1 (tag v1.1, run r22) both have the L2 stop's port change
+(RTL freeze moved to 4febb02) and the top's designed clock trunk, the
+default from now on (`TOP_TRUNK=1`). All four configurations are signed
+off in whole runs with `--record` and in release runs at 5af05e1:
+
+| configuration | layout | whole run with `--record` | release run at 5af05e1 |
+|---|---|---|---|
+| ischia_slice | r25 (r22's slice) | bf0bbfe: `SIGNOFF PASS`, 27 checks | `SIGNOFF PASS`, 28 checks |
+| ischia_tl15 | r25 | b4d0b73: `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks |
+| ischia_slice_1ghz | r26 | fa9a3c0: `SIGNOFF PASS`, 27 checks | `SIGNOFF PASS`, 28 checks |
+| ischia_tl15_1ghz | r26 | c0eebb6: `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks |
+
+The commits between each whole run and the release change no input of
+the layout: in a clean clone at 5af05e1, with the build folder of those
+runs, `make` and `make GRADE=1ghz` rebuilt nothing. The project's own
+checks on the routed netlists passed for both grades at 5af05e1, and both
+hand-offs were packed there from the release runs (section Release 1.2).
+`signoff/pending` holds no row. Release 1.1 stays buildable from its own
+commit ae2ffbe (tag v1.1), and `make TOP_TRUNK=0` builds the top with the
+router's stock tree at later commits.
 
 The table gives the statement of work's targets against the measured results.
 Each figure names its run in `runs/runs.csv`. Run r25 is the 900 MHz build
@@ -65,7 +70,7 @@ slice's layout is r22's, so its figures are r22's too.
 | top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r25 sign-off |
 | coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.7% | r25 sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%; top 96.7% / 80% | r25 sign-off |
-| CI wall time, clean clone, 8 threads | about 20 minutes | 28.3 min (1,697 s) with coverage, the L2 stop's directed runs and the mutant 94 comparison: missed | `.ci/run` at f5a29b2 |
+| CI wall time, clean clone, 8 threads | about 20 minutes | 28.3 min (1,697 s) with coverage, the L2 stop's directed runs and the mutant 94 comparison: missed; the landing run of c0eebb6 passed in 26.1 min (1,568 s) | `.ci/run` at f5a29b2; landing CI of c0eebb6 |
 
 ## What is done and what is open
 
@@ -86,16 +91,15 @@ the sequence with one wrong step. For the 1.0 GHz grade: the grade's
 constraints, configurations and make setting, the L2 port change with its
 directed runs (`make l2-fill-link`, `l2-request-ready`,
 `l2-fill-link-fails`), the designed clock trunk with its balance check
-(`make clock-balance`, `clock-balance-fails`), the grade's slice and top
-layouts timed by sign-off (section The 1.0 GHz grade below), and a bounded
-comparison of mutant 94 (`make mutant-94-compare`, `-fails`).
+(`make clock-balance`, `clock-balance-fails`, `trunk-report`), both of
+the grade's levels signed off with their own checks (section The 1.0 GHz
+grade below), a bounded comparison of mutant 94 (`make mutant-94-compare`,
+`-fails`), and release 1.2 with the hand-offs of both grades.
 
 Open:
 
-- Release 1.2: the whole run of the 1.0 GHz grade's top with `--record`
-  (its slice passed, r26), the grade's own checks, release runs of all four
-  configurations at one commit, and the hand-offs of both grades (section
-  The 1.0 GHz grade).
+- The trunk's balance in the 1.0 GHz grade's layout: slice pins 12.3 ps
+  apart against the 10 ps target (section The 1.0 GHz grade).
 - Margins that r25 gave up against r22 at 900 MHz: the top's hold slack
   fell from +7.2 to +5.6 ps, on the scan input path from scan_in[5] to the
   first flop of chain 5 (`u_l2_stop.l2_fill_credit`), which the layout's
@@ -148,7 +152,8 @@ Open:
   work: about 216,000): the top, synthesized against the new slice view,
   placed 952 cells more. The routed total fell from 259,827 to 250,164.
 - CI took 28.3 minutes (1,697 s) from a clean clone at f5a29b2 with an
-  empty HOME on 8 threads, against the statement of work's 20 (release
+  empty HOME on 8 threads, and 26.1 minutes (1,568 s) in the landing run
+  of c0eebb6, against the statement of work's 20 (release
   1.1: 33.7 minutes at ae2ffbe; release 1.0: 40 minutes without coverage).
   Its three parts ended after 1,610 s (flow), 1,643 s (top functions) and
   1,697 s (slice functions), so moving cores between them cannot reach 20
@@ -234,21 +239,22 @@ of hop and the ports' budgets; `runs/12-speed-grade-1-ghz.rst` records the
 baseline (r23), the grade's slice and top (r26), and
 `runs/13-top-clock-trunk.rst` the trunk (r24).
 
-The grade's slice is signed off: `make signoff-slice GRADE=1ghz` at commit
-fa9a3c0 ran its whole run with `--record` and ended in `SIGNOFF PASS` (27
-checks passed). The grade's top has run sign-off's timing group alone (all
-eight checks passed); its whole run, the grade's own checks and release
-1.2 are open. The table compares the
-900 MHz part with the grade, each figure with its run and commit.
+Both levels of the grade are signed off in whole runs with `--record`:
+`make signoff-slice GRADE=1ghz` at commit fa9a3c0 ended in `SIGNOFF PASS`
+(27 checks passed) and `make signoff-top GRADE=1ghz` at c0eebb6 in
+`SIGNOFF PASS` (29 passed), both on the layouts of run r26, and the
+grade's own checks all passed (`make -k signoff-checks GRADE=1ghz`). The
+table compares the 900 MHz part with the grade, each figure with its run
+and commit.
 
 | figure | 900 MHz | run, commit | 1.0 GHz | run, commit |
 |---|---|---|---|---|
 | core_clk period (func, capture, mbist, extest) | 1.111 ns | | 1.000 ns | |
 | slice ring port budgets, out / in | 250 / 350 ps | | 180 / 330 ps | |
 | slice setup / hold, sign-off | +19.6 / +4.3 ps | r25 whole run, bf0bbfe | +17.3 / +5.0 ps | r26 whole run, fa9a3c0 |
-| top setup / hold, sign-off | +99.0 / +5.6 ps | r25 whole run, b4d0b73 | +32.4 / +8.1 ps | r26 timing group, aadf6f7 |
-| flat timing, setup / hold | +105.3 / +1.0 ps | r25, b4d0b73 | +32.4 / +3.5 ps | r26, aadf6f7 |
-| ring hops, worst setup / hold (24 met) | +208.5 / +17.9 ps | r25, b4d0b73 | +136.4 / +16.4 ps | r26, aadf6f7 |
+| top setup / hold, sign-off | +99.0 / +5.6 ps | r25 whole run, b4d0b73 | +32.4 / +8.1 ps | r26 whole run, c0eebb6 |
+| flat timing, setup / hold | +105.3 / +1.0 ps | r25, b4d0b73 | +32.4 / +3.5 ps | r26, 5af05e1 |
+| ring hops, worst setup / hold (24 met) | +208.5 / +17.9 ps | r25, b4d0b73 | +136.4 / +16.4 ps | r26, 5af05e1 |
 | clock latency, slice / top (SS) | 186.5 / 487.1 ps | r25 | 185.8 / 482.3 ps | r26 |
 | clock skew, slice / top (sign-off) | 45.9 / 46.7 ps | r25 | 51.6 / 56.5 ps | r26 |
 | trunk: slice pin spread / stops against their slices | 9.1 ps / within 8.0 ps | r25, `make clock-balance` | 12.3 ps (missed) / within 9.3 ps | r26, `make clock-balance` |
@@ -257,24 +263,80 @@ eight checks passed); its whole run, the grade's own checks and release
 | hold buffers, slice / top | 301 / 1,051 | r25 | 457 / 891 | r26 |
 | die area | 214,750 um2 | r25 | 214,750 um2 (the same floorplan) | r26 |
 | scan chains, slice / top | 820 to 821 / 1,536 to 1,537 | r25 | 820 to 821 / 1,536 to 1,537 | r26 |
-| throughput, hit latency | 3.953 beats per cycle, 21 cycles | r25 bench | the same RTL; counted in cycles | r25 bench |
-| slice workload power, slice drop | 40.36 mW, 0.267% | r25 | 45.6 mW, 0.296% | r26 whole run, fa9a3c0 |
-| top workload power, top drop | 342.8 mW, 0.516% | r25 | not run | |
+| throughput, hit latency | 3.953 beats per cycle, 21 cycles | r25 bench | 3.953 beats per cycle, 21 cycles (the same RTL, counted in cycles) | r26 sign-off bench |
+| slice workload power, slice drop | 40.36 mW, 0.267% | r25 | 45.58 mW, 0.296% | r26 whole run, fa9a3c0 |
+| top workload power, top drop | 342.8 mW, 0.516% | r25 | 385.5 mW, 0.583% | r26 whole run, c0eebb6 |
+| logic power (clock + sequential + combinational), slice / top | 5.55 / 19.88 mW | r25 | 6.96 / 20.91 mW | r26 |
+| IR sum at 1.25 times the workload, VDD / VSS | 0.96 / 0.98% | r25 | 1.07 / 1.10% | r26, `make check-ir-sum GRADE=1ghz` |
+| routed BIST, interconnect test, scan flush, four-state reset | pass | r25 | pass | r26, `make -k signoff-checks GRADE=1ghz` |
+
+Power is that of each whole sign-off run under the all-clients hit
+workload. The top's figure holds the eight slices at their whole power, so
+the memories are counted within it; its logic power counts the top's own
+cells. The grade's power by component is in the run record (section 5 of
+`runs/12-speed-grade-1-ghz.rst`).
 
 Open in the grade:
 
-- The top's whole sign-off run with `--record`, then `--release` for
-  both levels at the release commit. An earlier whole run of the grade's
-  slice failed power and ir on the testbench's default period of 1.111 ns;
-  the grade's configurations now run the workload at 1.0 ns.
 - The trunk's slice pins spread 12.3 ps in the grade's layout against the
   10 ps target (the stops are within 9.3 ps of their slices), where the
-  900 MHz layout reached 9.1 ps: the trunk is routed by the global router,
-  whose detours differ between the two layouts. One attempt.
-- The own checks of the grade (IR sum at 1.25 times the grade's workload,
-  routed-netlist runs of memory BIST and the interconnect test, scan flush,
-  four-state reset), its power by component and its hand-off are not yet
-  run.
+  900 MHz layout reached 9.1 ps. Two attempts: the trunk as built, and a
+  study that found the cause (one detour of the root net's west branch
+  over the M6 straps, and extraction that puts a long M6 wire's coupling
+  at its far end) and trimmed the early pair's buffers to LVT, which gave
+  6.9 ps on an own SS extraction and cut the top's hold at output ports to
+  +2.8 ps. The trim needs a new routed top and its whole run, so it is not
+  in release 1.2 (`runs/13-top-clock-trunk.rst`, section 5).
+
+## Release 1.2
+
+Release 1.2 is commit 5af05e1, tagged v1.2. It adds the 1.0 GHz grade and
+replaces the top's stock clock tree with the designed trunk in both grades,
+with the testbench unchanged. The whole runs with `--record` were made at
+the commits in the status table above; no input of either grade's layout
+changed after them. The GDS writer stopped writing dates at 21c91f5, after
+those runs, so each GDS was streamed once more from the same routed
+database: the 900 MHz slice's came out identical to the file its whole run
+read by KLayout's comparison, and the release runs read the new files. In a
+clean clone at 5af05e1 with that build folder, `make` and `make GRADE=1ghz`
+rebuilt nothing, and `make signoff-release SIGNOFF_JOBS=8` and `make
+signoff-release GRADE=1ghz SIGNOFF_JOBS=8`, side by side, ran `signoff run
+--release` on all four configurations:
+
+| configuration | verdict | checks | record compared | time, 8 cores beside the other grade |
+|---|---|---|---|---|
+| ischia_slice | `SIGNOFF PASS` | 28 passed | 23 of 23 figures within bounds | 52 min |
+| ischia_tl15 | `SIGNOFF PASS` | 30 passed | 24 of 24 figures within bounds | 106 min |
+| ischia_slice_1ghz | `SIGNOFF PASS` | 28 passed | 23 of 23 figures within bounds | 53 min |
+| ischia_tl15_1ghz | `SIGNOFF PASS` | 30 passed | 24 of 24 figures within bounds | 106 min |
+
+`make -k signoff-checks` and `make -k signoff-checks GRADE=1ghz` then
+passed in the same clone, on the release runs' output. `make handoff
+HANDOFF_RUN=r25` and `make handoff GRADE=1ghz HANDOFF_RUN=r26` packed the
+two hand-offs there (MANIFEST at 5af05e1; the integration notes list each
+file).
+
+The table compares release 1.1 with release 1.2, each figure with its run
+and commit.
+
+| figure | release 1.1 (900 MHz) | run, commit | release 1.2, 900 MHz | run, commit | release 1.2, 1.0 GHz | run, commit |
+|---|---|---|---|---|---|---|
+| core_clk period | 1.111 ns | | 1.111 ns | | 1.000 ns | |
+| slice setup / hold | +19.6 / +4.3 ps | r22, 8c672b3 | +19.6 / +4.3 ps | r25, bf0bbfe | +17.3 / +5.0 ps | r26, fa9a3c0 |
+| top setup / hold | +8.2 / +7.2 ps | r22, 8c672b3 | +99.0 / +5.6 ps | r25, b4d0b73 | +32.4 / +8.1 ps | r26, c0eebb6 |
+| flat timing, setup / hold | +22.9 / +4.3 ps | r22, 8c672b3 | +105.3 / +1.0 ps | r25, b4d0b73 | +32.4 / +3.5 ps | r26, 5af05e1 |
+| worst hop, setup / hold (24 met) | +145.6 / +17.2 ps | r22 | +208.5 / +17.9 ps | r25, b4d0b73 | +136.4 / +16.4 ps | r26, 5af05e1 |
+| top clock latency / skew (sign-off) | 578.9 / 28.7 ps | r22 | 487.1 / 46.7 ps | r25 | 482.3 / 56.5 ps | r26 |
+| trunk: slice pins / stops against slices | stock tree: 20.4 ps / +5.7 to +9.9 ps | r22 | 9.1 ps / within 8.0 ps | r25 | 12.3 ps (missed) / within 9.3 ps | r26 |
+| workload power, slice / top | 40.36 / 341.3 mW | r22 | 40.36 / 342.8 mW | r25 | 45.58 / 385.5 mW | r26 |
+| logic power, slice / top | 5.55 / 18.42 mW | r22 | 5.55 / 19.88 mW | r25 | 6.96 / 20.91 mW | r26 |
+| top clock power (sign-off) | 3.77 mW | r22 | 4.59 mW | r25 | 4.84 mW | r26 |
+| hold buffers, slice / top | 301 / 1,540 | r22 | 301 / 1,051 | r25 | 457 / 891 | r26 |
+| SLVT share, slice / top | 11.68% / 1.76% | r22 | 11.68% / 2.28% | r25 | 16.15% / 4.32% | r26 |
+| placed cells, total | 236,985 | r22 | 236,540 | r25 | 236,391 | r26 |
+| IR sum at 1.25 times the workload, VDD / VSS | 0.95 / 0.98% | r22 | 0.96 / 0.98% | r25 | 1.07 / 1.10% | r26 |
+| throughput, hit latency | 3.953 beats per cycle, 21 cycles | r22 | the same | r25 | the same | r26 |
+| die area | 214,750 um2 | r22 | 214,750 um2 | r25 | 214,750 um2 | r26 |
 
 ## Release 1.1
 
@@ -439,7 +501,10 @@ shift through all 72 chains, memory BIST and the interconnect test played
 from the test-mode setup sequence, the stuck link bit, a copy of the
 sequence with one wrong step, and flat timing across the hierarchy in every
 mode. Each of these runs alone as a make target of the same name. In r22
-the slice's whole run took 32 minutes and the top's 72, on 14 cores. After
+the slice's whole run took 32 minutes and the top's 72, on 14 cores; the
+grade's top took 68 minutes on 12 (r26). The GDS files carry no dates, so
+streaming the same layout again gives the same bytes, and make streams a
+level again only when the content of its inputs changes. After
 a recorded `make signoff`, `make signoff-release` runs `signoff run
 --release` on the slice and then the top: the release bars, with nothing
 open and every figure compared with `runs/signoff.csv`. `SIGNOFF_JOBS`
@@ -449,7 +514,9 @@ Other targets: `make bench` (the testbench's twelve runs in the simulator),
 `make model` (the Murphi models; needs `rumur`), `make hops`, `make images`
 (the pictures above and the density maps of the run records),
 `make cells-by-unit`, `make hold-buffers` (hold buffers of each routed level
-by the path they serve), `make mode-sdc` (constraints resolved by mode), and
+by the path they serve), `make clock-balance` and `make trunk-report` (the
+top's trunk on a sign-off run's SS parasitics: the balance targets, and the
+arrivals buffer by buffer), `make mode-sdc` (constraints resolved by mode), and
 `make bump-sources`, which writes the top's bump list into its sign-off
 configuration after a change of outline (the top's sign-off refuses a list
 that does not match the floorplan).
