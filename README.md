@@ -255,22 +255,22 @@ and commit.
 | top setup / hold, sign-off | +99.0 / +5.6 ps | r25 whole run, b4d0b73 | +32.4 / +8.1 ps | r26 whole run, c0eebb6 |
 | flat timing, setup / hold | +105.3 / +1.0 ps | r25, b4d0b73 | +32.4 / +3.5 ps | r26, 5af05e1 |
 | ring hops, worst setup / hold (24 met) | +208.5 / +17.9 ps | r25, b4d0b73 | +136.4 / +16.4 ps | r26, 5af05e1 |
-| clock latency, slice / top (SS) | 186.5 / 487.1 ps | r25 | 185.8 / 482.3 ps | r26 |
-| clock skew, slice / top (sign-off) | 45.9 / 46.7 ps | r25 | 51.6 / 56.5 ps | r26 |
-| trunk: slice pin spread / stops against their slices | 9.1 ps / within 8.0 ps | r25, `make clock-balance` | 12.3 ps (missed) / within 9.3 ps | r26, `make clock-balance` |
-| SLVT share, slice / top | 11.68% / 2.28% | r25 | 16.15% / 4.32% | r26 |
-| placed cells, slice / top / total | 23,942 / 45,004 / 236,540 | r25 | 23,868 / 45,447 / 236,391 | r26 |
-| hold buffers, slice / top | 301 / 1,051 | r25 | 457 / 891 | r26 |
-| die area | 214,750 um2 | r25 | 214,750 um2 (the same floorplan) | r26 |
-| scan chains, slice / top | 820 to 821 / 1,536 to 1,537 | r25 | 820 to 821 / 1,536 to 1,537 | r26 |
-| throughput, hit latency | 3.953 beats per cycle, 21 cycles | r25 bench | 3.953 beats per cycle, 21 cycles (the same RTL, counted in cycles) | r26 sign-off bench |
-| slice workload power, slice drop | 40.36 mW, 0.267% | r25 | 45.58 mW, 0.296% | r26 whole run, fa9a3c0 |
-| top workload power, top drop | 342.8 mW, 0.516% | r25 | 385.5 mW, 0.583% | r26 whole run, c0eebb6 |
-| logic power (clock + sequential + combinational), slice / top | 5.55 / 19.88 mW | r25 | 6.96 / 20.91 mW | r26 |
-| IR sum at 1.25 times the workload, VDD / VSS | 0.96 / 0.98% | r25 | 1.07 / 1.10% | r26, `make check-ir-sum GRADE=1ghz` |
-| routed BIST, interconnect test, scan flush, four-state reset | pass | r25 | pass | r26, `make -k signoff-checks GRADE=1ghz` |
+| clock latency, slice / top (SS) | 186.5 / 487.1 ps | r25, bf0bbfe / b4d0b73 | 185.8 / 482.3 ps | r26, fa9a3c0 / c0eebb6 |
+| clock skew, slice / top (sign-off) | 45.9 / 46.7 ps | r25, bf0bbfe / b4d0b73 | 51.6 / 56.5 ps | r26, fa9a3c0 / c0eebb6 |
+| trunk: slice pin spread / stops against their slices | 9.1 ps / within 8.0 ps | r25, `make clock-balance`, b4d0b73 | 12.3 ps (missed) / within 9.3 ps | r26, `make clock-balance`, c0eebb6 |
+| SLVT share, slice / top | 11.68% / 2.28% | r25, bf0bbfe / b4d0b73 | 16.15% / 4.32% | r26, fa9a3c0 / c0eebb6 |
+| placed cells, slice / top / total | 23,942 / 45,004 / 236,540 | r25, bf0bbfe / b4d0b73 | 23,868 / 45,447 / 236,391 | r26, fa9a3c0 / c0eebb6 |
+| hold buffers, slice / top | 301 / 1,051 | r25, bf0bbfe / b4d0b73 | 457 / 891 | r26, fa9a3c0 / c0eebb6 |
+| die area | 214,750 um2 | r25, bf0bbfe / b4d0b73 | 214,750 um2 (the same floorplan) | r26, fa9a3c0 / c0eebb6 |
+| scan chains, slice / top | 820 to 821 / 1,536 to 1,537 | r25, bf0bbfe / b4d0b73 | 820 to 821 / 1,536 to 1,537 | r26, fa9a3c0 / c0eebb6 |
+| throughput, hit latency | 3.953 beats per cycle, 21 cycles | r25 bench, bf0bbfe | 3.953 beats per cycle, 21 cycles (the same RTL, counted in cycles) | r26 sign-off bench |
+| slice workload power, slice drop | 40.36 mW, 0.267% | r25, bf0bbfe / b4d0b73 | 45.58 mW, 0.296% | r26 whole run, fa9a3c0 |
+| top workload power, top drop | 342.8 mW, 0.516% | r25, bf0bbfe / b4d0b73 | 385.5 mW, 0.583% | r26 whole run, c0eebb6 |
+| logic power (clock + sequential + combinational), slice / top | 5.55 / 19.88 mW | r25, bf0bbfe / b4d0b73 | 6.96 / 20.91 mW | r26, fa9a3c0 / c0eebb6 |
+| IR sum at 1.25 times the workload, VDD / VSS | 0.96 / 0.98% | r25, bf0bbfe / b4d0b73 | 1.07 / 1.10% | r26, `make check-ir-sum GRADE=1ghz` |
+| routed BIST, interconnect test, scan flush, four-state reset | pass | r25, bf0bbfe / b4d0b73 | pass | r26, `make -k signoff-checks GRADE=1ghz` |
 
-Power is that of each whole sign-off run under the all-clients hit
+Where a cell gives two commits, they are the slice's and the top's whole runs. Power is that of each whole sign-off run under the all-clients hit
 workload. The top's figure holds the eight slices at their whole power, so
 the memories are counted within it; its logic power counts the top's own
 cells. The grade's power by component is in the run record (section 5 of
@@ -325,18 +325,18 @@ and commit.
 | slice setup / hold | +19.6 / +4.3 ps | r22, 8c672b3 | +19.6 / +4.3 ps | r25, bf0bbfe | +17.3 / +5.0 ps | r26, fa9a3c0 |
 | top setup / hold | +8.2 / +7.2 ps | r22, 8c672b3 | +99.0 / +5.6 ps | r25, b4d0b73 | +32.4 / +8.1 ps | r26, c0eebb6 |
 | flat timing, setup / hold | +22.9 / +4.3 ps | r22, 8c672b3 | +105.3 / +1.0 ps | r25, b4d0b73 | +32.4 / +3.5 ps | r26, 5af05e1 |
-| worst hop, setup / hold (24 met) | +145.6 / +17.2 ps | r22 | +208.5 / +17.9 ps | r25, b4d0b73 | +136.4 / +16.4 ps | r26, 5af05e1 |
-| top clock latency / skew (sign-off) | 578.9 / 28.7 ps | r22 | 487.1 / 46.7 ps | r25 | 482.3 / 56.5 ps | r26 |
-| trunk: slice pins / stops against slices | stock tree: 20.4 ps / +5.7 to +9.9 ps | r22 | 9.1 ps / within 8.0 ps | r25 | 12.3 ps (missed) / within 9.3 ps | r26 |
-| workload power, slice / top | 40.36 / 341.3 mW | r22 | 40.36 / 342.8 mW | r25 | 45.58 / 385.5 mW | r26 |
-| logic power, slice / top | 5.55 / 18.42 mW | r22 | 5.55 / 19.88 mW | r25 | 6.96 / 20.91 mW | r26 |
-| top clock power (sign-off) | 3.77 mW | r22 | 4.59 mW | r25 | 4.84 mW | r26 |
-| hold buffers, slice / top | 301 / 1,540 | r22 | 301 / 1,051 | r25 | 457 / 891 | r26 |
-| SLVT share, slice / top | 11.68% / 1.76% | r22 | 11.68% / 2.28% | r25 | 16.15% / 4.32% | r26 |
-| placed cells, total | 236,985 | r22 | 236,540 | r25 | 236,391 | r26 |
-| IR sum at 1.25 times the workload, VDD / VSS | 0.95 / 0.98% | r22 | 0.96 / 0.98% | r25 | 1.07 / 1.10% | r26 |
-| throughput, hit latency | 3.953 beats per cycle, 21 cycles | r22 | the same | r25 | the same | r26 |
-| die area | 214,750 um2 | r22 | 214,750 um2 | r25 | 214,750 um2 | r26 |
+| worst hop, setup / hold (24 met) | +145.6 / +17.2 ps | r22, 8c672b3 | +208.5 / +17.9 ps | r25, b4d0b73 | +136.4 / +16.4 ps | r26, 5af05e1 |
+| top clock latency / skew (sign-off) | 578.9 / 28.7 ps | r22, 8c672b3 | 487.1 / 46.7 ps | r25, bf0bbfe / b4d0b73 | 482.3 / 56.5 ps | r26, fa9a3c0 / c0eebb6 |
+| trunk: slice pins / stops against slices | stock tree: 20.4 ps / +5.7 to +9.9 ps | r22, 8c672b3 | 9.1 ps / within 8.0 ps | r25, bf0bbfe / b4d0b73 | 12.3 ps (missed) / within 9.3 ps | r26, fa9a3c0 / c0eebb6 |
+| workload power, slice / top | 40.36 / 341.3 mW | r22, 8c672b3 | 40.36 / 342.8 mW | r25, bf0bbfe / b4d0b73 | 45.58 / 385.5 mW | r26, fa9a3c0 / c0eebb6 |
+| logic power, slice / top | 5.55 / 18.42 mW | r22, 8c672b3 | 5.55 / 19.88 mW | r25, bf0bbfe / b4d0b73 | 6.96 / 20.91 mW | r26, fa9a3c0 / c0eebb6 |
+| top clock power (sign-off) | 3.77 mW | r22, 8c672b3 | 4.59 mW | r25, bf0bbfe / b4d0b73 | 4.84 mW | r26, fa9a3c0 / c0eebb6 |
+| hold buffers, slice / top | 301 / 1,540 | r22, 8c672b3 | 301 / 1,051 | r25, bf0bbfe / b4d0b73 | 457 / 891 | r26, fa9a3c0 / c0eebb6 |
+| SLVT share, slice / top | 11.68% / 1.76% | r22, 8c672b3 | 11.68% / 2.28% | r25, bf0bbfe / b4d0b73 | 16.15% / 4.32% | r26, fa9a3c0 / c0eebb6 |
+| placed cells, total | 236,985 | r22, 8c672b3 | 236,540 | r25, bf0bbfe / b4d0b73 | 236,391 | r26, fa9a3c0 / c0eebb6 |
+| IR sum at 1.25 times the workload, VDD / VSS | 0.95 / 0.98% | r22, 8c672b3 | 0.96 / 0.98% | r25, bf0bbfe / b4d0b73 | 1.07 / 1.10% | r26, fa9a3c0 / c0eebb6 |
+| throughput, hit latency | 3.953 beats per cycle, 21 cycles | r22, 8c672b3 | the same | r25, bf0bbfe / b4d0b73 | the same | r26, fa9a3c0 / c0eebb6 |
+| die area | 214,750 um2 | r22, 8c672b3 | 214,750 um2 | r25, bf0bbfe / b4d0b73 | 214,750 um2 | r26, fa9a3c0 / c0eebb6 |
 
 ## Release 1.1
 
