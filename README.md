@@ -70,7 +70,7 @@ slice's layout is r22's, so its figures are r22's too.
 | top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r25 sign-off |
 | coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.7% | r25 sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%; top 96.7% / 80% | r25 sign-off |
-| CI wall time, clean clone, 8 threads | about 20 minutes | 28.3 min (1,697 s) with coverage, the L2 stop's directed runs and the mutant 94 comparison: missed; the landing run of c0eebb6 passed in 26.1 min (1,568 s) | `.ci/run` at f5a29b2; landing CI of c0eebb6 |
+| CI wall time, clean clone, 8 threads | about 20 minutes | 28.3 min (1,697 s) with coverage, the L2 stop's directed runs and the mutant 94 comparison: missed; 27.7 min (1,663 s) at 4d794c2, after release 1.2 | `.ci/run` at f5a29b2 and 4d794c2; landing CI of c0eebb6 26.1 min |
 
 ## What is done and what is open
 
@@ -151,13 +151,16 @@ Open:
   1.0's documents gave as 235,033, a sum 1,000 short; statement of
   work: about 216,000): the top, synthesized against the new slice view,
   placed 952 cells more. The routed total fell from 259,827 to 250,164.
-- CI took 28.3 minutes (1,697 s) from a clean clone at f5a29b2 with an
-  empty HOME on 8 threads, and 26.1 minutes (1,568 s) in the landing run
-  of c0eebb6, against the statement of work's 20 (release
+- CI took 27.7 minutes (1,663 s) from a clean clone at 4d794c2 with an
+  empty HOME on 8 threads ("1 passed, 0 failed"; parts ended after 1,584 s
+  for the flow, 1,613 s for the slice and 1,663 s for the top), 28.3
+  minutes at f5a29b2, and 26.1 minutes (1,568 s) in the landing run of
+  c0eebb6, against the statement of work's 20 (release
   1.1: 33.7 minutes at ae2ffbe; release 1.0: 40 minutes without coverage).
-  Its three parts ended after 1,610 s (flow), 1,643 s (top functions) and
-  1,697 s (slice functions), so moving cores between them cannot reach 20
-  minutes: the work itself is too large for 8 threads. Most of it is the mutant runs, which repeat the
+  At f5a29b2 its three parts ended after 1,610 s (flow), 1,643 s (top
+  functions) and 1,697 s (slice functions). The parts are balanced in both
+  runs, so moving cores between them cannot reach 20 minutes: the work
+  itself is too large for 8 threads. Most of it is the mutant runs, which repeat the
   testbench's runs for every mutant; those take 68 s (slice) and 56 s
   (top) together in that run, against sign-off's guide of 40 s, and the
   testbench is held fixed in this release.
@@ -478,7 +481,9 @@ netlist). The other two parts run the sign-off command's lock, design,
 bench, coverage and mutant checks, one level each. The flow keeps 8 threads
 and runs one step at a time; the sign-off runs use 2 cores for the slice, 4
 for the top and 2 for the early checks. A run from a clean clone at
-f5a29b2 with an empty HOME took 1,697 s (`make ci`; the parts ended after
+4d794c2 with an empty HOME took 1,663 s (parts 1,584, 1,613 and 1,663 s),
+alone on the machine. One at
+f5a29b2 took 1,697 s (`make ci`; the parts ended after
 1,610 s for the flow, 1,643 s for the top and 1,697 s for the slice), with
 a sign-off run of the grade's slice on 7 cores beside it; at ae2ffbe it
 took 2,022 s.
