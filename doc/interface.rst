@@ -422,8 +422,10 @@ lives in one slice. Every case holds at every MSHR depth.
      - Refused misses are served in the order of their first refusal. Only
        the oldest listed miss may allocate what it needs (a way in its set or
        an MSHR entry), so a miss is overtaken at most by the misses refused
-       before it in its set when traffic goes to one set. Hits and merges go
-       on meanwhile.
+       before it in its set when traffic goes to one set. While the oldest
+       listed miss needs a way, other requests that hit a way it may take are
+       requeued until it has allocated, so hits cannot keep that way barred.
+       Merges, and hits to other sets or ways, go on meanwhile.
    * - Beats of one response
      - All four go in one direction, but a beat that its client stop could
        not take goes round again, so they reach the port in any order,

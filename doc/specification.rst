@@ -361,17 +361,18 @@ The outcome of every lookup is given below, first match first.
 ====  ======================================================  ==================================
 Row   Lookup                                                  Action
 ====  ======================================================  ==================================
-1     hit                                                     read the line, respond to one client
-2     miss, matching MSHR entry is closed or stale            requeue at the tail
-3     miss, matching entry holds a tag of the same client     requeue at the tail
-4     miss, matching entry                                    merge (add the client's bit and tag)
-5     miss, not the oldest listed, needs the oldest's need    requeue at the tail, join the list
-6     miss, a free entry and an eligible victim way           allocate
-7     miss, no free entry or no eligible victim way           requeue at the tail, join the list
+1     hit, on a way that the oldest listed miss may take      requeue at the tail
+2     hit                                                     read the line, respond to one client
+3     miss, matching MSHR entry is closed or stale            requeue at the tail
+4     miss, matching entry holds a tag of the same client     requeue at the tail
+5     miss, matching entry                                    merge (add the client's bit and tag)
+6     miss, not the oldest listed, needs the oldest's need    requeue at the tail, join the list
+7     miss, a free entry and an eligible victim way           allocate
+8     miss, no free entry or no eligible victim way           requeue at the tail, join the list
 ====  ======================================================  ==================================
 
 Requeued requests go back to the tail of the queue, so hits behind them go on.
-A request that matches a closed or stale entry (rows 2 and 3) is requeued until
+A request that matches a closed or stale entry (rows 3 and 4) is requeued until
 that entry is freed, and then looked up afresh. A requeued request of the same
 client as the entry's is therefore served as a hit after the fill. The outcome
 is decided in the lookup cycle and takes effect in the next. A merge decided
@@ -398,7 +399,9 @@ A way is barred from victim choice while any accepted hit read or fill
 read-back of that set and way has not yet left the data macro. Without this
 bar a way could become valid, be chosen again and be refilled before its first
 line had been read out, and clients would get another line's data under their
-own tags. Invalidate-all keeps the bar.
+own tags. Invalidate-all keeps the bar. Hits that the oldest refused miss
+would wait on are held back, as described under Refused misses, so the bar on
+a way that a miss needs always ends.
 
 Refused misses
 --------------
@@ -411,7 +414,18 @@ miss may allocate what it needs. Any other miss that needs that resource is
 refused, joins the list if it is not listed, and is recorded as needing what it
 was denied. A later refusal replaces a listed miss's needs. A miss leaves the
 list when it hits, merges or allocates, or when it is requeued for another
-reason (rows 2 and 3). Hits and merges go on.
+reason (rows 3 and 4).
+
+While the oldest listed miss needs a way, a lookup of any other request that
+hits a way of that miss's set which WAY_MASK allows is requeued instead of
+served (row 1), until that miss has allocated. The hit reads already accepted
+then leave the data macro and the bar on the way ends, so a stream of hits
+cannot keep the way barred. Once it is the oldest, such a miss waits only for
+the reads already queued in the response injector (at most 4 x REQ_CREDITS
+jobs) and one more trip through the request queue. A held request that is listed keeps its place and
+is recorded as needing a way, and one that is not listed does not join the
+list. Merges, and hits to other sets or to ways that the miss may not take, go
+on.
 
 The list is written from the decision stage. Each lookup applies the change
 made by the request right ahead of it, so every lookup sees the list as it

@@ -413,10 +413,20 @@ module slice_tag_pipeline
   logic lacks_entry;
   logic lacks_way;
 
+  logic hit_held;
+  logic lookup_is_listed;
+
   assign blocked_entry = oldest_valid && !oldest_is_lookup && oldest_needs_entry;
   assign blocked_way   = oldest_valid && !oldest_is_lookup && oldest_needs_way && oldest_same_set;
   assign lacks_entry   = !have_entry;
   assign lacks_way     = !have_way;
+
+  // A hit to a way that the oldest refused miss could take (its set, allowed
+  // by WAY_MASK) is held back until that miss has allocated, so that the hit
+  // reads queued for the way drain and the bar on it ends. A held request
+  // that is listed keeps its place in the list.
+  assign hit_held         = blocked_way && (hit_ways & way_mask) != '0;
+  assign lookup_is_listed = lookup_listed != '0;
 
   // ---------------------------------------------------------------------------
   // Decision
@@ -431,9 +441,13 @@ module slice_tag_pipeline
     action_way   = victim_way;
     action_index = free_index;
     refused      = 1'b0;
-    if (hit) begin
+    if (hit && !hit_held) begin
       action     = ACTION_HIT;
       action_way = hit_way;
+    end
+    else if (hit) begin
+      action  = ACTION_REQUEUE;
+      refused = lookup_is_listed;
     end
     else if (match) begin
       action_index = match_index;
