@@ -582,7 +582,7 @@ signoff:
 
 signoff-checks: check-floorplan check-floorplan-top check-chains check-chains-top check-vt check-ir-sum \
                 xcheck-netlist routed-mbist routed-mbist-one-fault routed-extest routed-link-fault routed-sequence-fails \
-                scan-shift-routed flat-timing-routed
+                scan-shift-routed flat-timing-routed check-reset-assertion
 	@echo "own checks on the routed netlists: all passed"
 
 scan-shift-routed:

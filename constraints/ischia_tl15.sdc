@@ -176,6 +176,9 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # cfg_rst_n is released by the ring master from its own cfg_clk register and
 # releases the node in the same cycle, so it is timed like the frame inputs.
+# Its assertion may come at any time and acts only through the node's
+# two-stage reset synchronizer, which the sign-off crossing list names; the
+# input delay below holds for the release alone.
 set_input_delay {*}$cfg -max 2000 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg -min 0    [get_ports cfg_rst_n]
 

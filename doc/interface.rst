@@ -116,11 +116,15 @@ Register ring ports
 -------------------
 
 cfg_in and cfg_out each carry one frame per cfg_clk cycle, with the fields
-below. cfg_out is a register, one cfg_clk cycle behind cfg_in, and it is not
-valid while cfg_rst_n is low. Frames on cfg_in are dropped while cfg_rst_n is
-low. The node leaves reset in the cycle in which cfg_rst_n rises, so a frame in
-that cycle is taken, and the pin must be released from a cfg_clk register with
-the timing of cfg_in.
+below. cfg_out is a register, one cfg_clk cycle behind cfg_in. cfg_rst_n may
+fall at any time and resets the node through a two-stage synchronizer. For
+two cfg_clk cycles after the fall (three when the synchronizer resolves it one
+edge late) the node goes on as before: each frame on cfg_in is taken, answered
+or passed on whole, and cfg_out carries frames and a waiting reply. From then
+until cfg_rst_n rises, cfg_out is not valid and frames on cfg_in are dropped.
+The node leaves reset in the cycle in which cfg_rst_n rises, so a frame in that
+cycle is taken, and the pin must be released from a cfg_clk register with the
+timing of cfg_in.
 
 ==========  =====  ==========================================================
 Field       Width  Meaning
@@ -449,8 +453,11 @@ lives in one slice. Every case holds at every MSHR depth.
        effect, or performed. It is never lost and never answered with another
        access's data. Node registers are unaffected.
    * - Configuration access against a register ring reset
-     - An access outstanding when cfg_rst_n falls gets no reply, and a write
-       may or may not have been performed. Its late reply is discarded. The
+     - An access whose reply has not left the node when the node is reset
+       gets no reply, and a write may or may not have been performed. No
+       other access is performed, since a request that arrives before the
+       node is reset is taken whole like any other. The late reply is
+       discarded. The
        first slice access after the reset is held in the node until then, and
        then gets its own reply. A frame in the first cycle after the reset is
        taken.

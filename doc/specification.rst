@@ -115,11 +115,19 @@ synchronous input core_rst_n. All stops therefore leave reset in the same
 cycle. trst_n resets the TAP asynchronously.
 
 cfg_rst_n may be asserted asynchronously. The configuration node enters reset
-through a two-stage synchronizer, but it leaves reset in the cfg_clk cycle in
-which the pin rises, so that a frame in the first cycle after the reset is
-taken. The ring master must therefore release cfg_rst_n from its own cfg_clk
-register, and the pin is timed like cfg_in (2.0 ns). cfg_out is not valid while
-cfg_rst_n is low.
+through a two-stage synchronizer, and the pin's fall reaches nothing else. The
+node leaves reset in the cfg_clk cycle in which the pin rises, so that a frame
+in the first cycle after the reset is taken. The ring master must therefore
+release cfg_rst_n from its own cfg_clk register, and the pin is timed like
+cfg_in (2.0 ns) for its release only.
+
+The first cfg_clk edge to see the pin low starts the synchronizer, and the
+node is reset from the second edge after it. Until then the node works as
+before: each frame on cfg_in is taken, answered or passed on whole, and cfg_out
+carries frames and a waiting reply as usual, for at most two cycles after the
+fall, or three when the synchronizer resolves the fall one edge late. From the
+reset until the pin rises, cfg_out is not valid and frames on cfg_in are
+dropped.
 
 core_rst_n must stay low for at least 16 core_clk cycles and three cfg_clk
 cycles with both clocks running, so that the configuration side sees it.
@@ -584,9 +592,9 @@ reaches the other domains' side of a crossing through a synchronizer.
        during the reset and for one cycle after it.
    * - cfg_rst_n
      - The configuration node, SCRATCH, the cfg_clk side of the bridge and
-       any access or reply held in the node. An access outstanding when
-       cfg_rst_n falls gets no reply, and a write may or may not have been
-       performed.
+       any access or reply held in the node. An access whose reply has not
+       left the node when the node is reset gets no reply, and a write may or
+       may not have been performed. No other access is performed.
      - The core side's outstanding flag and sequence bit. A reply still on
        the ring is discarded when it arrives. The first slice access after
        the reset is held in the node until then, and then gets its own
@@ -598,8 +606,8 @@ reaches the other domains' side of a crossing through a synchronizer.
      - All core_clk and cfg_clk state. Functional traffic is not disturbed
        unless a test was running, and the closing core reset then clears it.
 
-Frames that arrive at the node while cfg_rst_n is low are dropped, so the ring
-master must hold the register ring idle meanwhile.
+Frames that arrive at the node while it is in reset are dropped, so the ring
+master must hold the register ring idle while cfg_rst_n is low.
 
 
 Scan

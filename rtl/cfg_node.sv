@@ -47,7 +47,10 @@ module cfg_node (
   // pin is high, so that a frame in the first cycle after a reset is taken.
   // The release cannot upset a register, because the ring is idle and every
   // register already holds the value it would load. A frame in that first
-  // cycle relies on the ring master releasing cfg_rst_n from cfg_clk.
+  // cycle relies on the ring master releasing cfg_rst_n from cfg_clk. The
+  // pin's fall acts only through the synchronizer: node_rst_n is the only
+  // signal of the node that the pin reaches, and it stays high until the
+  // synchronized reset falls.
   logic cfg_rst_n_sync;
 
   ischia_sync #(
@@ -82,7 +85,7 @@ module cfg_node (
   logic        answer;
   logic        insert;
 
-  assign frame_valid = cfg_in_valid && cfg_rst_n;
+  assign frame_valid = cfg_in_valid && node_rst_n;
   assign take        = frame_valid && !cfg_in_reply && cfg_in_addr[23:16] == 8'd0;
   assign target      = cfg_in_addr[15:12];
   assign register    = cfg_in_addr[11:0];

@@ -257,3 +257,44 @@ clock-balance-fails:
 	cat $(BALANCE_DIR)/skewed_tap.rpt; \
 	test $$status -eq 1 && grep -q '^slice pin spread .*: FAIL' $(BALANCE_DIR)/skewed_tap.rpt && \
 	grep -q '^clock balance: FAIL' $(BALANCE_DIR)/skewed_tap.rpt
+
+# ----------------------------------------------------------------------------
+# Assertion of the register-ring reset
+# ----------------------------------------------------------------------------
+# This check stands in for sign-off's crossing check of cfg_rst_n's
+# assertion, which cannot take a reset that enters through a synchronizer
+# but is released by the pin itself. With the node's synchronized reset
+# still high, the pin must reach no register, latch or clock gate of the
+# top but the first stage of u_cfg_node.u_reset_sync.
+.PHONY: check-reset-assertion check-reset-assertion-fails
+
+ci-flow: check-reset-assertion check-reset-assertion-fails
+
+RESET_CHECK_DIR     := $(CHECKS_DIR)/reset_assertion
+RESET_CHECK_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib)
+
+# $(1) folder, $(2) further options
+reset_check = python3 scripts/check_reset_assertion.py designs/$(TOP).json --folder $(1) \
+              $(addprefix --liberty ,$(RESET_CHECK_LIBERTY)) $(2) > $(1)/check.log 2>&1
+
+check-reset-assertion:
+	rm -rf $(RESET_CHECK_DIR) && mkdir -p $(RESET_CHECK_DIR)
+	status=0; $(call reset_check,$(RESET_CHECK_DIR),) || status=$$?; \
+	cat $(RESET_CHECK_DIR)/check.log; \
+	test $$status -eq 0 && grep -q '^reset assertion: PASS' $(RESET_CHECK_DIR)/check.log
+
+# The node of release 1.2 must be refused: its frame decode takes the pin
+# itself, which reaches the access state and the access registers' gate.
+RESET_BAD_DIR   := $(CHECKS_DIR)/fails/reset_assertion
+RESET_BAD_PATCH := tests/cases/cfg_node_raw_reset_decode.patch
+
+check-reset-assertion-fails:
+	rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)
+	patch -s -o $$(realpath $(RESET_BAD_DIR))/cfg_node.sv rtl/cfg_node.sv $(RESET_BAD_PATCH)
+	status=0; $(call reset_check,$(RESET_BAD_DIR),--source rtl/cfg_node.sv=$(RESET_BAD_DIR)/cfg_node.sv) \
+	  || status=$$?; \
+	cat $(RESET_BAD_DIR)/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^reset assertion: FAIL, cfg_rst_n reaches [0-9]* loads other than the first stage' $(RESET_BAD_DIR)/check.log && \
+	grep -q '^  register u_cfg_node.access_state_q .* from cfg_rst_n > u_cfg_node.frame_valid' $(RESET_BAD_DIR)/check.log && \
+	grep -q '^  cell u_cfg_node.u_access_gate.u_icg .* pin ENA .* > u_cfg_node.accept$$' $(RESET_BAD_DIR)/check.log
