@@ -2076,6 +2076,172 @@ module ischia_tb;
   endtask
 
   // ===========================================================================
+  // Test: a miss behind a stream of hits to its set
+  // ===========================================================================
+  // Waits of the miss from its acceptance to its L2 request and to its last beat
+  localparam int HIT_STREAM_REQUEST_BOUND = 150;
+  localparam int HIT_STREAM_DONE_BOUND    = 200;
+
+  // The hits stop at the latest this long after the miss is due
+  localparam int HIT_STREAM_LIMIT = 2000;
+
+  // Clients hit the lines of one set in every cycle in which their port takes
+  // a request, and 200 cycles in client 3 misses on the set, with WAY_MASK
+  // leaving only the ways that the hit lines hold. Each hit read bars its way
+  // until it leaves the data macro, so the miss can only be placed once the
+  // hit reads ahead of it have drained. The hits go on until 200 cycles after
+  // the miss's last beat, and those made after it must be answered too.
+  task automatic hit_stream_case(input int slice, input int set, input logic [3:0] way_mask, input int lines,
+                                 input int hitters, input int offset, input int tag,
+                                 output int request_wait, output int done_wait);
+    logic [39:0] hot[$];
+    logic [39:0] miss;
+    int          miss_serial;
+    int          sent[NUM_CLIENTS];
+    int          answered_after[NUM_CLIENTS];
+    int          stream_serials[$];
+    int          stream_clients[$];
+    longint      start;
+    longint      hits_end;
+    bit          hits_checked;
+    bit          starved;
+    string       what;
+
+    what = $sformatf("hit stream on slice %0d set %0d, WAY_MASK %h, %0d client(s) on %0d line(s), offset %0d",
+                     slice, set, way_mask, hitters, lines, offset);
+    request_wait = -1;
+    done_wait    = -1;
+
+    // Hit lines, one to each allowed way
+    cfg_write(slice, REG_WAY_MASK, 32'(way_mask));
+    for (int i = 0; i < lines; i++) begin
+      hot.push_back(make_address(tag + i, set, slice));
+      void'(issue(0, hot[i]));
+    end
+    drain(4000, what);
+    miss = make_address(tag + lines, set, slice);
+
+    // Stream, with the miss due 200 cycles in
+    for (int k = 0; k < NUM_CLIENTS; k++) begin
+      sent[k]           = 0;
+      answered_after[k] = 0;
+    end
+    start        = cycle;
+    miss_serial  = issue(3, miss, start + 200 + longint'(offset));
+    hits_end     = start + 200 + longint'(offset + HIT_STREAM_LIMIT);
+    hits_checked = 1'b0;
+    while (cycle < hits_end) begin
+      for (int k = 0; k < hitters; k++) begin
+        while (issue_queue[k].size() < 2) begin
+          stream_serials.push_back(issue(k, hot[(sent[k] + k) % lines]));
+          stream_clients.push_back(k);
+          sent[k]++;
+        end
+      end
+      @(posedge core_clk);
+      if (!hits_checked && serial_accept.exists(miss_serial)) begin
+        expect_l2_requests(hot, 1, {what, ", hit line before the miss"});
+        hits_checked = 1'b1;
+      end
+      if (is_done(miss_serial) && serial_done[miss_serial] + 200 < hits_end) begin
+        hits_end = serial_done[miss_serial] + 200;
+      end
+    end
+    starved = !is_done(miss_serial);
+    if (starved) begin
+      fail($sformatf("%s: miss not answered in %0d cycles of hits (%0d L2 requests for it)",
+                     what, HIT_STREAM_LIMIT, l2_requests_of(miss)));
+    end
+    drain(20000, what);
+    if (!is_done(miss_serial)) begin
+      return;
+    end
+
+    // Waits of the miss, which count for the worst figures even when the
+    // miss was only served after the hits stopped
+    if (l2_requests_of(miss) != 1) begin
+      fail($sformatf("%s: miss made %0d L2 requests", what, l2_requests_of(miss)));
+    end else begin
+      request_wait = int'(l2_line_cycle[line_of(miss)] - serial_accept[miss_serial]);
+    end
+    done_wait = int'(serial_done[miss_serial] - serial_accept[miss_serial]);
+    if (starved) begin
+      $display("%s: L2 request after %0d cycles, last beat after %0d, both after the hits stopped",
+               what, request_wait, done_wait);
+      return;
+    end
+    if (request_wait > HIT_STREAM_REQUEST_BOUND) begin
+      fail($sformatf("%s: miss reached the L2 %0d cycles after acceptance, bound %0d",
+                     what, request_wait, HIT_STREAM_REQUEST_BOUND));
+    end
+    if (done_wait > HIT_STREAM_DONE_BOUND) begin
+      fail($sformatf("%s: miss's last beat came %0d cycles after acceptance, bound %0d",
+                     what, done_wait, HIT_STREAM_DONE_BOUND));
+    end
+
+    // Hits made after the miss's last beat
+    foreach (stream_serials[i]) begin
+      if (is_done(stream_serials[i]) && serial_accept[stream_serials[i]] > serial_done[miss_serial]) begin
+        answered_after[stream_clients[i]]++;
+      end
+    end
+    for (int k = 0; k < hitters; k++) begin
+      if (answered_after[k] == 0) begin
+        fail($sformatf("%s: client %0d had no hit accepted and answered after the miss's last beat", what, k));
+      end
+    end
+    $display("%s: L2 request after %0d cycles, last beat after %0d, then %0d hits answered",
+             what, request_wait, done_wait, answered_after.sum());
+  endtask
+
+  task automatic test_hit_stream();
+    int         lines_of[4];
+    int         hitters_of[4];
+    int         offsets[4];
+    int         worst_request[4];
+    int         worst_done[4];
+    int         request_wait;
+    int         done_wait;
+    int         tag;
+    logic [3:0] one_way;
+    logic [3:0] two_ways;
+
+    lines_of   = '{1, 1, 1, 2};
+    hitters_of = '{1, 2, 3, 3};
+    offsets    = '{0, 1, 3, 6};
+    worst_request = '{0, 0, 0, 0};
+    worst_done    = '{0, 0, 0, 0};
+    l2_latency_min = 2;
+    l2_latency_max = 10;
+    tag = 2600;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      one_way  = 4'h1 << (s % 4);
+      two_ways = (4'h3 << (s % 4)) | (4'h3 >> (4 - s % 4));
+      for (int c = 0; c < 4; c++) begin
+        foreach (offsets[o]) begin
+          hit_stream_case(s, 8 + 4 * c + o, lines_of[c] == 1 ? one_way : two_ways, lines_of[c], hitters_of[c],
+                          offsets[o], tag, request_wait, done_wait);
+          tag += 4;
+          worst_request[c] = request_wait > worst_request[c] ? request_wait : worst_request[c];
+          worst_done[c]    = done_wait > worst_done[c] ? done_wait : worst_done[c];
+        end
+      end
+      cfg_write(s, REG_WAY_MASK, 32'hF);
+    end
+    request_wait = 0;
+    done_wait    = 0;
+    foreach (lines_of[c]) begin
+      $display("hit stream of %0d client(s) on %0d line(s): miss reached the L2 within %0d cycles, last beat within %0d",
+               hitters_of[c], lines_of[c], worst_request[c], worst_done[c]);
+      request_wait = worst_request[c] > request_wait ? worst_request[c] : request_wait;
+      done_wait    = worst_done[c] > done_wait ? worst_done[c] : done_wait;
+    end
+    $display("FIGURE hit_stream_miss_request_cycles %0d", request_wait);
+    $display("FIGURE hit_stream_miss_done_cycles %0d", done_wait);
+    l2_defaults();
+  endtask
+
+  // ===========================================================================
   // Test: each reset alone in mid-traffic
   // ===========================================================================
   bit          background_done;
@@ -3077,6 +3243,7 @@ module ischia_tb;
       "one_slice": test_one_slice();
       "ways":      test_ways();
       "starve":    test_starve();
+      "hit_stream": test_hit_stream();
       "reset":     test_reset();
       "registers": test_registers();
       "mbist":     test_mbist();
