@@ -37,8 +37,8 @@ specification's uncertainty (33 ps setup, 8 ps hold).
 ========  ==========  =============  ==========================================
 Clock     Frequency   Scan shift     Note
 ========  ==========  =============  ==========================================
-core_clk  900 MHz     100 MHz        must run during TAP test access, at least 12 cycles per TCK period
-cfg_clk   200 MHz     100 MHz        register ring clock
+core_clk  900 MHz     100 MHz        must run during TAP test access, at least 12 cycles per TCK period, and 3.2 times cfg_clk in functional mode
+cfg_clk   200 MHz     100 MHz        register ring clock, may stop while core_clk runs
 tck       50 MHz max  50 MHz max     TAP clock
 ========  ==========  =============  ==========================================
 

@@ -140,19 +140,24 @@ data        32     write data in a request, read data in a reply (0 for a write 
 Each field is a port cfg_in_FIELD and cfg_out_FIELD. A request frame with
 addr[23:16] other than 0 is passed on with addr[23:16] less one. A request frame
 with addr[23:16] equal to 0 is taken by this node, and its slot leaves empty.
-Replies and frames for other nodes are passed on unchanged. The node's reply
-carries reply 1, the request's write bit and addr[15:0], with addr[23:16] 0.
-A node register access and every refusal are answered in the request's own
-slot. A slice access leaves its slot empty, is held in the node until the
-bridge to the core side is free, and its reply goes out in the first slot that
-reaches the node empty. A ring master that keeps several accesses outstanding
-tells their replies apart by addr[15:0].
+Replies are passed on unchanged. The node's reply carries reply 1, the
+request's write bit and addr[15:0], with addr[23:16] 0. A node register access
+and each refusal made by the node itself are answered in the request's own
+slot. Every other slice access leaves its slot empty, is held in the node
+until the bridge to the core side is free, and its reply goes out in the first
+slot that reaches the node empty. A ring master that keeps several accesses
+outstanding tells their replies apart by addr[15:0].
 
-An access is refused with error 1, and has no effect, when its target is not 0
-to 8, its register address is not listed in `Registers`_ or not a multiple of
-four, it writes a read-only register, it writes 0 to WAY_MASK, its target is a
-slice while the core side is in reset, or a slice access of this node is still
-outstanding. The last applies to node registers too. An access is outstanding
+Every refusal has error 1 and data 0, and the access has no effect. The node
+refuses an access in its own slot when its target is 9 to 15, when it is a
+slice access while the core side is in reset, or when a slice access of this
+node is still outstanding. The last applies to node registers too. It also
+refuses a node register access (target 8) whose address is not listed in
+`Registers`_ or not a multiple of four, or that writes a read-only register.
+Any other slice access is sent to the slice, which refuses a register address
+that is not listed or not a multiple of four, a write of SLICE_INFO, and a
+write of WAY_MASK whose bits 3:0 are 0. Such a refusal comes in the slice's
+reply, in a later empty slot like any slice reply. An access is outstanding
 from the cycle the node takes it until its reply has left the node.
 
 
@@ -221,7 +226,7 @@ Every slice (target 0 to 7) has the registers below.
 Address  Register     Bits   Access    Reset        Function
 =======  ===========  =====  ========  ===========  ====================================================
 0x000    CONTROL      0      RW        1            enable. At 0 every lookup misses and fills are not installed
-0x004    WAY_MASK     3:0    RW        0xF          ways allowed as victims. A write of 0 is refused and the value kept
+0x004    WAY_MASK     3:0    RW        0xF          ways allowed as victims. A write with bits 3:0 at 0 is refused and the value kept
 0x008    INVALIDATE   0      W         0            a write of 1 runs invalidate-all. Reads 0
 0x00C    HIT_COUNT    31:0   R/WC      0            lookups that hit
 0x010    MISS_COUNT   31:0   R/WC      0            allocations
@@ -267,15 +272,16 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 0101. Test-Logic-Reset loads IDCODE. The instructions are listed below. Every
 code not listed acts as BYPASS.
 
-====  ========  ===========================  ===============================
+====  ========  ===========================  ==========================================
 Code  Name      Data register                Length
-====  ========  ===========================  ===============================
+====  ========  ===========================  ==========================================
 1111  BYPASS    bypass, captures 0           1
 0001  IDCODE    identification, 0x1500_0A1F  32
 0010  WIR_SCAN  the eight slices' WIRs       25
 0011  WDR_SCAN  the eight selected WDRs      1 + 8 x (1, 636 or 10)
-0100  XTEST     the eight WBRs               5,089
-====  ========  ===========================  ===============================
+0100  XTEST     the eight selected WDRs      1 + 8 x (1, 636 or 10), 5,089 when every
+                                             WIR holds WS_EXTEST
+====  ========  ===========================  ==========================================
 
 The wrapper serial path runs from tdi through an input stage in the TAP to
 S0's wsi, from each slice's wso to the next slice's wsi, and from S7's wso to
@@ -291,8 +297,8 @@ listed below in every slice.
 =======  ============================  ===========================  ============================
 State    WIR_SCAN                      WDR_SCAN                     XTEST
 =======  ============================  ===========================  ============================
-Capture  WIR captures its instruction  selected WDR captures        none
-Shift    WIR shifts                    selected WDR shifts          WBR shifts
+Capture  WIR captures its code         selected WDR captures        none
+Shift    WIR shifts                    selected WDR shifts          selected WDR shifts
 Update   WIR loads the instruction     selected WDR's update stage  at-speed update and captures
 =======  ============================  ===========================  ============================
 
@@ -315,7 +321,10 @@ Code  Name       Data register               Length
 010   WS_MBIST   MBIST data register         10
 ====  =========  ==========================  ======
 
-Every other code acts as WBYPASS.
+Every other code (3 to 7) acts as WBYPASS, and the WIR captures it as 000.
+Under XTEST each slice shifts the register that its WIR selects, so the XTEST
+path is 5,089 bits long only when every WIR holds WS_EXTEST, and a slice whose
+WIR holds WBYPASS shifts its WBY.
 
 Wrapper boundary register
 -------------------------

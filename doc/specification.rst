@@ -18,7 +18,11 @@ A client sends a 40-bit byte address with an 8-bit ID and gets the 64-byte line
 back as four 128-bit beats, each carrying the ID and its beat number. A slice
 returns one beat per cycle and each client sinks one beat per cycle, so the
 four clients together take four beats per cycle. The all-clients hit workload
-must sustain at least 3.8 beats per cycle. Configuration comes over a
+must sustain at least 3.8 beats per cycle. In that workload every client sends
+hits at full rate and walks its lines so that at every step the four clients
+address four different slices. No figure is promised for hits spread at random
+over the slices, which the four request credits of each client at each slice
+and the wait at the head of a client port hold back. Configuration comes over a
 daisy-chained register ring on its own clock, and test access is through an
 IEEE 1149.1 TAP.
 
@@ -60,6 +64,23 @@ tck       20 ns     20 ns       TAP controller, instruction, bypass and identifi
 
 A slice has only core_clk. The TAP's wrapper port crosses into core_clk once, in
 the top, as described in `IEEE 1500 wrapper and interconnect test`_.
+
+Timing is signed off at the periods above, and core_clk may also run slower,
+within the least ratio that the configuration bridge needs. A register ring
+reset clears the bridge's request fields one cfg_clk cycle after a request can
+rise, while the core side loads them up to three core_clk cycles after the
+rise (two synchronizer stages and the load). Three core_clk periods and the
+load's setup time must therefore fit in one cfg_clk period, so in functional
+mode core_clk must run at least 3.2 times as fast as cfg_clk, or 640 MHz with
+cfg_clk at 200 MHz.
+The same ratio keeps the acknowledge of a reply taken just after a register
+ring reset from still being high when the node raises its next request. Test
+access asks for at least 12 core_clk cycles per TCK period, which allows
+600 MHz at a 20 ns TCK, and both rules apply.
+
+cfg_clk may stop while core_clk runs. Traffic is then served, and an access in
+flight completes when cfg_clk runs again. A core reset needs both clocks
+running, because the configuration side must see it.
 
 Top clock trunk
 ---------------
@@ -276,7 +297,7 @@ Responses
 ---------
 
 A response to one client travels the shorter way to it. A multicast travels the
-direction in which its farthest client is nearer, clockwise on a tie. All four
+direction that reaches its last client in fewer hops, clockwise on a tie. All four
 beats of one response take the same direction.
 
 A client stop takes a beat whose mask bit is its own when its six-beat eject
@@ -393,7 +414,8 @@ Misses and MSHR allocation
 A victim way is eligible when it is not pending, is allowed by WAY_MASK and is
 not barred. The lowest-numbered invalid eligible way is taken first. Otherwise
 the victim is the first eligible way at or after a round-robin pointer, which
-is one pointer for all sets of the slice and advances on every allocation. A
+is one pointer for all sets of the slice and advances by one on every
+allocation, also when an invalid way was taken. A
 miss allocates its victim at once. The victim's tag entry is rewritten with the
 new tag, its state becomes pending and not valid, and the way is never chosen
 again until its fill is complete. Later requests for the old line miss, and
@@ -582,12 +604,15 @@ reaches the other domains' side of a crossing through a synchronizer.
      - Cleared
      - Kept, and what follows
    * - core_rst_n
-     - Every core_clk register except the wrapper port synchronizer and the
-       wrapper and BIST registers: the ring and its tokens (recreated at the L2 stop), queues, MSHRs,
+     - Every core_clk register except the wrapper port synchronizer, the
+       strobe pipelines to the slices, the interconnect test controller and
+       the wrapper and BIST registers: the ring and its tokens (recreated at the L2 stop), queues, MSHRs,
        way state, slice registers, client tags and credits, the L2 queue and
        fill buffer, and the core side of the bridge.
-     - The configuration node, the TAP and every wrapper and BIST register.
-       An access outstanding at a slice, and every access made while the core
+     - The configuration node, the TAP, every wrapper and BIST register, the
+       strobe pipelines to the slices and the interconnect test controller,
+       which the wrapper reset alone clears, so a wrapper scan across a core
+       reset is unaffected. An access outstanding at a slice, and every access made while the core
        side is in reset, is answered with an error. l2_link_ready is low
        during the reset and for one cycle after it.
    * - cfg_rst_n
