@@ -60,7 +60,6 @@
       "+test=one_slice",
       "+test=ways",
       "+test=starve",
-      "+test=hit_stream",
       "+test=reset",
       "+test=registers",
       "+test=mbist",

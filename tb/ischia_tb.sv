@@ -2073,6 +2073,7 @@ module ischia_tb;
     starve_stretch(3, DIR_CW, 1680);
     starve_stretch(3, DIR_CCW, 1700);
     l2_defaults();
+    test_hit_stream();
   endtask
 
   // ===========================================================================
@@ -3243,7 +3244,6 @@ module ischia_tb;
       "one_slice": test_one_slice();
       "ways":      test_ways();
       "starve":    test_starve();
-      "hit_stream": test_hit_stream();
       "reset":     test_reset();
       "registers": test_registers();
       "mbist":     test_mbist();
