@@ -437,14 +437,15 @@ Refused misses
 --------------
 
 Refused misses are served in the order of their first refusal. A miss refused
-for lack of an eligible way or a free MSHR entry joins a list of up to
-4 x REQ_CREDITS misses, which records its client and client tag, its set, and
-whether it needs a way in that set or an MSHR entry. Only the oldest listed
+for lack of an eligible way or a free MSHR entry joins a list of up
+to 4 x REQ_CREDITS misses, which records its client and client tag, its set,
+and whether it needs a way in that set or an MSHR entry. Only the oldest listed
 miss may allocate what it needs. Any other miss that needs that resource is
 refused, joins the list if it is not listed, and is recorded as needing what it
-was denied. A later refusal replaces a listed miss's needs. A miss leaves the
-list when it hits, merges or allocates, or when it is requeued for another
-reason (rows 3 and 4).
+was denied. A later refusal adds to a listed miss's needs, which it keeps until
+it leaves the list, so the oldest cannot give up an entry while it waits for a
+way, or a way while it waits for an entry. A miss leaves the list when it hits,
+merges or allocates, or when it is requeued for another reason (rows 3 and 4).
 
 While the oldest listed miss needs a way, a lookup of any other request that
 hits a way of that miss's set which WAY_MASK allows is requeued instead of

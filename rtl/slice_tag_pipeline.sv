@@ -488,11 +488,20 @@ module slice_tag_pipeline
   end
 
   // A miss held back for the oldest refused miss is listed as needing what
-  // it was denied, so it keeps that resource once it is the oldest.
+  // it was denied, so it keeps that resource once it is the oldest. A listed
+  // miss keeps its earlier needs too: were they replaced, the oldest could
+  // give up its entry while it waits for a way, and its way while it waits
+  // for an entry, and lose each in turn to other misses and hits.
+  logic listed_needs_entry;
+  logic listed_needs_way;
+
+  assign listed_needs_entry = (lookup_listed & list_needs_entry_q) != '0;
+  assign listed_needs_way   = (lookup_listed & list_needs_way_q) != '0;
+
   always_ff @(posedge result_clk) begin
     result_refused_q     <= refused;
-    result_needs_entry_q <= lacks_entry || blocked_entry;
-    result_needs_way_q   <= lacks_way || blocked_way;
+    result_needs_entry_q <= lacks_entry || blocked_entry || listed_needs_entry;
+    result_needs_way_q   <= lacks_way || blocked_way || listed_needs_way;
     result_position_q    <= (list_shift & listed_above) | (~list_shift & lookup_listed);
   end
 
