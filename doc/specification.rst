@@ -1309,28 +1309,39 @@ its own line), data (every beat reaches its client with the line it asked for,
 and no request made after an invalidation gets the old line), order and
 deadlock, and that credits are conserved.
 
-The table below gives the last runs, on two threads. Run times vary with the
-load of the machine.
+The table below gives the last runs (``make model model-variants`` at the
+RTL of release 1.3), on two threads. Run times vary with the load of the
+machine, and the states of a failing run with the threads' interleaving.
 
 =======================  ===========  ======  ===============================================
 Run                      States       Time    Result
 =======================  ===========  ======  ===============================================
-ring_messages            243,789      61 s    pass, including "every request is answered"
-slice_pipeline           6,601,194    171 s   pass, with a progress check after traffic stops
+ring_messages            243,789      43 s    pass, including "every request is answered"
+slice_pipeline           5,983,415    101 s   pass, with a progress check after traffic stops
 pipeline, two ways       13,655       0 s     pass
-no request credit        789          0 s     fails: request at a full request queue
-no barred ways, ring     1,388,483    192 s   fails: a client gets another line's data
-no barred ways, slice    15,548       0 s     fails: a client gets another line's data
-stale entry merges       3,253        0 s     fails: a request after invalidate-all gets old data
-no reservation           848,218      18 s    fails: a refused miss is overtaken without bound
-single reservation       369,607      9 s     fails: a refused miss is overtaken without bound
-no forwarding            168          0 s     fails: two misses share one pending way
+no request credit        809          0 s     fails: request at a full request queue
+no barred ways, ring     1,364,335    126 s   fails: a client gets another line's data
+no barred ways, slice    55,680       1 s     fails: a client gets another line's data
+stale entry merges       2,112        0 s     fails: a request after invalidate-all gets old data
+no reservation           193,857      2 s     fails: a refused miss is overtaken without bound
+single reservation       414,289      7 s     fails: a refused miss is overtaken without bound
+hits not held            84,570       1 s     fails: the oldest refused miss waits on hits without bound
+needs replaced, 2 ways   294,549      5 s     fails: the oldest refused miss waits on hits without bound
+no forwarding            73           0 s     fails: a pending way has exactly one filling entry
 credits below depth      13,655       0 s     fails: an MSHR entry is never live
 =======================  ===========  ======  ===============================================
 
 The broken variants show that each check bites. The single reservation of the
 first refused miss was the design's own rule until the model showed a miss
-overtaken eight times in one streak; the refused-miss list replaced it.
+overtaken eight times in one streak; the refused-miss list replaced it. The
+hit hold and the kept needs of the refused-miss list came later, from a miss
+starved by hits in the RTL. Without the hold, hits accepted between the
+oldest miss's lookups keep its only way barred. With needs replaced, the
+oldest miss refused for an entry alone no longer holds back hits to its set,
+which bar its way again, and this shows with two ways. The other half of that
+case, an entry lost to another set's miss while the oldest waits for a way,
+needs several sets and is not in the model. Two ways with needs kept found no
+error in 30,386,435 states, a run of 617 s outside ``make model``.
 
 Writing the models settled these points. The tables a lookup reads are those
 written up to the previous cycle. A fill completing in the cycle of a lookup of

@@ -24,6 +24,8 @@ MODEL_VARIANTS := \
   pipe_stale_merge:slice_pipeline:STALE_NO_MERGE=false:old.data \
   pipe_no_reserve:slice_pipeline:OLDEST_RESERVES=false:overtaken \
   pipe_first_refused:slice_pipeline:RESERVE_IN_ORDER=false:overtaken \
+  pipe_no_hold:slice_pipeline:HOLD_HITS=false:waits.on.hits \
+  pipe_replace_needs:slice_pipeline:WAYS=2,KEEP_NEEDS=false:waits.on.hits \
   pipe_no_forward:slice_pipeline:WAYS=2,MSHR_DEPTH=2,LINES=4,REQ_CREDITS=1,FORWARD_WRITES=false:failed
 
 model_comma := ,
@@ -56,7 +58,7 @@ $(MODELS:%=$(MODEL_OUT)/%.m): $(MODEL_OUT)/%.m: $(MODEL_SRC)/%.m
 
 # The verifier exits with 1 on any failed check or missed cover point.
 $(MODELS:%=$(MODEL_OUT)/%.log): $(MODEL_OUT)/%.log: $(MODEL_OUT)/%.bin
-	timeout $(MODEL_LIMIT) ./$< > $@.run 2>&1 || { grep -v 'states explored' $@.run | tail -60; exit 1; }
+	timeout $(MODEL_LIMIT) $(abspath $<) > $@.run 2>&1 || { grep -v 'states explored' $@.run | tail -60; exit 1; }
 	mv $@.run $@
 	grep -A 2 'State Space Explored' $@
 
@@ -70,9 +72,9 @@ $(MODEL_OUT)/$(call variant_field,$(1),1).m: $(MODEL_SRC)/$(call variant_field,$
 
 $(MODEL_OUT)/$(call variant_field,$(1),1).log: $(MODEL_OUT)/$(call variant_field,$(1),1).bin
 ifeq ($(call variant_field,$(1),4),pass)
-	timeout $(MODEL_LIMIT) ./$$< > $$@.run 2>&1 || { grep -v 'states explored' $$@.run | tail -60; exit 1; }
+	timeout $(MODEL_LIMIT) $$(abspath $$<) > $$@.run 2>&1 || { grep -v 'states explored' $$@.run | tail -60; exit 1; }
 else
-	timeout $(MODEL_LIMIT) ./$$< > $$@.run 2>&1; test $$$$? -eq 1
+	timeout $(MODEL_LIMIT) $$(abspath $$<) > $$@.run 2>&1; test $$$$? -eq 1
 	grep -q '$(call variant_field,$(1),4)' $$@.run
 endif
 	mv $$@.run $$@

@@ -15,6 +15,7 @@ const
   TAGS          : REQ_CREDITS;
   QUEUE_DEPTH   : CLIENTS * REQ_CREDITS;
   OVERTAKE_LIMIT: QUEUE_DEPTH - 1;
+  HIT_WAIT_LIMIT: 2;
   STALL_LIMIT   : 12;
 
   -- cover points that need a third miss or a second way
@@ -28,6 +29,8 @@ const
   OLDEST_RESERVES  : true;
   RESERVE_IN_ORDER : true;
   FORWARD_WRITES   : true;
+  HOLD_HITS        : true;
+  KEEP_NEEDS       : true;
 
 type
   client_t : scalarset(CLIENTS);
@@ -132,6 +135,8 @@ var
               end;
   epoch     : epoch_t;
   watch     : watch_t;
+  hit_seen  : boolean;
+  hit_waits : 0..HIT_WAIT_LIMIT;
   quiesce   : boolean;
   stall     : 0..STALL_LIMIT;
   progress  : boolean;
@@ -172,6 +177,11 @@ procedure unlist(r: request_t);
 var
   j: qcount_t;
 begin
+  if rcount > 0 & same_request(refused[0].req, r) then
+    hit_seen := false;
+    hit_waits := 0;
+  endif;
+
   j := 0;
   for i: qidx_t do
     if i < rcount & !same_request(refused[i].req, r) then
@@ -250,6 +260,8 @@ begin
   epoch := 0;
   undefine watch;
   watch.valid := false;
+  hit_seen := false;
+  hit_waits := 0;
   quiesce := false;
   stall := 0;
   progress := false;
@@ -393,13 +405,15 @@ begin
 
   -- Refused misses are listed in the order of their first refusal. With
   -- RESERVE_IN_ORDER cleared only one is held, the first to be refused
-  -- while none is held.
+  -- while none is held. A listed miss keeps its earlier needs until it
+  -- leaves the list, so the oldest cannot give up its way while it waits
+  -- for an entry.
   if OLDEST_RESERVES then
     if listed(r) then
       for i: qidx_t do
         if i < rcount & same_request(refused[i].req, r) then
-          refused[i].need_way := no_way;
-          refused[i].need_entry := no_entry;
+          refused[i].need_way := no_way | (KEEP_NEEDS & refused[i].need_way);
+          refused[i].need_entry := no_entry | (KEEP_NEEDS & refused[i].need_entry);
         endif;
       end;
     elsif RESERVE_IN_ORDER | rcount = 0 then
@@ -432,17 +446,20 @@ end;
 -- cycle is seen, which is the forwarding path.
 procedure lookup_stage(next_epoch: epoch_t; watch_it: boolean);
 var
-  r        : request_t;
-  hit      : boolean;
-  hit_way  : way_t;
-  match    : boolean;
-  hit_entry: entry_t;
-  has_entry: boolean;
-  free_e   : entry_t;
-  has_way  : boolean;
-  victim   : way_t;
-  blocked  : boolean;
-  seen     : array [way_t] of way_state_t;
+  r            : request_t;
+  hit          : boolean;
+  hit_way      : way_t;
+  match        : boolean;
+  hit_entry    : entry_t;
+  has_entry    : boolean;
+  free_e       : entry_t;
+  has_way      : boolean;
+  victim       : way_t;
+  other        : boolean;
+  blocked_way  : boolean;
+  blocked_entry: boolean;
+  held         : boolean;
+  seen         : array [way_t] of way_state_t;
 begin
   r := lookup.req;
   if FORWARD_WRITES then
@@ -493,13 +510,32 @@ begin
     endif;
   end;
 
-  if hit then
+  -- what the oldest refused miss keeps from others
+  other := rcount > 0 & !same_request(refused[0].req, r);
+  blocked_way := other & refused[0].need_way;
+  blocked_entry := other & refused[0].need_entry;
+
+  -- A hit waits while the oldest refused miss needs a way, so that the reads
+  -- that bar its way drain. A waiting hit that is listed keeps its place.
+  held := HOLD_HITS & blocked_way;
+
+  if hit & held then
+    if listed(r) then
+      refuse(r, true, !has_entry | blocked_entry, false);
+    else
+      requeue(r);
+    endif;
+
+  elsif hit then
     if hit_queue.valid then
       requeue_other(r);
     else
       hit_queue.valid := true;
       hit_queue.way := hit_way;
       hit_queue.req := r;
+      if rcount > 0 then
+        hit_seen := true;
+      endif;
       placed(r);
     endif;
 
@@ -513,11 +549,7 @@ begin
     endif;
 
   else
-    -- the oldest refused miss keeps what it lacks
-    blocked := rcount > 0 & !same_request(refused[0].req, r) &
-               ((refused[0].need_way & has_way) | (refused[0].need_entry & has_entry));
-
-    if has_entry & has_way & !blocked then
+    if has_entry & has_way & !blocked_way & !blocked_entry then
       mshr[free_e].valid := true;
       mshr[free_e].line := r.line;
       mshr[free_e].way := victim;
@@ -547,7 +579,14 @@ begin
       endif;
 
     else
-      refuse(r, !has_way, !has_entry, watch_it);
+      -- hits since its last lookup keep the oldest refused miss out of a way
+      if rcount > 0 & same_request(refused[0].req, r) then
+        if !has_way & hit_seen & hit_waits < HIT_WAIT_LIMIT then
+          hit_waits := hit_waits + 1;
+        endif;
+        hit_seen := false;
+      endif;
+      refuse(r, !has_way | blocked_way, !has_entry | blocked_entry, watch_it);
     endif;
   endif;
 end;
@@ -813,6 +852,9 @@ invariant "request credits are conserved"
 invariant "a refused miss is not overtaken without bound"
   !watch.valid | watch.overtaken < OVERTAKE_LIMIT;
 
+invariant "the oldest refused miss waits on hits without bound"
+  hit_waits < HIT_WAIT_LIMIT;
+
 invariant "every request is answered once traffic stops"
   stall < STALL_LIMIT;
 
@@ -839,3 +881,18 @@ cover "reservation held for an entry"
 
 cover "hit read while a fill writes the other way"
   !TWO_WAYS | reading.valid & !reading.fill & exists w: way_t do ways[w].pending end;
+
+function will_hit(r: request_t): boolean;
+begin
+  return exists w: way_t do ways[w].valid & ways[w].tag = r.line end;
+end;
+
+cover "hit held for the oldest refused miss"
+  !RESERVATION_REACHABLE |
+  (lookup.valid & rcount > 0 & refused[0].need_way & !same_request(refused[0].req, lookup.req) &
+   will_hit(lookup.req));
+
+cover "listed hit held in its place"
+  !RESERVATION_REACHABLE |
+  (lookup.valid & rcount > 0 & refused[0].need_way & !same_request(refused[0].req, lookup.req) &
+   will_hit(lookup.req) & listed(lookup.req));
