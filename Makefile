@@ -144,11 +144,18 @@ port_settings  = $(if $(filter 1,$(PORT_REGISTERS)), ports)
 # a folder of sign-off's parasitics (SS.spef, FF.spef), which fit only when
 # sign-off ran on a finish without the ECO; left empty, the stage extracts
 # its own.
+#
+# The 1.0 GHz grade's top ends in the ECO with a hold margin of 12 ps. Its
+# hold at input ports leans on the trunk's balance between a port budget's
+# reference register and the port's own register, which sign-off's
+# extraction at FF reads up to 9 ps worse than the stage's own (r28:
+# scan_in[7] to the L2 stop's first chain flop, +8.7 ps here, -0.3 ps at
+# sign-off).
 ECO                  ?= 0
 SLICE_ECO            ?= $(ECO)
-TOP_ECO              ?= $(ECO)
+TOP_ECO              ?= $(if $(filter 1ghz,$(GRADE)),1,$(ECO))
 ECO_SETUP_MARGIN     ?= 3
-ECO_HOLD_MARGIN      ?= 6
+ECO_HOLD_MARGIN      ?= $(if $(filter 1ghz,$(GRADE)),12,6)
 SLICE_ECO_PARASITICS ?=
 TOP_ECO_PARASITICS   ?=
 
