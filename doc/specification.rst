@@ -111,15 +111,17 @@ spacing, so that every branch sees the same neighbours. A tap drives its
 slice pin alone. Beside it, a leaf buffer on the same pair net roots the tree
 of the top registers that lie nearest that tap, which the router's tree
 builder makes. Each leaf tree is then padded with buffers until its mean
-register arrival lies 186.5 ps after its slice pin, the slice's own mean
-register arrival at SS from its sign-off run. The slices' registers and the
-top stops' ring registers are then clocked together.
+register arrival lies as far behind its slice pin as the slice's own mean
+register arrival at SS in the grade's slice sign-off run: 194.4 ps at 900 MHz
+and 191.7 ps at 1.0 GHz (runs r27 and r28). The slices' registers and the top
+stops' ring registers are then clocked together.
 
 The targets are checked at SS by ``make clock-balance`` on the clock tree
 stage or the routed layout: the eight slice pins within 10 ps of one another,
 and the mean arrival of each top stop's ring registers within 10 ps of the
 mean register arrival of the slices next to it in ring order (slice pin plus
-186.5 ps). ``make clock-balance-fails`` shows the check refusing a tap held
+the slice's mean arrival, read from its last sign-off run). ``make
+clock-balance-fails`` shows the check refusing a tap held
 back by two extra buffers.
 
 Resets

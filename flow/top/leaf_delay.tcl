@@ -7,9 +7,13 @@ unset_timing_derate
 estimate_parasitics -placement
 
 # A slice's own mean register arrival behind its core_clk pin at SS, from the
-# slice's sign-off run of release 1.1. Each leaf is padded to it within
-# leaf_tolerance.
-set slice_insertion 186.5
+# grade's slice sign-off run of release 1.3 (r27, r28). Each leaf is padded to
+# it within leaf_tolerance.
+if {[info exists ::env(ISCHIA_GRADE)] && $::env(ISCHIA_GRADE) eq "1ghz"} {
+  set slice_insertion 191.7
+} else {
+  set slice_insertion 194.4
+}
 set leaf_tolerance  2.0
 
 set pad_cells {
