@@ -2,45 +2,49 @@ name,figure,value
 ischia_slice,bench_beats_per_cycle,3.953
 ischia_slice,bench_cycles,6689
 ischia_slice,bench_hit_latency_cycles,21
+ischia_slice,bench_hit_stream_miss_done_cycles,100
+ischia_slice,bench_hit_stream_miss_request_cycles,64
 ischia_slice,bench_miss_request_latency_cycles,22
 ischia_slice,bench_mshr_full_hit_beats_per_cycle,3.836
 ischia_slice,bench_one_slice_beats_per_cycle,0.995
 ischia_slice,bench_refused_miss_hit_beats_per_cycle,1.006
 ischia_slice,bench_window_end_ns,5043.5
 ischia_slice,bench_window_start_ns,2374.7
-ischia_slice,cell_area_um2,4345.85
+ischia_slice,cell_area_um2,4325.83
 ischia_slice,core_area_um2,18405.8
 ischia_slice,die_area_um2,19011.9
 ischia_slice,excepted_endpoints,0
 ischia_slice,exceptions,2
-ischia_slice,hold_slack_ns,0.004347
+ischia_slice,hold_slack_ns,0.005949
 ischia_slice,period_ns,1.111
-ischia_slice,power_mw,40.359
-ischia_slice,setup_slack_ns,0.019595
-ischia_slice,synth_cells,21687
+ischia_slice,power_mw,40.3164
+ischia_slice,setup_slack_ns,0.014445
+ischia_slice,synth_cells,21605
 ischia_slice,timed_endpoints,71190
-ischia_slice,wire_length_um,260702
+ischia_slice,wire_length_um,261215
 ischia_slice_1ghz,bench_beats_per_cycle,3.953
 ischia_slice_1ghz,bench_cycles,6689
 ischia_slice_1ghz,bench_hit_latency_cycles,21
+ischia_slice_1ghz,bench_hit_stream_miss_done_cycles,100
+ischia_slice_1ghz,bench_hit_stream_miss_request_cycles,64
 ischia_slice_1ghz,bench_miss_request_latency_cycles,22
 ischia_slice_1ghz,bench_mshr_full_hit_beats_per_cycle,3.836
 ischia_slice_1ghz,bench_one_slice_beats_per_cycle,0.995
 ischia_slice_1ghz,bench_refused_miss_hit_beats_per_cycle,1.006
 ischia_slice_1ghz,bench_window_end_ns,5043.5
 ischia_slice_1ghz,bench_window_start_ns,2374.7
-ischia_slice_1ghz,cell_area_um2,4513.92
+ischia_slice_1ghz,cell_area_um2,4504.08
 ischia_slice_1ghz,core_area_um2,18405.8
 ischia_slice_1ghz,die_area_um2,19011.9
 ischia_slice_1ghz,excepted_endpoints,0
 ischia_slice_1ghz,exceptions,2
-ischia_slice_1ghz,hold_slack_ns,0.004973
+ischia_slice_1ghz,hold_slack_ns,0.005021
 ischia_slice_1ghz,period_ns,1
-ischia_slice_1ghz,power_mw,45.5759
-ischia_slice_1ghz,setup_slack_ns,0.017331
-ischia_slice_1ghz,synth_cells,21178
+ischia_slice_1ghz,power_mw,45.5427
+ischia_slice_1ghz,setup_slack_ns,0.011106
+ischia_slice_1ghz,synth_cells,21195
 ischia_slice_1ghz,timed_endpoints,71190
-ischia_slice_1ghz,wire_length_um,269847
+ischia_slice_1ghz,wire_length_um,261395
 ischia_tl15,bench_beats_per_cycle,3.953
 ischia_tl15,bench_cycles,6689
 ischia_tl15,bench_hit_latency_cycles,21
