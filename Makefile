@@ -145,17 +145,17 @@ port_settings  = $(if $(filter 1,$(PORT_REGISTERS)), ports)
 # sign-off ran on a finish without the ECO; left empty, the stage extracts
 # its own.
 #
-# The 1.0 GHz grade's top ends in the ECO with a hold margin of 12 ps. Its
+# The top ends in the ECO in both grades, with a hold margin of 12 ps. Its
 # hold at input ports leans on the trunk's balance between a port budget's
 # reference register and the port's own register, which sign-off's
 # extraction at FF reads up to 9 ps worse than the stage's own (r28:
 # scan_in[7] to the L2 stop's first chain flop, +8.7 ps here, -0.3 ps at
-# sign-off).
+# sign-off; r27: scan_in[0], -0.5 ps at sign-off).
 ECO                  ?= 0
 SLICE_ECO            ?= $(ECO)
-TOP_ECO              ?= $(if $(filter 1ghz,$(GRADE)),1,$(ECO))
+TOP_ECO              ?= 1
 ECO_SETUP_MARGIN     ?= 3
-ECO_HOLD_MARGIN      ?= $(if $(filter 1ghz,$(GRADE)),12,6)
+ECO_HOLD_MARGIN      ?= 12
 SLICE_ECO_PARASITICS ?=
 TOP_ECO_PARASITICS   ?=
 
