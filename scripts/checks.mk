@@ -44,7 +44,9 @@ flat-timing:
 
 # These faults must be refused: a session report cut short with a negative
 # hop, a report with untimed registers and with clock gates still held in
-# a test mode, and a session with neither sign-off output nor placement.
+# a test mode, a report whose hold miss was rounded to -0.0 ps (r28's func
+# FF session as the script of release 1.2 wrote it), and a session with
+# neither sign-off output nor placement.
 flat-timing-fails:
 	mkdir -p $(CHECKS_DIR)/fails
 	status=0; tclsh scripts/flat_timing_summary.tcl $(CHECKS_DIR)/fails/flat_summary.rpt tests/cases/flat_timing_cut.rpt \
@@ -59,6 +61,11 @@ flat-timing-fails:
 	test $$status -eq 1 && \
 	grep -q 'untimed registers not in the expected list' $(CHECKS_DIR)/fails/flat_untimed_summary.log && \
 	grep -q '0 of 667 clock gate SE pins free with test_mode at 1' $(CHECKS_DIR)/fails/flat_untimed_summary.log
+	status=0; tclsh scripts/flat_timing_summary.tcl $(CHECKS_DIR)/fails/flat_rounded_summary.rpt tests/cases/flat_timing_rounded_hold.rpt \
+	  > $(CHECKS_DIR)/fails/flat_rounded_summary.log || status=$$?; \
+	grep 'WNS' $(CHECKS_DIR)/fails/flat_rounded_summary.log; \
+	test $$status -eq 1 && \
+	grep -q 'hold WNS -0.0 ps, TNS -0.0 ps in mode func at FF' $(CHECKS_DIR)/fails/flat_rounded_summary.log
 	status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_DIR=$(CHECKS_DIR)/fails/flat_timing \
 	  SLICE_SIGNOFF=tests/cases SLICE_DIR=tests/cases > $(CHECKS_DIR)/fails/flat_session.log 2>&1 || status=$$?; \
 	tail -n 3 $(CHECKS_DIR)/fails/flat_session.log; \

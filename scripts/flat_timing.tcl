@@ -245,7 +245,7 @@ foreach {side name} {max setup min hold} {
     error "flat_timing.tcl: no $name path"
   }
   set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
-  emit $report [format "slack %-5s wns %10.1f tns %12.1f %s" $name $worst $total $endpoint]
+  emit $report [format "slack %-5s wns %10.3f tns %12.3f %s" $name $worst $total $endpoint]
 }
 
 foreach hop $hops {
@@ -259,7 +259,7 @@ foreach hop $hops {
       continue
     }
     lassign $found slack endpoint
-    append line [format "  %8.1f %s" $slack $endpoint]
+    append line [format "  %8.3f %s" $slack $endpoint]
   }
   emit $report $line
 }

@@ -189,8 +189,10 @@ foreach mode $modes {
       lassign [dict get $slack $side] wns tns endpoint
       append row [format " %10.1f %10.1f" $wns $tns]
       lappend endpoints $endpoint
-      if {$wns < 0} {
-        fault "$side WNS $wns ps in mode $mode at $corner, at $endpoint"
+      # A report rounded to 0.1 ps prints a small miss as -0.0, which
+      # compares equal to 0, so the sign is read from the text as well.
+      if {$wns < 0 || $tns < 0 || [string match -* $wns] || [string match -* $tns]} {
+        fault "$side WNS $wns ps, TNS $tns ps in mode $mode at $corner, at $endpoint"
       }
     }
     append row [format " %8s" [expr {[llength $untimed] == 3 ? [lindex $untimed 0] : "-"}]]
@@ -229,7 +231,7 @@ dict for {hop sides} $worst {
   emit [format "%-4s %-10s %-10s %8.1f %-16s %8.1f %-16s %s / %s" $direction $from $to \
     $setup "($setup_key)" $hold "($hold_key)" $setup_end $hold_end]
   foreach side {setup hold} value [list $setup $hold] key [list $setup_key $hold_key] {
-    if {$value < 0} {
+    if {$value < 0 || [string match -* $value]} {
       fault "$side slack $value ps on the $direction hop $from to $to ($key)"
     }
   }
