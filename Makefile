@@ -150,15 +150,16 @@ port_settings  = $(if $(filter 1,$(PORT_REGISTERS)), ports)
 # reference register and the port's own register, which sign-off's
 # extraction at FF reads up to 9 ps worse than the stage's own (r28:
 # scan_in[7] to the L2 stop's first chain flop, +8.7 ps here, -0.3 ps at
-# sign-off; r27: scan_in[0], -0.5 ps at sign-off). The grade's top takes
-# 16 ps: with 12, flat timing across the hierarchy still found the L2 fill
-# port's hold 0.004 ps short at FF, where its reference register lies 45 ps
-# ahead of the port's own on the trunk.
+# sign-off; r27: scan_in[0], -0.5 ps at sign-off). The margin is 16 ps:
+# with 12, flat timing across the hierarchy still found input port holds
+# short at FF in both grades (r27: scan_in to u_l2_stop.fill_entry_q[20]/SI,
+# -1.3 ps; r28: l2_fill_data[127], -0.004 ps), where a port's reference
+# register is clocked up to 45 ps ahead of the port's own.
 ECO                  ?= 0
 SLICE_ECO            ?= $(ECO)
 TOP_ECO              ?= 1
 ECO_SETUP_MARGIN     ?= 3
-ECO_HOLD_MARGIN      ?= $(if $(filter 1ghz,$(GRADE)),16,12)
+ECO_HOLD_MARGIN      ?= 16
 SLICE_ECO_PARASITICS ?=
 TOP_ECO_PARASITICS   ?=
 
