@@ -2074,6 +2074,76 @@ module ischia_tb;
     starve_stretch(3, DIR_CCW, 1700);
     l2_defaults();
     test_hit_stream();
+    oldest_keeps_entry();
+  endtask
+
+  // On each slice, with WAY_MASK leaving one way, a held miss keeps that way
+  // pending in one set while seven held misses to other sets fill the MSHR
+  // file. A miss to the pending set is then refused for both and becomes the
+  // oldest listed miss. Once one held fill is released, it is refused for its
+  // way alone while misses to other sets queue behind it, and it must keep
+  // the freed entry. Released, the pending way lets it reach the L2 ahead of
+  // every miss to another set that was refused after it.
+  task automatic oldest_keeps_entry();
+    logic [39:0] pending_line;
+    logic [39:0] oldest_line;
+    logic [39:0] held[7];
+    logic [39:0] others[6];
+    int          ahead;
+    int          tag;
+
+    l2_latency_min = 4;
+    l2_latency_max = 4;
+    l2_shuffle     = 1'b0;
+    tag = 3400;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      cfg_write(s, REG_WAY_MASK, 32'h1);
+      pending_line = make_address(tag, 33, s);
+      oldest_line  = make_address(tag + 1, 33, s);
+      l2_hold(pending_line);
+      void'(issue(0, pending_line));
+      foreach (held[i]) begin
+        held[i] = make_address(tag + 2 + i, 34 + i, s);
+        l2_hold(held[i]);
+        void'(issue(i % 3, held[i]));
+      end
+      wait_l2_requests(pending_line, 1, 2000);
+      foreach (held[i]) begin
+        wait_l2_requests(held[i], 1, 2000);
+      end
+
+      // Oldest listed miss, then misses to other sets behind it
+      void'(issue(3, oldest_line));
+      run_cycles(40);
+      foreach (others[i]) begin
+        others[i] = make_address(tag + 9 + i, 44 + i, s);
+        void'(issue(1 + i % 2, others[i]));
+      end
+      run_cycles(40);
+
+      // One entry freed, the way still pending
+      l2_release(held[0]);
+      run_cycles(120);
+      l2_release(pending_line);
+      wait_l2_requests(oldest_line, 1, 2000);
+      ahead = 0;
+      foreach (others[i]) begin
+        if (l2_requests_of(others[i]) != 0 &&
+            l2_line_cycle[line_of(others[i])] < l2_line_cycle[line_of(oldest_line)]) begin
+          ahead++;
+        end
+      end
+      if (ahead != 0) begin
+        fail($sformatf("slice %0d: %0d misses to other sets reached the L2 ahead of the oldest refused miss", s, ahead));
+      end
+      foreach (held[i]) begin
+        l2_release(held[i]);
+      end
+      drain(8000, "oldest refused miss keeps its entry");
+      cfg_write(s, REG_WAY_MASK, 32'hF);
+      tag += 16;
+    end
+    l2_defaults();
   endtask
 
   // ===========================================================================
