@@ -92,3 +92,15 @@ r26,ischia_tl15,final,32.4,0.0,8.1,,,,4.32,,,aadf6f7,GRADE=1ghz TOP_TRUNK=1,sign
 r25,ischia_slice,final,19.6,0.0,4.3,,0,25226,11.68,4345.8,,bf0bbfe,,whole sign-off with --record; layout byte-identical to r22,12-speed-grade-1-ghz.rst
 r25,ischia_tl15,final,99.0,0.0,5.6,,0,48945,2.28,8147.1,,b4d0b73,TOP_TRUNK=1,whole sign-off with --record; L2 port change and trunk,12-speed-grade-1-ghz.rst
 r26,ischia_tl15,final,32.4,0.0,8.1,,0,48581,4.32,7874.8,,c0eebb6,GRADE=1ghz TOP_TRUNK=1,whole sign-off with --record (layout of aadf6f7),12-speed-grade-1-ghz.rst
+r27,ischia_slice,3_place,19.7,0.0,1.5,,,23805,10.6,4161.1,55.5,d0b306d,,release 1.3's RTL; empty build folder,14-starved-miss-and-ring-reset.rst
+r27,ischia_slice,4_cts,4.8,0.0,6.1,,,24930,12.7,4277.8,56.1,d0b306d,,,
+r27,ischia_slice,final,14.4,0.0,5.9,,0,25252,13.72,4325.8,56.4,d0b306d,,whole sign-off with --record,14-starved-miss-and-ring-reset.rst
+r28,ischia_slice,3_place,6.1,0.0,0.6,,,23672,14.1,4222.6,55.8,d0b306d,GRADE=1ghz,release 1.3's RTL; empty build folder,14-starved-miss-and-ring-reset.rst
+r28,ischia_slice,4_cts,-9.0,-91.6,6.0,,,25004,16.9,4465.8,57.1,d0b306d,GRADE=1ghz,,
+r28,ischia_slice,final,11.1,0.0,5.0,,0,25358,16.91,4504.1,57.4,d0b306d,GRADE=1ghz,whole sign-off with --record,14-starved-miss-and-ring-reset.rst
+r27,ischia_tl15,3_place,109.1,0.0,-6.2,,,44973,0.0,7664.6,78.1,d0b306d,TOP_TRUNK=1,release 1.3's RTL,14-starved-miss-and-ring-reset.rst
+r27,ischia_tl15,4_cts,13.9,0.0,10.0,,,47875,1.4,8060.3,78.3,738e640,TOP_TRUNK=1,leaves padded to 194.4 ps,
+r28,ischia_tl15,3_place,125.2,0.0,-5.5,,,44777,0.9,7582.4,78.1,d0b306d,GRADE=1ghz TOP_TRUNK=1,release 1.3's RTL,14-starved-miss-and-ring-reset.rst
+r28,ischia_tl15,4_cts,0.0,0.0,10.0,,,46442,2.4,7711.3,78.1,738e640,GRADE=1ghz TOP_TRUNK=1,leaves padded to 191.7 ps,
+r27,ischia_tl15,final,68.8,0.0,13.1,,0,49177,,8189.7,78.4,bc2b07c,TOP_TRUNK=1 TOP_ECO=1,whole sign-off with --record; ECO at 16 ps hold margin,14-starved-miss-and-ring-reset.rst
+r28,ischia_tl15,final,13.7,0.0,7.9,,0,48062,,7854.0,78.2,af62719,GRADE=1ghz TOP_TRUNK=1 TOP_ECO=1,whole sign-off with --record; ECO at 16 ps hold margin,14-starved-miss-and-ring-reset.rst

@@ -7,11 +7,11 @@
 # Mutants
 # ----------------------------------------------------------------------------
 # Sign-off's mutant 94 holds the enable of the node's reply register gate
-# (rtl/cfg_node.sv line 204) at 1, and the testbench does not catch it. The
+# (rtl/cfg_node.sv line 207) at 1, and the testbench does not catch it. The
 # same enable held at 0 is caught, and serves to show that the comparison
 # finds a difference.
 FORMAL_DIR    := $(BUILD)/formal
-MUTANT_LINE   := 204
+MUTANT_LINE   := 207
 MUTANT_SIGNAL := reply_load
 
 $(FORMAL_DIR)/cfg_node_stuck_%.sv: rtl/cfg_node.sv tests/formal/make_mutant.py
