@@ -225,16 +225,18 @@ run name given by ``HANDOFF_RUN``, and each level's sign-off run with its
 verdict. Every file is listed with that commit and run, the make step and
 log that made it, and the time of its source.
 
-The latest hand-offs were packed at the release commit 5af05e1 (tag
-v1.2, release 1.2), one for each grade: the 900 MHz part's from run r25
-into ``build/handoff`` and the 1.0 GHz grade's from run r26 into
-``build/1ghz/handoff``. Each holds the layouts, views and parasitics of
-both levels with the release runs of both levels (``signoff run
---release``), all four ``SIGNOFF PASS``. The layouts are those of the whole
-runs at bf0bbfe and b4d0b73 (900 MHz) and at fa9a3c0 and c0eebb6 (1.0 GHz);
-their GDS files were streamed once more without dates before the release
-runs, which read them. Every file above comes from those runs, made by the
-make step that the table names; the resolved constraints were written from
-the same routed layouts, and each was read alone when the hand-off was
-packed (``make check-mode-sdc``). Release 1.1's hand-off (run r22) was packed at ae2ffbe,
-tag v1.1, and release 1.0's (run r21) at tag v1.0.
+The latest hand-offs were packed at the release commit 1acbde7 (tag v1.3,
+release 1.3), one for each grade: the 900 MHz part's from run r27 into
+``build/handoff`` and the 1.0 GHz grade's from run r28 into
+``build/1ghz/handoff``. Each holds the layouts, views and parasitics of both
+levels with the release runs of both levels (``signoff run --release``), all
+four ``SIGNOFF PASS``; the slices' release runs wrote to folders of their own
+(``SLICE_SIGNOFF`` names them when the hand-off is packed), and their
+parasitics are those of the same layouts. The layouts are those of the whole
+runs at d0b306d and bc2b07c (900 MHz) and at d0b306d and af62719 (1.0 GHz).
+Every file above comes from those runs, made by the make step that the table
+names; the resolved constraints were written from the same routed layouts,
+and each was read alone when the hand-off was packed (``make
+check-mode-sdc``). Release 1.2's hand-offs (runs r25 and r26) were packed at
+5af05e1, tag v1.2, release 1.1's (run r22) at ae2ffbe, tag v1.1, and release
+1.0's (run r21) at tag v1.0.

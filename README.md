@@ -9,68 +9,69 @@ RTL is built with `make GRADE=1ghz` (below).
 
 ![Routed top level: the eight slices under the north band](doc/images/ischia_tl15.png)
 
-**Sign-off status.** Release 1.2 is commit 5af05e1, tagged v1.2. It holds
-two grades of one RTL: the 900 MHz part, which is the statement of work's
-design, and a 1.0 GHz grade (`make GRADE=1ghz`, section The 1.0 GHz grade).
-Since release 1.1 (tag v1.1, run r22) both have the L2 stop's port change
-(RTL freeze moved to 4febb02) and the top's designed clock trunk, the
-default from now on (`TOP_TRUNK=1`). All four configurations are signed
-off in whole runs with `--record` and in release runs at 5af05e1:
+**Sign-off status.** Release 1.3 is commit 1acbde7, tagged v1.3. It mends
+two defects of release 1.2's RTL: a miss starved behind a stream of hits to
+the way it needs, and cfg_rst_n's fall reaching the configuration node's
+frame decode beside its synchronizer (section Release 1.3). Both grades
+were laid out again from the new RTL (RTL freeze d0b306d): run r27 is the
+900 MHz part, the statement of work's design, and r28 the 1.0 GHz grade
+(`make GRADE=1ghz`, section The 1.0 GHz grade). All four configurations
+are signed off in whole runs with `--record` and in release runs:
 
-| configuration | layout | whole run with `--record` | release run at 5af05e1 |
+| configuration | layout | whole run with `--record` | release run |
 |---|---|---|---|
-| ischia_slice | r25 (r22's slice) | bf0bbfe: `SIGNOFF PASS`, 27 checks | `SIGNOFF PASS`, 28 checks |
-| ischia_tl15 | r25 | b4d0b73: `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks |
-| ischia_slice_1ghz | r26 | fa9a3c0: `SIGNOFF PASS`, 27 checks | `SIGNOFF PASS`, 28 checks |
-| ischia_tl15_1ghz | r26 | c0eebb6: `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks |
+| ischia_slice | r27 | d0b306d: `SIGNOFF PASS`, 27 checks | 303667b: `SIGNOFF PASS`, 28 checks |
+| ischia_tl15 | r27 | bc2b07c: `SIGNOFF PASS`, 29 checks | 1acbde7: `SIGNOFF PASS`, 30 checks |
+| ischia_slice_1ghz | r28 | d0b306d: `SIGNOFF PASS`, 27 checks | 303667b: `SIGNOFF PASS`, 28 checks |
+| ischia_tl15_1ghz | r28 | af62719: `SIGNOFF PASS`, 29 checks | 1acbde7: `SIGNOFF PASS`, 30 checks |
 
-The commits between each whole run and the release change no input of
-the layout: in a clean clone at 5af05e1, with the build folder of those
-runs, `make` and `make GRADE=1ghz` rebuilt nothing. The project's own
-checks on the routed netlists passed for both grades at 5af05e1, and both
-hand-offs were packed there from the release runs (section Release 1.2).
-`signoff/pending` holds no row. Release 1.1 stays buildable from its own
-commit ae2ffbe (tag v1.1), and `make TOP_TRUNK=0` builds the top with the
-router's stock tree at later commits.
+No input of either grade's layout changed after the commit of its whole
+run: in clean clones with the build folder of those runs, `make` and `make
+GRADE=1ghz` rebuilt nothing. The project's own checks on the routed
+netlists passed for both grades, and both hand-offs were packed at the
+release commit (section Release 1.3). `signoff/pending` holds no row.
+Releases 1.2 and 1.1 stay buildable from their own commits (tags v1.2 and
+v1.1).
 
-The table gives the statement of work's targets against the measured results.
-Each figure names its run in `runs/runs.csv`. Run r25 is the 900 MHz build
-of both levels described above; its whole sign-off runs recorded their
-figures in `runs/signoff.csv`, and `runs/12-speed-grade-1-ghz.rst` and
-`runs/13-top-clock-trunk.rst` record it with the trials that led to it. The
-slice's layout is r22's, so its figures are r22's too.
+The table gives the statement of work's targets against the measured results
+of the 900 MHz part. Each figure names its run in `runs/runs.csv`. Run r27's
+whole sign-off runs recorded their figures in `runs/signoff.csv`, and
+`runs/14-starved-miss-and-ring-reset.rst` records the defects, the checks
+and the layouts.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice, routed setup / hold (sign-off, all modes and corners) | >= 0 | +19.6 ps (SS) / +4.3 ps (FF) | r25 sign-off (r22's layout) |
-| top, routed setup / hold (sign-off, all modes and corners) | >= 0 | +99.0 ps (SS) / +5.6 ps (FF) | r25 sign-off |
-| ring hops, flat across the hierarchy, routed | within the hop budget | all 24 meet in every mode; worst +208.5 ps setup (SS), +17.9 ps hold (FF); no register untimed | r25 flat timing |
-| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | r25 sign-off bench |
-| hit latency, uncontended | <= 23 cycles | 21 | r25 sign-off bench |
+| slice, routed setup / hold (sign-off, all modes and corners) | >= 0 | +14.4 ps (SS) / +5.9 ps (FF) | r27 sign-off |
+| top, routed setup / hold (sign-off, all modes and corners) | >= 0 | +68.8 ps (SS) / +13.1 ps (FF) | r27 sign-off |
+| ring hops, flat across the hierarchy, routed | within the hop budget | all 24 meet in every mode; worst +118.6 ps setup (SS), +26.6 ps hold (FF); no register untimed | r27 flat timing |
+| all-clients hit workload | >= 3.8 beats per cycle | 3.953 | r27 sign-off bench |
+| hit latency, uncontended | <= 23 cycles | 21 | r27 sign-off bench |
+| a miss behind a stream of hits to its ways | served while the hits go on | L2 request within 64 cycles, last beat within 100 (bound 150 / 200) | r27 sign-off bench (starve run) |
 | MSHR depth | 8 to 24, placed total nearest 216,000 cells | 8 | r10 |
-| placed cells, eight slices and the top | about 216,000 | 236,540 (9.5% over; release 1.1 236,985) | r25 |
-| die area (goal of the locked limits) | <= 225,600 um2 | 214,750 um2 | r25 sign-off |
+| placed cells, eight slices and the top | about 216,000 | 235,413 placed (9.0% over), 251,193 routed | r27 |
+| die area (goal of the locked limits) | <= 225,600 um2 | 214,750 um2 | r27 sign-off |
 | functional clock gates, overridden in test | full scan with gates | slice 73 gates, 73.7% of flops; top 83, 62.9% | r20 |
-| workload power | (recorded) | slice 40.36 mW, top 342.8 mW | r25 sign-off |
-| logic power, release 1.1 aim | 10% below release 1.0 (slice 5.09 mW, top 16.43 mW) | slice 5.55 mW (-1.9%), top 19.88 mW (+8.9%; release 1.1 18.42): missed | r25 sign-off |
-| hold buffers, release 1.1 aim | slice <= 540, top <= 2,300 | slice 301, top 1,051 | r25, `make hold-buffers` |
-| slice clock skew, release 1.1 aim | <= 25 ps (sign-off's figure) | 45.9 ps, registers alone 24.7 ps: missed | r25 sign-off (r22's layout) |
-| SLVT share of instances | <= 32% per level | slice 11.68%, top 2.28% | r25, `make check-vt` |
-| slice utilization | 54% | 54.4% floorplan, 55.6% placed, 56.2% after the tree | r22 |
-| channels between slices | <= 12 um | 10.0 um | r22 |
-| static IR drop, slice share | <= 0.4% | 0.265% VDD, 0.267% VSS | r22 sign-off |
-| static IR drop, top share | <= 2.0% | 0.505% VDD, 0.516% VSS | r25 sign-off |
-| static IR drop, sum at 1.25 times the workload | <= 3% | 0.96% VDD, 0.98% VSS | r25, `make check-ir-sum` |
-| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r25 |
-| scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r25 |
-| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence, and a coupling fault in every macro raises every fail flag (11 s in r22); one in slice 5's data macro of way 2 raises that macro's flag alone | r25 |
-| interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 22,896 link bits, 24 links each with its own signature (115 s); the stuck bit through C0 is named, and only the links S1 to C0 and C0 to S0 fail (137 s in r22) | r25 |
-| control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, routed netlists | r25 |
-| slice DRC / LVS | clean | 0 in the 44 of 216 windows drawn / pass | r25 sign-off |
-| top DRC / LVS | clean | 0 in the 453 of 2,265 windows drawn / pass | r25 sign-off |
-| coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.7% | r25 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% / 95%; top 96.7% / 80% | r25 sign-off |
-| CI wall time, clean clone, 8 threads | about 20 minutes | 28.3 min (1,697 s) with coverage, the L2 stop's directed runs and the mutant 94 comparison: missed; 27.7 min (1,663 s) at 4d794c2, after release 1.2 | `.ci/run` at f5a29b2 and 4d794c2; landing CI of c0eebb6 26.1 min |
+| workload power | (recorded) | slice 40.32 mW, top 342.85 mW | r27 sign-off |
+| logic power, release 1.1 aim | 10% below release 1.0 (slice 5.09 mW, top 16.43 mW) | slice 5.51 mW (-2.6%), top 20.32 mW: missed | r27 sign-off |
+| hold buffers, release 1.1 aim | slice <= 540, top <= 2,300 | slice 257, top 1,183 | r27, `make hold-buffers` |
+| slice clock skew, release 1.1 aim | <= 25 ps (sign-off's figure) | 33.7 ps: missed | r27 sign-off |
+| SLVT share of instances | <= 32% per level | slice 13.72%, top 2.21% | r27, `make check-vt` |
+| slice utilization | 54% | 54.4% floorplan, 55.5% placed, 56.1% after the tree | r27 |
+| channels between slices | <= 12 um | 10.0 um | r22 (floorplan unchanged) |
+| static IR drop, slice share | <= 0.4% | 0.267% | r27 sign-off |
+| static IR drop, top share | <= 2.0% | 0.509% VDD, 0.516% VSS | r27 sign-off |
+| static IR drop, sum at 1.25 times the workload | <= 3% | 0.97% VDD, 0.98% VSS | r27, `make check-ir-sum` |
+| scan chains | 8 per level, within 5% | slice 820 to 821 flops, top 1,536 to 1,537 | r27 |
+| scan flush through all 72 chains, routed netlists | pass | pass, 200 bits a chain | r27 |
+| memory BIST of all 64 macros from the TAP, routed netlists | pass, and a macro fault reported | pass, played from the test-mode setup sequence; a coupling fault in slice 5's data macro of way 2 raises that macro's flag alone | r27 |
+| interconnect test of all 24 links from the TAP, routed netlists | pass, and a link fault caught | pass, 22,896 link bits, each link with its own signature; the stuck bit through C0 fails only the links S1 to C0 and C0 to S0 | r27 |
+| control outputs known after reset (four states) | all | 13 of 13 in 400 cycles, routed netlists | r27 |
+| cfg_rst_n's fall reaches only the node's synchronizer | (crossing check, stands in) | pass; release 1.2's node refused with nine loads | `make check-reset-assertion`, `-fails` |
+| slice DRC / LVS | clean | 0 / pass | r27 sign-off |
+| top DRC / LVS | clean | 0 / pass | r27 sign-off |
+| coverage (lines, branches) | >= 90% | slice 99.2%, 99.4%; top 99.3%, 96.7% | r27 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 100% / 90%; top 96.7% / 80% | r27 sign-off |
+| CI wall time, clean clone, 8 threads | about 20 minutes | 58.7 min (3,521 s) at 1acbde7 with two sign-off runs of 7 cores beside it: missed; 27.7 min (1,663 s) alone at 4d794c2 (release 1.2) | `.ci/run` |
 
 ## What is done and what is open
 
@@ -94,76 +95,65 @@ directed runs (`make l2-fill-link`, `l2-request-ready`,
 (`make clock-balance`, `clock-balance-fails`, `trunk-report`), both of
 the grade's levels signed off with their own checks (section The 1.0 GHz
 grade below), a bounded comparison of mutant 94 (`make mutant-94-compare`,
-`-fails`), and release 1.2 with the hand-offs of both grades.
+`-fails`), and release 1.2 with the hand-offs of both grades. For release
+1.3: the slice's hold of hits for the oldest refused miss and its kept
+needs, with the testbench's hit-stream cases and the pipeline model's
+rules and variants; the configuration node's frame decode behind its reset
+synchronizer, with `make check-reset-assertion` (and `-fails`) in place of
+sign-off's crossing check for that pin; both grades laid out again, with the
+top's timing ECO on by default; and release 1.3 with the hand-offs of both
+grades.
 
 Open:
 
-- The trunk's balance in the 1.0 GHz grade's layout: slice pins 12.3 ps
-  apart against the 10 ps target (section The 1.0 GHz grade).
-- Margins that r25 gave up against r22 at 900 MHz: the top's hold slack
-  fell from +7.2 to +5.6 ps, on the scan input path from scan_in[5] to the
-  first flop of chain 5 (`u_l2_stop.l2_fill_credit`), which the layout's
-  hold repair leaves at its 6 ps margin on estimated wires; the worst
-  functional end holds +8.1 ps. Flat timing's worst hold fell from +4.3 to
-  +1.0 ps at FF, on a scan input path as well. The top's setup slack rose
-  from +8.2 to +99.0 ps.
-- Cost of the L2 port change and the trunk at the top (r25 against r22):
-  logic power 18.42 to 19.88 mW (clock 3.77 to 4.59 mW, combinational
-  7.82 to 8.49 mW), cell area 7,849 to 8,147 um2, and hold buffers at input
-  ports 451 to 698: the fill port register lost its enable multiplexer, so
-  its data inputs reach D pins directly and need hold cells at FF. The
-  trunk's leaf trees use 754 BUFx12f (616 in SLVT) where the stock tree
-  used 236; leaf trees of LVT cells or of smaller buffers missed the
-  balance target (r24, two attempts).
-- The trunk reaches the farthest slice pin in 306.5 ps at SS on sign-off's
-  parasitics, 27 ps over the repeated-wire bound of 279 ps, and sign-off's
-  clock skew figure at the top rose from 28.7 to 46.7 ps, since the tree
-  builder's gated branches keep their own spread below the padded leaves.
-  The balance targets hold at 900 MHz (slice pins within 9.1 ps, stops
-  within 8.0 ps of their slices, r25, `make clock-balance` on sign-off's
-  parasitics).
-
+- The 900 MHz trunk's balance on sign-off's parasitics (r27, `make
+  clock-balance` with the whole run's SS parasitics): the slice pins lie
+  between 292.6 and 303.6 ps, 11.0 ps apart against the 10 ps target, and
+  client 0's ring registers 10.0 ps ahead of their slices, at the 10 ps
+  limit and refused by the check. On the layout's own extraction the same
+  trunk gives 4.3 ps and 8.1 ps. One attempt: the layout as built, after the
+  leaves' new padding. Release 1.2 met the targets at 900 MHz and missed
+  them in the grade, where a study traced the gap to sign-off's extraction
+  lumping a long M6 wire's coupling at its far end
+  (`runs/13-top-clock-trunk.rst`, section 5); a trim of the taps needs a new
+  routed top and its whole run, which this release did not make.
+- The top's hold at input ports leans on the trunk's balance between a port
+  budget's reference register and the port's own register: sign-off's
+  extraction reads it up to 9 ps worse than the layout's own, and flat
+  timing across the hierarchy about 5 ps worse again. The top therefore
+  ends in the timing ECO with a 16 ps hold margin in both grades, which
+  adds hold buffers at the input ports (699 at the 900 MHz top, 665 in the grade, `make hold-buffers`); the worst hold is
+  +13.1 ps at sign-off and +6.0 ps flat at 900 MHz.
+- The trunk reaches the farthest slice pin in 296.1 ps at SS on
+  sign-off's parasitics, over the repeated-wire bound of 279 ps (r27,
+  `make clock-balance`); sign-off's clock skew figure at the top is
+  51.7 ps, since the tree builder's gated branches keep their own
+  spread below the padded leaves.
 - Logic power, aimed 10% below release 1.0 at each level under the same
-  workload, fell by 1.9% at the slice (5.66 to 5.55 mW) and rose by 0.9% at
-  the top (18.26 to 18.42 mW) (r22 sign-off). Three attempts are recorded in `runs/11-hold-buffers-and-release-1-1.rst`:
-  the hold buffers and the tree of this release, a looser clock slew aim,
-  and the layout tool's power recovery. Most of the logic power is in
-  registers that keep their hold multiplexers (the ring stop's link and
-  eject registers, the slice's way state, the client stops' tag registers),
-  in the repair's repeaters and in the top's clock tree; the hold buffers
-  drew under 2% and standard-cell leakage 0.06 mW at the slice (its 1.09 mW
-  of leakage is the memories'). Gating the way state by set and holding the
-  link registers still on empty slots are RTL changes left for a later
-  release.
-- The slice's clock skew by sign-off's figure is 45.9 ps against the aim of
-  25 ps (r21: 50.9 ps). The registers alone spread 24.7 ps (r21: 28.6 ps); the figure counts the eight
-  chain-end lockup latches, which the clock tree stage clocks about 21 ps
-  ahead of the earliest register so that they meet scan_out's budget (three
-  attempts in the run record).
-- Hold slack at sign-off fell from +7.5 to +4.3 ps at the slice and
-  from +11.5 to +7.2 ps at the top, and the top's setup slack from +16.2
-  to +8.2 ps: hold repair no longer pads ends that already meet its 6 ps
-  margin, and the tree repair moved the L2 stop's fill registers, whose L2
-  inputs now have +8.2 ps left. The slice's setup slack rose to +19.6 ps
-  (all r22 sign-off).
-  Flat timing across the hierarchy still meets in every mode.
-- The placed total is 236,985 cells (release 1.0: 236,033, which release
-  1.0's documents gave as 235,033, a sum 1,000 short; statement of
-  work: about 216,000): the top, synthesized against the new slice view,
-  placed 952 cells more. The routed total fell from 259,827 to 250,164.
-- CI took 27.7 minutes (1,663 s) from a clean clone at 4d794c2 with an
-  empty HOME on 8 threads ("1 passed, 0 failed"; parts ended after 1,584 s
-  for the flow, 1,613 s for the slice and 1,663 s for the top), 28.3
-  minutes at f5a29b2, and 26.1 minutes (1,568 s) in the landing run of
-  c0eebb6, against the statement of work's 20 (release
-  1.1: 33.7 minutes at ae2ffbe; release 1.0: 40 minutes without coverage).
-  At f5a29b2 its three parts ended after 1,610 s (flow), 1,643 s (top
-  functions) and 1,697 s (slice functions). The parts are balanced in both
-  runs, so moving cores between them cannot reach 20 minutes: the work
-  itself is too large for 8 threads. Most of it is the mutant runs, which repeat the
-  testbench's runs for every mutant; those take 68 s (slice) and 56 s
-  (top) together in that run, against sign-off's guide of 40 s, and the
-  testbench is held fixed in this release.
+  workload (slice 5.66 mW, top 18.26 mW in r21), is 5.51 mW at the slice
+  (-2.6%) and 20.32 mW at the top in r27. Three attempts are recorded
+  in `runs/11-hold-buffers-and-release-1-1.rst`; the trunk, the L2 port
+  change and the port hold buffers have added to the top's since. Gating
+  the way state by set and holding the link registers still on empty slots
+  are RTL changes left for a later release.
+- The slice's clock skew by sign-off's figure is 33.7 ps in r27 against the
+  aim of 25 ps (release 1.1: 45.9 ps); the figure counts the eight
+  chain-end lockup latches, which the clock tree stage clocks ahead of the
+  earliest register so that they meet scan_out's budget (three attempts in
+  `runs/11-hold-buffers-and-release-1-1.rst`).
+- The placed total is 235,413 cells in r27 (statement of work: about
+  216,000), for the reasons given in the specification's sections MSHR
+  depth and Cells by unit.
+- CI passed ("1 passed, 0 failed") from a clean clone at 1acbde7 with an
+  empty HOME on 8 threads in 58.7 minutes (3,521 s; parts 3,014 s for the
+  flow, 3,365 s for the slice and 3,521 s for the top), run at lower priority
+  beside the two tops' release runs, so the figure is not that of an idle
+  machine. Alone, release 1.2's took 27.7 minutes at 4d794c2; either way it
+  misses the statement of work's 20 minutes. Most of it is the mutant runs,
+  which repeat the testbench's runs for every mutant, and the starve run now
+  has about four times release 1.2's cycles. An earlier rehearsal at bc2b07c
+  failed in the flow part, on the mutant 94 comparison's line number, which
+  1acbde7 mends.
 - The ring stop's eject registers and link registers, and seven smaller
   banks of 8 to 160 flops, keep their hold multiplexers: their enables come
   from the ring inputs, a reset or a late decode (the specification's section
@@ -173,23 +163,52 @@ Open:
 
 Known weaknesses, from the runs and from reading the design:
 
-- Surviving mutants of the r21 whole runs (both levels over the bars; the same eight survivors in r22). At
-  the slice: a response direction constant (mutant 10) that changes no
-  direction for any client mask of slice 0, where it is planted, and the
-  reset term of one ring stop inject entry's gate enable held low (mutant
-  105), whose entry is always written before it is read as a valid flit. At
-  the top: slice 3's eject data bit 92 of the counter-clockwise direction,
-  which carries no fill or configuration access to that slice (27); slice
-  3's wrapper instruction select without its wrapper reset, already 0 when
-  the reset ends (92); the configuration node's reply register with its
-  gate held open (94); request queue entry 9 of slice 1 taking the refused
-  miss, which needs 14 queued requests where credits and the lookup stages
-  allow 13 (97); the refused-miss list's entry 11 (100); and the L2 stop's
-  fill port register loading every cycle, read only one cycle after a valid
-  fill (108, gone in r25, where the L2 port change made that register load
-  every cycle). r25's top run has the same survivors apart from 108, with
-  16 of 20 control mutants caught. These were traced by reading the RTL and the specification,
-  not proved, apart from mutant 94 (`rtl/cfg_node.sv` line 204,
+- Sign-off's crossing check takes cfg_rst_n's assertion on its reason alone
+  (scheme other): under the reset scheme it fails on the mended node as on
+  release 1.2's, because the pin also releases the node. `make
+  check-reset-assertion` stands in. It proves by constant propagation on the
+  top's RTL that, with the synchronizer's last stage held at 1, the pin
+  reaches only its first stage. It does not look at the routed netlist,
+  inside the slices, or at glitches and metastability.
+- The kept needs of the refused-miss list (d0b306d) came from reasoning
+  about an unbounded wait, which no run has shown. The starve run's last
+  case shows what they guard: with needs replaced (release 1.3's slice
+  before d0b306d, and sign-off's mutant 99 of r27) four or five misses of
+  other sets reach the L2 ahead of the oldest refused miss on each slice.
+  A directed exploration outside the bench (MSHR file kept full by misses
+  to other sets, hits to the oldest miss's only way) gave worst waits of
+  1,871 cycles with needs replaced and 827 with needs kept, every miss
+  served. The pipeline model shows the way lost to hits with two ways
+  (variant pipe_replace_needs); the entry lost to another set's miss needs
+  several sets, which the model leaves out.
+- Holding hits costs hit throughput in the oldest miss's set while it
+  waits: in a scratch run outside the bench with the MSHR file full, hits
+  to that set went on at 0.763 beats per cycle instead of 1.0 for 1,000
+  cycles, before the needs were kept; kept needs hold them for the whole
+  wait for an entry (reasoned, not run). The all-clients hit workload has no
+  misses and is not affected.
+- A listed miss that is not the oldest leaves the list when it is requeued
+  for a closed or stale entry (rows 3 and 4) and joins again at the tail if
+  it is refused later, so the specification's "cannot starve" holds while
+  it stays listed. Each such turn needs another request for the same line
+  (reasoned, not run).
+
+- Surviving mutants of r27's and r28's whole runs (both levels over the
+  bars). At the slice: the reset term of one ring stop inject entry's gate
+  enable held low (mutant 106; 105 in r21), whose entry is always written
+  before it is read as a valid flit, and the kept entry need of a listed
+  miss held at 0 (99), which the starve run's last case has caught since
+  (f7e60dd, not yet in a sign-off run's mutant draw); a response direction
+  constant (10) was judged equivalent. At the top: slice 3's eject data bit
+  92 of the counter-clockwise direction, which carries no fill or
+  configuration access to that slice (27); slice 3's wrapper instruction
+  select without its wrapper reset, already 0 when the reset ends (92); the
+  configuration node's reply register with its gate held open (94); request
+  queue entry 9 of slice 1 taking the refused miss, which needs 14 queued
+  requests where credits and the lookup stages allow 13 (97); and the
+  refused-miss list's entry 11 (100), the same as in release 1.2, with 16 of
+  20 control mutants caught. These were traced by reading the RTL and the specification,
+  not proved, apart from mutant 94 (`rtl/cfg_node.sv` line 207,
   `reply_load` held at 1). The bridge's register-ring side changes its
   reply only when the core acknowledges a request, so the reply register
   that loads every cycle holds the same value whenever the node reads it.
@@ -206,12 +225,12 @@ Known weaknesses, from the runs and from reading the design:
   mutant 100 by hand in both simulators (2 of its 70 delay pairs), but not
   in sign-off's mutant run: the mutant misbehaves only while entry 12 holds
   a value it was never written, and those flops have no reset.
-- The top's input ports still need hold cells (698 in r25; output ports
-  7, against 610 in r22): the top's registers sit about 487 ps down the
-  trunk and leaf trees at SS (579 ps in r22), and the 5% derates on that
-  latency are not credited between a port budget's reference register and
-  a port's own register. The fill port register's data inputs reach D pins
-  directly since the L2 port change, which added most of the new ones.
+- The top's input ports need hold cells (699 in r27 and 665 in r28, with
+  75 and 0 at output ports): the top's registers sit about 490 ps down the
+  trunk and leaf trees at SS, and the 5% derates on that latency are not
+  credited between a port budget's reference register and a port's own
+  register. The fill port register's data inputs reach D pins directly
+  since the L2 port change. The ECO's 16 ps hold margin adds to them.
 - The test-mode setup sequence drives the same pattern on every link, so
   two links crossed between slices would pass its part of the routed
   interconnect run. The testbench's own patterns with each link's signature,
@@ -239,57 +258,124 @@ GRADE=1ghz`, built in `build/1ghz`; sign-off configurations
 the 900 MHz ones only in the period and the memories' power). The
 specification's section Speed grade of 1.0 GHz gives the hop split by kind
 of hop and the ports' budgets; `runs/12-speed-grade-1-ghz.rst` records the
-baseline (r23), the grade's slice and top (r26), and
-`runs/13-top-clock-trunk.rst` the trunk (r24).
+baseline (r23) and release 1.2's grade (r26), `runs/13-top-clock-trunk.rst`
+the trunk (r24), and `runs/14-starved-miss-and-ring-reset.rst` release
+1.3's grade (r28).
 
-Both levels of the grade are signed off in whole runs with `--record`:
-`make signoff-slice GRADE=1ghz` at commit fa9a3c0 ended in `SIGNOFF PASS`
-(27 checks passed) and `make signoff-top GRADE=1ghz` at c0eebb6 in
-`SIGNOFF PASS` (29 passed), both on the layouts of run r26, and the
-grade's own checks all passed (`make -k signoff-checks GRADE=1ghz`). The
-table compares the 900 MHz part with the grade, each figure with its run
-and commit.
+Both levels of the grade are signed off in whole runs with `--record` on
+the layouts of run r28: `ischia_slice_1ghz` at commit d0b306d ended in
+`SIGNOFF PASS` (27 checks passed) and `ischia_tl15_1ghz` at af62719 in
+`SIGNOFF PASS` (29 passed), and the grade's own checks all
+passed (`make -k signoff-checks GRADE=1ghz`). The table compares the
+900 MHz part with the grade, each figure with its run and commit.
 
 | figure | 900 MHz | run, commit | 1.0 GHz | run, commit |
 |---|---|---|---|---|
 | core_clk period (func, capture, mbist, extest) | 1.111 ns | | 1.000 ns | |
 | slice ring port budgets, out / in | 250 / 350 ps | | 180 / 330 ps | |
-| slice setup / hold, sign-off | +19.6 / +4.3 ps | r25 whole run, bf0bbfe | +17.3 / +5.0 ps | r26 whole run, fa9a3c0 |
-| top setup / hold, sign-off | +99.0 / +5.6 ps | r25 whole run, b4d0b73 | +32.4 / +8.1 ps | r26 whole run, c0eebb6 |
-| flat timing, setup / hold | +105.3 / +1.0 ps | r25, b4d0b73 | +32.4 / +3.5 ps | r26, 5af05e1 |
-| ring hops, worst setup / hold (24 met) | +208.5 / +17.9 ps | r25, b4d0b73 | +136.4 / +16.4 ps | r26, 5af05e1 |
-| clock latency, slice / top (SS) | 186.5 / 487.1 ps | r25, bf0bbfe / b4d0b73 | 185.8 / 482.3 ps | r26, fa9a3c0 / c0eebb6 |
-| clock skew, slice / top (sign-off) | 45.9 / 46.7 ps | r25, bf0bbfe / b4d0b73 | 51.6 / 56.5 ps | r26, fa9a3c0 / c0eebb6 |
-| trunk: slice pin spread / stops against their slices | 9.1 ps / within 8.0 ps | r25, `make clock-balance`, b4d0b73 | 12.3 ps (missed) / within 9.3 ps | r26, `make clock-balance`, c0eebb6 |
-| SLVT share, slice / top | 11.68% / 2.28% | r25, bf0bbfe / b4d0b73 | 16.15% / 4.32% | r26, fa9a3c0 / c0eebb6 |
-| placed cells, slice / top / total | 23,942 / 45,004 / 236,540 | r25, bf0bbfe / b4d0b73 | 23,868 / 45,447 / 236,391 | r26, fa9a3c0 / c0eebb6 |
-| hold buffers, slice / top | 301 / 1,051 | r25, bf0bbfe / b4d0b73 | 457 / 891 | r26, fa9a3c0 / c0eebb6 |
-| die area | 214,750 um2 | r25, bf0bbfe / b4d0b73 | 214,750 um2 (the same floorplan) | r26, fa9a3c0 / c0eebb6 |
-| scan chains, slice / top | 820 to 821 / 1,536 to 1,537 | r25, bf0bbfe / b4d0b73 | 820 to 821 / 1,536 to 1,537 | r26, fa9a3c0 / c0eebb6 |
-| throughput, hit latency | 3.953 beats per cycle, 21 cycles | r25 bench, bf0bbfe | 3.953 beats per cycle, 21 cycles (the same RTL, counted in cycles) | r26 sign-off bench |
-| slice workload power, slice drop | 40.36 mW, 0.267% | r25, bf0bbfe / b4d0b73 | 45.58 mW, 0.296% | r26 whole run, fa9a3c0 |
-| top workload power, top drop | 342.8 mW, 0.516% | r25, bf0bbfe / b4d0b73 | 385.5 mW, 0.583% | r26 whole run, c0eebb6 |
-| logic power (clock + sequential + combinational), slice / top | 5.55 / 19.88 mW | r25, bf0bbfe / b4d0b73 | 6.96 / 20.91 mW | r26, fa9a3c0 / c0eebb6 |
-| IR sum at 1.25 times the workload, VDD / VSS | 0.96 / 0.98% | r25, bf0bbfe / b4d0b73 | 1.07 / 1.10% | r26, `make check-ir-sum GRADE=1ghz` |
-| routed BIST, interconnect test, scan flush, four-state reset | pass | r25, bf0bbfe / b4d0b73 | pass | r26, `make -k signoff-checks GRADE=1ghz` |
+| slice setup / hold, sign-off | +14.4 / +5.9 ps | r27 whole run, d0b306d | +11.1 / +5.0 ps | r28 whole run, d0b306d |
+| top setup / hold, sign-off | +68.8 / +13.1 ps | r27 whole run, bc2b07c | +13.7 / +7.9 ps | r28 whole run, af62719 |
+| flat timing, setup / hold | +51.3 / +6.0 ps | r27, 1acbde7 | +16.2 / +2.1 ps | r28, 1acbde7 |
+| ring hops, worst setup / hold (24 met) | +118.6 / +26.6 ps | r27, 1acbde7 | +111.6 / +16.5 ps | r28, 1acbde7 |
+| clock latency, slice / top (SS) | 194.4 / 492.0 ps | r27 | 191.7 / 487.5 ps | r28 |
+| clock skew, slice / top (sign-off) | 33.7 / 51.7 ps | r27 | 55.1 / 36.8 ps | r28 |
+| trunk: slice pin spread / stops against their slices | 11.0 ps (missed) / -10.0 to +0.1 ps (client 0 missed) | r27, `make clock-balance` | 5.8 ps / -9.0 to -4.1 ps | r28, `make clock-balance` |
+| SLVT share, slice / top | 13.72% / 2.21% | r27, `make check-vt` | 16.91% / 3.52% | r28, `make check-vt` |
+| placed cells, slice / top / total | 25,252 / 49,177 / 251,193 | r27 sign-off | 25,358 / 48,062 / 250,926 | r28 sign-off |
+| hold buffers, slice / top | 257 / 1,183 | r27, `make hold-buffers` | 484 / 1,053 | r28, `make hold-buffers` |
+| die area | 214,750 um2 | r27 | 214,750 um2 (the same floorplan) | r28 |
+| throughput, hit latency | 3.953 beats per cycle, 21 cycles | r27 sign-off bench | 3.953 beats per cycle, 21 cycles (the same RTL, counted in cycles) | r28 sign-off bench |
+| slice workload power, slice drop | 40.32 mW, 0.267% | r27 whole run | 45.54 mW, 0.296% | r28 whole run |
+| top workload power, top drop | 342.85 mW, 0.516% | r27 whole run | 385.07 mW, 0.582% | r28 whole run |
+| logic power (clock + sequential + combinational), slice / top | 5.51 / 20.32 mW | r27 | 6.92 / 20.73 mW | r28 |
+| IR sum at 1.25 times the workload, VDD / VSS | 0.97 / 0.98% | r27, `make check-ir-sum` | 1.06 / 1.10% | r28, `make check-ir-sum GRADE=1ghz` |
+| routed BIST, interconnect test, scan flush, four-state reset | pass | r27, `make -k signoff-checks` | pass | r28, `make -k signoff-checks GRADE=1ghz` |
 
-Where a cell gives two commits, they are the slice's and the top's whole runs. Power is that of each whole sign-off run under the all-clients hit
+Power is that of each whole sign-off run under the all-clients hit
 workload. The top's figure holds the eight slices at their whole power, so
 the memories are counted within it; its logic power counts the top's own
-cells. The grade's power by component is in the run record (section 5 of
-`runs/12-speed-grade-1-ghz.rst`).
+cells.
 
-Open in the grade:
+In r28 the grade's trunk meets both balance targets on sign-off's
+parasitics (slice pins within 5.8 ps, stops 4.1 to 9.0 ps ahead of their
+slices, `make clock-balance`), which release 1.2's grade missed (12.3 ps).
+Its smallest margins are the top's hold, +7.9 ps at sign-off and +2.1 ps in
+flat timing at FF.
 
-- The trunk's slice pins spread 12.3 ps in the grade's layout against the
-  10 ps target (the stops are within 9.3 ps of their slices), where the
-  900 MHz layout reached 9.1 ps. Two attempts: the trunk as built, and a
-  study that found the cause (one detour of the root net's west branch
-  over the M6 straps, and extraction that puts a long M6 wire's coupling
-  at its far end) and trimmed the early pair's buffers to LVT, which gave
-  6.9 ps on an own SS extraction and cut the top's hold at output ports to
-  +2.8 ps. The trim needs a new routed top and its whole run, so it is not
-  in release 1.2 (`runs/13-top-clock-trunk.rst`, section 5).
+## Release 1.3
+
+Release 1.3 is commit 1acbde7, tagged v1.3. It mends two defects of release
+1.2's RTL, lays both grades out again and changes the testbench, the
+pipeline model, the top's flow and the documents with them:
+
+- A miss was starved for as long as other requests kept hitting the way it
+  needed, since every accepted hit read bars its way until it leaves the
+  data macro and the refused-miss list held back only other misses. While
+  the oldest listed miss needs a way, a hit of another request to a way of
+  its set that WAY_MASK allows is now requeued until that miss has
+  allocated (2b736b6), and a later refusal adds to a listed miss's needs
+  instead of replacing them (d0b306d). The testbench's starve run ends with
+  the hit-stream cases on every slice, which fail on release 1.2's slice
+  (112 errors, each a miss unanswered in 2,000 cycles of hits) and pass now
+  (worst waits 64 and 100 cycles against bounds of 150 and 200).
+- cfg_rst_n's fall reached the configuration node's frame decode beside its
+  synchronizer, so a fall in the capture window could repeat an earlier
+  configuration write. The decode now takes the node's own reset, whose
+  fall comes only through the synchronizer (1d9ecb5). Both top
+  configurations list the pin's assertion among their crossings, and `make
+  check-reset-assertion` stands in for the crossing check that sign-off
+  cannot make of it (Known weaknesses above).
+- The layouts are r27 and r28, built from an empty build folder. The top's
+  trunk pads its leaf trees to each grade's new slice insertion (194.4 and
+  191.7 ps), and the top ends in the timing ECO with a 12 ps hold margin in
+  both grades, after sign-off found one input-port hold path 0.3 and
+  0.5 ps short on the first layouts.
+
+The slice release runs were made in a clean clone at 303667b, with the
+build folder of the whole runs and output folders of their own, while the
+tops' whole runs went on; the top release runs at 1acbde7 in the same clone,
+where `make` and `make GRADE=1ghz` rebuilt nothing. Between the two commits
+the top's ECO margin, the flat timing check, the mutant 94 comparison's line
+and the starve run's last case changed, and the tops' rows of
+`runs/signoff.csv`. None of these is an input of the slice's layout, and the
+slices' release runs ran the testbench without that last case, which the
+tops' release runs include.
+
+| configuration | verdict | checks | record compared | time, cores |
+|---|---|---|---|---|
+| ischia_slice | `SIGNOFF PASS` | 28 passed | 25 of 25 figures within bounds | 61 min, 4 cores |
+| ischia_slice_1ghz | `SIGNOFF PASS` | 28 passed | 25 of 25 figures within bounds | 73 min, 3 cores |
+| ischia_tl15 | `SIGNOFF PASS` | 30 passed | 26 of 26 figures within bounds | 60 min, 7 cores |
+| ischia_tl15_1ghz | `SIGNOFF PASS` | 30 passed | 26 of 26 figures within bounds | 61 min, 7 cores |
+
+`make -k signoff-checks` and `make -k signoff-checks GRADE=1ghz` passed
+in the release clone at 1acbde7, on the whole runs' output. `make handoff HANDOFF_RUN=r27` and `make handoff GRADE=1ghz
+HANDOFF_RUN=r28` packed the two hand-offs at 1acbde7 from the release runs'
+output folders (`SLICE_SIGNOFF` and `TOP_SIGNOFF` name them). Each MANIFEST
+notes that the testbench changed after its slice's release run (the starve
+run's last case); the integration notes list each file.
+
+The trunk trim of release 1.2's grade (`flow/top/trunk_trim.tcl`, a study
+outside the build and CI) runs on release 1.2's routed grade top, at commit
+892897f; the layout of release 1.3 does not use it.
+
+The table compares release 1.2 with release 1.3, each figure with its run.
+
+| figure | 1.2, 900 MHz (r25) | 1.3, 900 MHz (r27) | 1.2, 1.0 GHz (r26) | 1.3, 1.0 GHz (r28) |
+|---|---|---|---|---|
+| slice setup / hold | +19.6 / +4.3 ps | +14.4 / +5.9 ps | +17.3 / +5.0 ps | +11.1 / +5.0 ps |
+| top setup / hold | +99.0 / +5.6 ps | +68.8 / +13.1 ps | +32.4 / +8.1 ps | +13.7 / +7.9 ps |
+| flat timing, setup / hold | +105.3 / +1.0 ps | +51.3 / +6.0 ps | +32.4 / +3.5 ps | +16.2 / +2.1 ps |
+| worst hop, setup / hold (24 met) | +208.5 / +17.9 ps | +118.6 / +26.6 ps | +136.4 / +16.4 ps | +111.6 / +16.5 ps |
+| clock skew, slice / top | 45.9 / 46.7 ps | 33.7 / 51.7 ps | 51.6 / 56.5 ps | 55.1 / 36.8 ps |
+| trunk: slice pins / stops against slices | 9.1 ps / within 8.0 ps | 11.0 ps (missed) / -10.0 to +0.1 ps (client 0 missed) | 12.3 ps (missed) / within 9.3 ps | 5.8 ps / -9.0 to -4.1 ps |
+| workload power, slice / top | 40.36 / 342.8 mW | 40.32 / 342.85 mW | 45.58 / 385.5 mW | 45.54 / 385.07 mW |
+| logic power, slice / top | 5.55 / 19.88 mW | 5.51 / 20.32 mW | 6.96 / 20.91 mW | 6.92 / 20.73 mW |
+| hold buffers, slice / top | 301 / 1,051 | 257 / 1,183 | 457 / 891 | 484 / 1,053 |
+| placed cells, total | 236,540 | 251,193 | 236,391 | 250,926 |
+| IR sum at 1.25 times the workload, VDD / VSS | 0.96 / 0.98% | 0.97 / 0.98% | 1.07 / 1.10% | 1.06 / 1.10% |
+| mutants caught, slice / top (all, control) | 96.7, 95% / 96.7, 80% | 100, 90% / 96.7% / 80% | the same RTL | the same RTL |
+| throughput, hit latency | 3.953 beats per cycle, 21 cycles | the same | the same | the same |
 
 ## Release 1.2
 
@@ -428,13 +514,17 @@ release runs' output (the integration notes list each file).
 
 ## RTL freeze
 
-The RTL is frozen as of commit 4febb02. The freeze of the first full pass
+The RTL is frozen as of commit d0b306d. The freeze of the first full pass
 (90264ca) was lifted for the functional clock gates, which the statement of
-work asks for under full scan and the design lacked, and the freeze at
-8b14c73 for the L2 stop's port change of the 1.0 GHz grade (run r23 missed
-at the L2 port by 102.8 ps; the change is reviewed in the design review,
-section Review of the L2 port change). A later RTL change needs a reason
-from a report, a review or a failing test. The figures below are r20's,
+work asks for under full scan and the design lacked; the freeze at 8b14c73
+for the L2 stop's port change of the 1.0 GHz grade (run r23 missed at the L2
+port by 102.8 ps; the change is reviewed in the design review, section
+Review of the L2 port change); and the freeze at 4febb02 for two defects of
+release 1.2, a miss starved behind a stream of hits (shown by a failing
+testbench case, and a second path to the same wait found by reasoning) and
+cfg_rst_n's fall reaching the configuration node's frame decode (found by
+reading the RTL, shown by `make check-reset-assertion-fails`). A later RTL
+change needs a reason from a report, a review or a failing test. The figures below are r20's,
 before the L2 port change, which added 209 cells to the L2 stop in a
 synthesis of that stop alone. The measured
 figures of run r20 (equal in r21) are below, beside r18's. Cell counts and areas leave out
@@ -482,7 +572,8 @@ bench, coverage and mutant checks, one level each. The flow keeps 8 threads
 and runs one step at a time; the sign-off runs use 2 cores for the slice, 4
 for the top and 2 for the early checks. A run from a clean clone at
 4d794c2 with an empty HOME took 1,663 s (parts 1,584, 1,613 and 1,663 s),
-alone on the machine. One at
+alone on the machine, and one at 1acbde7 took 3,521 s beside two sign-off
+runs. One at
 f5a29b2 took 1,697 s (`make ci`; the parts ended after
 1,610 s for the flow, 1,643 s for the top and 1,697 s for the slice), with
 a sign-off run of the grade's slice on 7 cores beside it; at ae2ffbe it
@@ -504,8 +595,10 @@ routed netlists (`make -k signoff-checks`): floorplan and chain checks, SLVT
 share, the IR sum at 1.25 times the workload, the four-state reset run, scan
 shift through all 72 chains, memory BIST and the interconnect test played
 from the test-mode setup sequence, the stuck link bit, a copy of the
-sequence with one wrong step, and flat timing across the hierarchy in every
-mode. Each of these runs alone as a make target of the same name. In r22
+sequence with one wrong step, flat timing across the hierarchy in every
+mode, and cfg_rst_n's assertion reaching only the node's reset synchronizer
+(`make check-reset-assertion`). Each of these runs alone as a make target
+of the same name. In r22
 the slice's whole run took 32 minutes and the top's 72, on 14 cores; the
 grade's top took 68 minutes on 12 (r26). The GDS files carry no dates, so
 streaming the same layout again gives the same bytes, and make streams a
@@ -529,9 +622,11 @@ that does not match the floorplan).
 A timing ECO repairs the last setup or hold misses of a routed level without
 a rebuild. `make slice-eco` or `make top-eco` writes `5_eco.odb` from
 `5_route.odb`, with the margins `ECO_SETUP_MARGIN` (3 ps) and
-`ECO_HOLD_MARGIN` (6 ps), and `make ECO=1` (or `SLICE_ECO=1`, `TOP_ECO=1`)
-has the finish stage, the GDS and the views take that database. The ECO is
-off by default.
+`ECO_HOLD_MARGIN` (12 ps), and with `SLICE_ECO=1` or `TOP_ECO=1` the finish
+stage, the GDS and the views take that database. The top takes it by
+default in both grades (`TOP_ECO=1`), since sign-off's extraction reads the
+hold of the top's input ports up to 9 ps worse than the layout's own; the
+slice's ECO is off (`ECO=1` turns on both).
 
 The project needs the sign-off command `signoff` (installed in `/opt/signoff`),
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys,
